@@ -1,0 +1,104 @@
+=================
+Acq design review
+=================
+
+The plan of the correlator was reviewed in one round against the requirements and the plan
+alone, before any design work. Each finding was shown with a concrete failing case, checked
+against the kit's files or by working the case step by step, and the plan was fixed before the
+RTL was written. The SRAM read path, the three broadcast hops, the one-cycle coherent
+accumulator, the port budgets of both revisions, the report pins in the south gap, the ring
+slack and the pass length were recomputed and found sound.
+
+Bench runs are named by their plusarg (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - NB-IoT subcarriers sit half a subcarrier off the FFT bins, and that phase restarts at
+       every useful part. With a continuous NCO and one length-11 replica the 11 symbol terms
+       at the true offset add to 0.34 instead of 11, about 30 dB down, and detection fails.
+     - high
+     - The mixer adds a fixed 7.5 kHz shift, and the replica becomes a 121-entry table that
+       holds each symbol's phase and rounding ramp. The NSSS path gets the same correction.
+     - ``model/word_lengths.py`` (fixed-point gain within 1 dB of ideal), bench ``short``
+       (detection at a known offset and carrier on lane 2)
+   * - R2
+     - The NSSS is sent in subframe 9 of even frames only. Scoring only the subframe at +960
+       samples scores noise in half of all searches and reports a wrong cell identity.
+     - high
+     - Two candidates at +960 and +3,360 samples are scored, the store keeps the larger score of
+       each hypothesis and each candidate's best is reported.
+     - bench ``nsss`` (NSSS in candidate 0 only, then in candidate 1 only)
+   * - R3
+     - A detection at offset 2,390 of a full window needs NSSS samples up to t0 + 3,589, but the
+       ring holds only about t0 + 3,520 when the peak search ends. Every detection in the last
+       78 offsets would score roots on stale samples.
+     - high
+     - An NSSS job starts only when its last sample is in the ring, and the overrun rule of a
+       pass applies to it.
+     - bench ``workload`` (detection in the last 78 offsets), bench ``overrun``
+   * - R4
+     - The broadcast reaches every lane, but only lane 0 was held off during an NSSS job. Lanes
+       1 to 3 add 126 roots of extra terms into one sum and report a false peak.
+     - high
+     - A job flag travels with the broadcast tags, and no lane adds or tracks peaks while it is
+       set.
+     - bench ``nsss_between`` (job between two passes, sums equal to a search without it)
+   * - R5
+     - During a core reset alone, the control side still takes accesses that need the core. A
+       window read waits for the whole reset and stalls every later access, and START gets OKAY
+       and is lost.
+     - high
+     - The core reset state is synchronized into the control domain. Such accesses end with
+       SLVERR at once, and one in progress ends with SLVERR.
+     - bench ``core_reset`` (window read during the reset and in the first cycle after it)
+   * - R6
+     - A sample reset clears the capture toggle, which the core takes as a new word. Later
+       samples shift in the ring and the peak splits without an error. A core reset alone can
+       take a torn first word.
+     - medium
+     - The sample reset state is synchronized into the core, toggles are ignored during it and
+       until resampled, and the search stops with ERROR code 2. After a core reset the edge
+       detector waits for its synchronizer to refill.
+     - bench ``sample_reset``, bench ``core_reset`` (core reset during capture)
+   * - R7
+     - A sample-clock error of 10 ppm moves the NPSS six offsets over 256 frames at a fixed
+       2,400-sample frame, which spreads the accumulated peak.
+     - medium
+     - A signed frame advance d with 16 fractional bits sets every pass start.
+     - ``model/word_lengths.py`` (with and without d), bench ``drift``
+   * - R8
+     - The macros need 0.9 to 1.05 ns of hold on address, data and mask inputs at the slow
+       corner against about 0.33 ns of clock-to-Q. With equal clock arrival hundreds of pins
+       miss hold by up to 0.75 ns, and delay cells would add over a thousand cells.
+     - medium
+     - The macro clock pins arrive early by at least 0.8 ns at the slow corner and 0.35 ns at
+       the fast corner, and setup on A_MEN and A_WEN is rechecked.
+     - sign-off timing after clock tree synthesis, setup and hold at both corners on every
+       macro pin
+   * - R9
+     - Five lanes need 13 macros. Their 52% outline is about 4.63 mm wide, but a row of six
+       macros needs about 5.0 mm, so the same scripts cannot place them.
+     - medium
+     - The claim was removed. Five lanes need their own arrangement, placed before they are
+       chosen, and the floorplan script stops when a row is wider than the core.
+     - floorplan script row check (seen to fail on an overfull row)
+   * - R10
+     - The cell split added to 33,300 instead of 31,000 and left out about 1,570 macro tie-off
+       cells. The stated minimum core width of 4.15 mm was below five macros and four 60 um
+       gaps (4.17 mm).
+     - medium
+     - The split was corrected to 31,000 with tie and hold cells, the outline set to about
+       4.32 x 1.08 mm with a minimum width of 4.17 mm, and tie cells are shared.
+     - first synthesis count, floorplan run
+
+The bench runs ``ctrl_reset``, ``fifo_full`` and ``axi_traffic`` cover interface rules that no
+finding questioned: a control reset alone in mid-traffic, a full report FIFO and AXI accesses
+that meet core activity.

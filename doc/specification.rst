@@ -1,0 +1,696 @@
+==========================
+Acq cell-search correlator
+==========================
+
+The block ``acq`` finds an NB-IoT cell for the metering modem. It captures decimated baseband
+into a ring, correlates every timing offset of a 10 ms frame against the NPSS under four
+carrier-offset hypotheses at once, adds the correlation power over up to 256 frames and reports
+the peaks to the modem DSP. After a detection it scores the 2,016 NSSS hypotheses of the cell it
+found, which gives you the physical cell identity and the frame timing.
+
+The block is one flat level in IHP SG13G2. The core runs at 115 MHz (period 8.696 ns), the
+control interface at 57.5 MHz and the sample input at 7.68 MHz. It contains about 31,000
+standard cells and eleven RM_IHPSG13_1P_512x64_c2_bm_bist macros. The correlator follows the
+block-processing structure of Gunawardena, Feasibility study for the implementation of GPS
+block processing techniques in FPGAs, section 8.5, with its word lengths (8-bit samples, a
+coarse carrier, a rounded 10-bit transform path). The NPSS and NSSS are defined in 3GPP TS
+36.211, section 10.2.7.
+
+Ports, registers and report words are given in *Acq interface*. This document describes what
+happens between them.
+
+Data flow
+=========
+
+::
+
+   bb_* -> capture (smp_clk) -> ring (2 macros, 4,096 samples)
+   sequencer -> ring read -> aligner -> broadcast -> lanes 0..3
+   lane: NCO and mixer -> FFT16 -> replica product -> coherent sum -> power -> sums (2 macros)
+   last frame: peak and total per lane -> peak search -> report FIFO -> rpt_*
+   detection: lane 0 mixer and FFT16 -> NSSS correlator -> score store -> report FIFO
+
+You start a search with START. The sequencer waits until the ring holds every sample of the
+first pass, then streams the 11 NPSS windows of each timing offset to all lanes at one sample a
+cycle. Each lane mixes the stream with its own carrier hypothesis (register NCO_k), transforms
+each window, correlates the 11 occupied bins with the NPSS replica and adds the power of the
+result into the sum of that offset. One pass is made per frame. After the last pass the peak
+search compares each lane's largest sum with the mean of its sums and writes one LANE word per
+lane and, when a lane is above the threshold, a DETECT word. With NSSS_AUTO set, the NSSS jobs
+follow at once.
+
+Capture and ring
+================
+
+The sample domain registers ``bb_i``, ``bb_q`` and ``bb_valid`` and packs four valid samples
+into a 64-bit word. Sample j of a word (j = 0 to 3, oldest first) is placed at bits
+[16j+15:16j] with I in the low byte. Each full word is held and ``capture_toggle`` changes.
+The core synchronizes the toggle through two flops and then takes the held word, which stays
+stable for at least four sample clocks around the toggle change. Samples may arrive on every
+``smp_clk`` cycle, so a testbench can fill the ring at 7.68 Msps. In the modem they arrive at
+240 ksps, one in 32 sample clocks.
+
+The core counts samples in the 16-bit ``write_index`` (0 after a core reset, +4 for every word
+written). A sample with absolute index n is stored at ring sample address n[11:0]. The word
+address is n[11:2], of which bit 11 of the index selects ``u_ring_mem0`` or ``u_ring_mem1`` and
+n[10:2] is the macro address. Ring writes take any cycle in which the sequencer does not read.
+A pass reads at most five words in 16 cycles, so writes never fall behind.
+
+Search pass
+===========
+
+NPSS windows
+------------
+
+The NPSS occupies OFDM symbols 3 to 13 of subframe 5. At 240 ksps a symbol has 16 useful
+samples, and the cyclic prefixes are 1.25 samples (first symbol of a slot) and 1.125 samples.
+The useful parts therefore start between samples. Every window starts at the exact useful-part
+start u_l rounded half up to the sample grid, and the rounding error is delta_l = WIN_l - u_l.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window l
+     - Symbol
+     - Useful part u_l
+     - Window start WIN_l
+     - delta_l
+   * - 0
+     - 3
+     - 52.625
+     - 53
+     - +0.375
+   * - 1
+     - 4
+     - 69.75
+     - 70
+     - +0.25
+   * - 2
+     - 5
+     - 86.875
+     - 87
+     - +0.125
+   * - 3
+     - 6
+     - 104.0
+     - 104
+     - 0
+   * - 4
+     - 7
+     - 121.25
+     - 121
+     - -0.25
+   * - 5
+     - 8
+     - 138.375
+     - 138
+     - -0.375
+   * - 6
+     - 9
+     - 155.5
+     - 156
+     - +0.5
+   * - 7
+     - 10
+     - 172.625
+     - 173
+     - +0.375
+   * - 8
+     - 11
+     - 189.75
+     - 190
+     - +0.25
+   * - 9
+     - 12
+     - 206.875
+     - 207
+     - +0.125
+   * - 10
+     - 13
+     - 224.0
+     - 224
+     - 0
+
+Sample positions are counted from the subframe start. Because delta_l lies between -0.375 and
++0.5, every window stays inside its own symbol (its cyclic prefix or useful part). For a timing
+offset whose subframe starts at absolute sample a, the 176 samples a + WIN_l + m are streamed in
+the order l = 0 to 10, m = 0 to 15. The last sample of an offset is a + 239.
+
+Pass schedule and frame advance
+-------------------------------
+
+START latches the whole configuration into the core (window, frames, frame advance, NCO words,
+POWER_SHIFT, THRESHOLD, NSSS_DISTANCE, NSSS_SHIFT, NSSS_AUTO). Writes made later never change a
+running search. A search of FRAMES + 1 frames is made of passes n = 0 to FRAMES, and pass n
+covers the offsets t = 0 to W - 1 with subframe starts a = start_n + t. The window length W is
+clamped to 64 to 2,400 at START.
+
+The pass start follows the frame period with a signed correction d (register FRAME_ADVANCE, 24
+bits with 16 fractional bits, so up to 128 samples a frame either way)::
+
+   start_n = t0 + ((n * (2400 * 65536 + d) + 32768) >> 16)   mod 2^16
+
+The product is exact (at least 40 bits). You need d because the modem's sample clock is not
+exact. An error of 10 ppm moves the NPSS by 2,400 x 10^-5 x 256 = 6.1 samples over 256 frames,
+so without a correction the accumulated peak is spread over about six offsets. For a sample
+clock that runs fast by e, set d = 2,400 x e x 65,536 (10 ppm gives d = +1,573).
+
+Pass n begins once the ring holds sample start_n + W + 238, which is the last sample of its
+last offset. The test is a signed 16-bit compare, ``write_index - (start_n + W + 239) >= 0``.
+Streaming then runs without a gap between windows or offsets, so a pass takes exactly 176 x W
+cycles from its first ring read to its last (PASS_CYCLES). A full pass takes 422,400 cycles,
+which is 3.67 ms of each 10 ms frame.
+
+The sums are indexed by t, not by absolute sample. In the first pass of a search each lane
+writes the power of offset t into sum t, and every later pass adds to it. Peak tracking runs
+in the last pass only (in the first pass when FRAMES is 0).
+
+Ring slack
+----------
+
+A full pass needs 2,400 + 239 = about 2,640 samples in the ring before it starts, and
+3.67 ms x 240 ksps = 881 more arrive while it runs. The newest sample is then about 3,520
+samples after the first one the pass reads, well within the 4,096 samples of the ring, so a
+pass at the modem's sample rate never overruns.
+
+Broadcast pipeline
+==================
+
+The latency from ring read to lane input is fixed, because every result takes its timing
+offset from the ring address. A sample read in cycle R reaches the input register of every
+lane in cycle R+5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Placed
+   * - R
+     - ring word address (sequencer), macro read
+     - ring memories, west end
+   * - R+1
+     - ring read register on A_DOUT
+     - at the macro pins
+   * - R+2
+     - aligner (sample select, tags, absolute index)
+     - east of the score store
+   * - R+3
+     - broadcast stage 1
+     - band, east of the aligner
+   * - R+4
+     - broadcast stage 2, one copy per lane
+     - along the band, one for each lane
+   * - R+5
+     - lane input register
+     - inside each lane
+
+Lanes near the ring take their copy later in the chain through equalizing flops, so every lane
+sees the same latency. The stage-2 copies are kept apart in synthesis (``(* keep *)``).
+
+The broadcast bus (``acq_pkg::sample_t``) carries these fields in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - valid
+     - 1
+     - sample present
+   * - i, q
+     - 8 each
+     - sample
+   * - index
+     - 16
+     - absolute sample index (drives the NCO phase)
+   * - symbol
+     - 4
+     - window l
+   * - position
+     - 4
+     - sample m in the window
+   * - offset
+     - 12
+     - offset t in a pass, root r in an NSSS job
+   * - first_frame, last_frame
+     - 1 each
+     - pass 0 writes sums, last pass tracks peaks
+   * - job
+     - 1
+     - NSSS job sample
+   * - candidate
+     - 1
+     - NSSS candidate 0 or 1
+   * - final_sample
+     - 1
+     - last sample of the pass or of the candidate job
+
+No lane adds into its sums or peak tracking while ``job`` is set, so an NSSS job between two
+passes leaves the sums untouched.
+
+Correlation lane
+================
+
+The lane count is ``acq_pkg::LANES`` = 4. Every lane sees the same stream and differs only in
+its NCO word. The notation below is used in every stage::
+
+   R(v)         = floor((v + 1) / 2)        arithmetic shift right by 1, round half up
+   round(x)     = floor(x + 0.5)
+   sat(v, a, b) = v clamped to a..b
+
+NCO and mixer
+-------------
+
+NB-IoT downlink subcarriers sit at (k - 6 + 1/2) x 15 kHz, while the bins of a 16-point
+transform at 240 ksps sit on whole multiples of 15 kHz. The mixer therefore adds a fixed
+half-subcarrier shift of 7.5 kHz (2,048 in a 16-bit phase word, 1/32 cycle a sample) to the
+lane's word F::
+
+   F_total = (F + 2048) mod 2^16
+   p       = (n * F_total) mod 2^16          n = absolute sample index
+   o       = p[15:13]                        octant
+
+The phase follows the absolute sample index, so a timing offset does not change the carrier
+term. The NCO has a 2-bit amplitude (levels -2, -1, +1, +2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Octant o
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cos level c
+     - +2
+     - +1
+     - -1
+     - -2
+     - -2
+     - -1
+     - +1
+     - +2
+   * - sin level s
+     - +1
+     - +2
+     - +2
+     - +1
+     - -1
+     - -2
+     - -2
+     - -1
+
+The mixer forms y = x (c - js) with shifts and adds only::
+
+   yI = c * I + s * Q
+   yQ = c * Q - s * I
+
+The result is 10-bit signed and never exceeds 384 in magnitude.
+
+FFT16
+-----
+
+The transform is a streaming radix-2^2 single-path delay-feedback pipeline. Its input x[0..15]
+is the 16 mixed samples of one window. Every add is exact in 11 bits and R brings it back to 10
+bits. The sum of two 10-bit values lies in -1,024 to 1,022, so R never overflows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Operation
+   * - 1 (span 8)
+     - s1[n] = R(x[n] + x[n+8]), s1[n+8] = R(x[n] - x[n+8]) for n = 0 to 7
+   * - 2 (span 4)
+     - s2[n] = R(s1[n] + s1[n+4]), s2[n+4] = R(s1[n] - s1[n+4]),
+       s2[n+8] = R(s1[n+8] - j s1[n+12]), s2[n+12] = R(s1[n+8] + j s1[n+12]) for n = 0 to 3
+   * - twiddle
+     - element 4 blk + n3 is multiplied by Wq[n3 B[blk]] with B = [0, 2, 1, 3]
+   * - 3 (span 2)
+     - in each block of four, t[0] = R(u[0] + u[2]), t[2] = R(u[0] - u[2]),
+       t[1] = R(u[1] + u[3]), t[3] = R(u[1] - u[3])
+   * - 4 (span 1)
+     - v[0] = R(t[0] + t[1]), v[1] = R(t[0] - t[1]), v[2] = R(t[2] - j t[3]),
+       v[3] = R(t[2] + j t[3])
+
+Multiplying by -j maps a + jb to b - ja. The twiddles are
+Wq[e] = (round(256 cos(2 pi e / 16)), round(-256 sin(2 pi e / 16))), with components from -256
+to 256. The twiddle product (a + jb)(c + jd) is formed exactly and each component is rounded and
+saturated as sat((v + 128) >> 8, -512, 511). Exponent 0 returns the input unchanged, so the RTL
+may bypass it. Output position p holds bin bitrev4(p), and the output approximates the DFT
+divided by 16.
+
+Subcarrier to bin
+-----------------
+
+After the 7.5 kHz shift, subcarrier k of the resource block lands exactly on a bin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Subcarriers
+     - Bin
+   * - NPSS
+     - n = 0 to 10
+     - (n - 6) mod 16, bins 10 to 15 and 0 to 4
+   * - NSSS
+     - k = 0 to 11
+     - (k - 6) mod 16, bins 10 to 15 and 0 to 5
+
+NPSS replica
+------------
+
+The transmitted NPSS on symbol l and subcarrier n is the root-5 Zadoff-Chu sequence under the
+cover code::
+
+   d_l(n) = S[l] * exp(-j pi 5 n (n + 1) / 11)
+   S      = [1, 1, 1, 1, -1, -1, 1, 1, 1, -1, 1]
+
+Two more phase terms reach the bins. The half-subcarrier phase restarts at the start of every
+useful part, while the NCO runs on across the frame, so symbol l carries exp(-j pi u_l / 16).
+The rounded window start adds a linear phase across the bins, exp(j 2 pi (n - 6) delta_l / 16).
+A single length-11 replica would let these terms almost cancel the 11 symbols. The replica is
+therefore a table of 121 entries that folds in the sequence, the cover code, the symbol phase
+and the ramp::
+
+   P_l(n) = exp(j 2 pi (n - 6) delta_l / 16) * exp(-j pi u_l / 16)
+   c_l(n) = conj(d_l(n) * P_l(n))
+   Cq     = (round(31 Re c), round(31 Im c))        entry 11 l + n, 6-bit signed
+
+The table is generated by ``model/gen_tables.py`` into ``rtl/acq_tables_pkg.sv``. The phase
+common to all symbols of an offset and the carrier offset drop out in the power.
+
+Coherent sum and power
+----------------------
+
+Each used bin X is multiplied by its entry, P = X Cq, exactly in 17 bits, and the product is
+registered. The complex accumulator C (24 bits, exact) is cleared by the first product of an
+offset and sums its 121 products. It must close in one cycle, which is why the products are
+registered in front of it. After the last product of the offset::
+
+   Pw = sat((Cr^2 + Ci^2) >> POWER_SHIFT, 0, 4095)
+
+The square sum is exact in 48 bits and POWER_SHIFT is 0 to 63.
+
+Sums and their storage
+----------------------
+
+Each lane keeps a 20-bit unsigned sum for every offset. The first pass writes Pw and later
+passes add it. The add needs no saturation, because 256 x 4,095 = 1,048,320 is below 2^20.
+
+Sum t sits in word w = t / 3 (integer division) at bits [20 (t mod 3) + 19 : 20 (t mod 3)].
+Word w is stored in bank w[9] (``u_bank0`` or ``u_bank1``) at address w[8:0], so a full window
+uses words 0 to 799. Every write is masked to its own 20-bit field. The first pass writes
+without reading, and later passes read the word, add into the field and write it back. Bits
+63:60 are never written and read back undefined.
+
+Peak tracking
+-------------
+
+In the last pass each lane forms the new sum S_t and updates three values. When S_t is greater
+than the peak (strictly), the peak becomes S_t and peak_t becomes t, so a tie keeps the lowest
+t. The 32-bit total adds every S_t. All three are cleared at the start of the last pass.
+
+Word lengths
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Scaling and limit
+   * - sample I, Q
+     - 8 signed
+     - as received
+   * - NCO level
+     - 2 (levels ±1, ±2)
+     - none
+   * - mixer output
+     - 10 signed
+     - magnitude at most 384
+   * - FFT stages
+     - 10 signed
+     - R after each add (/16 overall), twiddle saturated
+   * - replica entry
+     - 6 signed
+     - x31
+   * - bin product
+     - 17 signed
+     - exact
+   * - coherent sum C
+     - 24 signed
+     - exact for 121 products
+   * - power Pw
+     - 12 unsigned
+     - >> POWER_SHIFT, saturated
+   * - sum S_t
+     - 20 unsigned
+     - exact for 256 frames
+   * - total
+     - 32 unsigned
+     - exact for 2,400 offsets
+
+Word-length confirmation
+------------------------
+
+The reference model confirms the word lengths against a floating-point correlator on NB-IoT
+signals generated from 3GPP TS 36.211, section 10.2.7, with noise, a carrier offset and sample
+clock drift. It compares the coherent gain at the true offset and the detection margin (peak
+over the largest other offset and over the mean) for the NPSS and the NSSS. The fixed-point
+gain must lie within 1 dB of the ideal one. You can repeat the comparison with
+``python3 model/word_lengths.py``.
+
+Peak search
+===========
+
+When every lane has put its last sum in place, the peak search tests each lane against the
+threshold (register THRESHOLD, the peak-to-mean ratio times 16)::
+
+   above_k = 16 * W * peak_k > THRESHOLD * total_k      exact, at least 40 bits
+
+The detected lane is the lane with above_k set and the largest peak, and a tie goes to the lowest
+lane. Its subframe start in the last pass, base = start_last + peak_t (mod 2^16), and its NCO
+word are kept for the NSSS jobs.
+
+NSSS correlation
+================
+
+Candidates
+----------
+
+The NSSS is sent in subframe 9 of even frames only, and the NPSS (subframe 5 of every frame)
+does not tell you whether the detected frame was even. The block therefore scores two candidate
+subframes::
+
+   c0 = base + NSSS_DISTANCE          (960 = 4 subframes by default)
+   c1 = base + NSSS_DISTANCE + 2400   (the next frame)
+
+A candidate is one job, which starts once sample c + 239 is in the ring. The jobs run after the
+peak search when NSSS_AUTO is set and a lane was detected, using base and the detected lane's
+NCO word. NSSS_START runs them from NSSS_BASE with NSSS_FWORD instead. Given during an
+accumulation, it runs the two jobs after the current pass and before the next. Jobs never run
+during a pass.
+
+For each root r = 0 to 125 (u = r + 3), the sequencer streams the candidate's 176 samples
+(the windows above with a = c) through lane 0 with the job flag set. A candidate takes
+126 x 176 = 22,176 cycles without gaps, and the windows are read again for every root, so no
+symbol buffer is needed.
+
+NSSS arithmetic
+---------------
+
+Resource element n = 12 l + k (window l = 0 to 10, subcarrier k = 0 to 11) is taken from
+bin (k - 6) mod 16 of lane 0. Both products are rounded as ``(v + 16) >> 5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation
+     - Result
+   * - correction
+     - v = X Gq with Gq = round(31 conj(P_l(k))) and P_l as for the NPSS
+     - 11-bit signed
+   * - chirp
+     - z = v Zq(phi) with n' = n mod 131, phi = (u n' (n' + 1) / 2) mod 131,
+       Zq(phi) = (round(31 cos(2 pi phi / 131)), round(31 sin(2 pi phi / 131)))
+     - 12-bit signed
+   * - scrambling
+     - b_q(m) = (-1)^popcount(h_q AND m), m = n mod 128, h_q = [0, 31, 63, 127]
+     - sign
+   * - frame ramp
+     - multiply by j^(f n mod 4), f = 0 to 3
+     - quarter turn
+   * - accumulate
+     - A[q][f] += b_q(m) j^(f n mod 4) z, cleared for every root
+     - 20-bit signed, exact
+   * - score
+     - Sc = sat((Ar^2 + Ai^2) >> NSSS_SHIFT, 0, 65535)
+     - 16-bit unsigned
+
+Zq is the conjugate of the transmitted chirp and the ramp undoes the transmitted
+exp(-j 2 pi (f / 4) n). The tables ``CORRECTION``, ``CHIRP`` and ``CHIRP_BASE`` in
+``rtl/acq_tables_pkg.sv`` hold Gq, Zq and (n' (n' + 1) / 2) mod 131.
+
+Hypotheses and scores
+---------------------
+
+Hypothesis h = 16 r + 4 q + f (0 to 2,015) names root r, scrambling q and ramp f. Its score is
+placed in word h / 4 = 4 r + q of ``u_score_mem`` at bits [16 f + 15 : 16 f], so 504 words are
+used. Candidate 0 writes whole words. Candidate 1 reads each word, keeps the larger score of
+each field and writes it back, so the store ends with the better score of the two candidates
+for every hypothesis. The best hypothesis of each candidate alone (largest score, lowest h on a
+tie) is reported in an NSSS word after that candidate's job.
+
+The hypothesis gives you the cell identity and the frame timing::
+
+   N_ID = 126 q + r      (0 to 503)
+   f    = (n_f / 2) mod 4 for the frame n_f that carried the scored NSSS
+
+Errors and abort
+================
+
+A search or job stops with an ERROR word in three cases, and the block returns to idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Cause
+   * - 1
+     - pass overrun. A ring write of highest sample index w overwrites a sample that the pass
+       still needs, signed16(w - 4096 - oldest) >= 0 with oldest = start_n + t (current offset).
+   * - 2
+     - sample reset. The sample domain was in reset while a search or job ran, or its toggles
+       were still being ignored after the reset.
+   * - 3
+     - NSSS overrun. The same test as code 1 with oldest = c.
+
+ABORT stops a search or job at once without a report word.
+
+Clock gating
+============
+
+Every unit that idles runs on its own gated clock from ``acq_clock_gate``, which wraps the
+kit's ``sg13g2_slgcp_1``. Test mode forces every gate on through its SCE pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock enabled
+   * - each lane (with its banks)
+     - from START until the peak search ends, during NSSS jobs and their drain, and for a window
+       read of its banks
+   * - NSSS correlator (with the score store)
+     - during NSSS jobs and for a window read of the score store
+   * - peak search
+     - during the peak search
+
+Capture, the ring write path, the AXI slave and the report FIFO run ungated.
+
+Resets
+======
+
+Each clock domain has its own active-low reset, asserted asynchronously and released through two
+flops in the domain. A reset of one domain leaves the others running. A core reset loses any
+search and empties the report FIFO, a control reset returns the registers to their reset values
+while a running search goes on, and a sample reset aborts a running search with error code 2.
+The memories keep their contents through every reset. *Acq interface*, section Resets, gives
+what each port does in each case.
+
+Floorplan
+=========
+
+The outline is a 4:1 rectangle with its long edges north and south, between the radio front end
+to the north and the DSP subsystem to the south. Ten macros stand in two rows flush with the
+north and south core edges, their pins facing the band between them. The north row holds ring
+memory 0 and bank 0 of lanes 0 to 3 (orientation R0). The south row holds ring memory 1 and bank
+1 of lanes 0 to 3 (orientation MX). The score store is placed in the band at the west end, flush
+with the west edge, between the two ring memories.
+
+::
+
+   north | ring mem 0 | bb | l0 bank0 | l1 bank0 | l2 bank0 | l3 bank0 |
+   band  | score mem  | aligner |  lane 0  |  lane 1  |  lane 2  |  lane 3  | AXI, peak | east pins
+         | capture, ring control, sequencer, NSSS | broadcast runs east along the band     |
+   south | ring mem 1 |    | l0 bank1 | l1 bank1 | ECO rpt | l2 bank1 | l3 bank1 |
+
+Each lane is a column between its two banks. The gaps between macros are at least 60 um wide
+and kept free of cells. The north gap between ring memory 0 and lane 0 bank 0 carries the
+baseband pins, and the south gap between lane 1 bank 1 and lane 2 bank 1 carries the report
+pins of the ECO revision. The report FIFO is placed near that gap, within reach of both edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - macro
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34 um
+   * - macro area
+     - 11 x 0.1501 mm2
+     - 1.651 mm2
+   * - standard cells
+     - about 31,000 cells with tie and hold cells
+     - about 0.78 mm2
+   * - core area
+     - (0.78 + 1.651) / 0.52
+     - about 4.68 mm2
+   * - core outline
+     - 4:1 at 52% utilization
+     - about 4.32 x 1.08 mm
+   * - macro row
+     - 5 x 784.48 + 4 x 60
+     - 4,162.4 um
+   * - band height
+     - 1.081 - 2 x 0.191
+     - about 0.70 mm
+   * - broadcast run
+     - aligner to the east end of lane 3
+     - about 3.4 mm in three hops of at most 1.13 mm
+
+Utilization is (standard cells + macros) / core area. The outline is fixed at RTL freeze from
+the synthesized cell area so that utilization is 52%, and the figures above come from the cell
+budget. The floorplan script stops when a macro row is wider than the core.
+
+Five lanes need 13 macros and a 52% outline of about 4.63 x 1.16 mm, whose row holds at most
+five macros. This floorplan supports four lanes only.
+
+The power grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps. The
+Metal5 straps cross the macros to reach their Metal4 supply pins. Signals are routed on Metal2
+to Metal5, and TopMetal2 is left to the chip. Static IR drop must stay within 2% per rail.
+
+Clocking and timing margins
+===========================
+
+The core clock enters at the west edge and is carried east along the band by a planned trunk,
+with macros and flops as leaves. The control clock reaches the AXI registers at the east end
+and the ``irq`` flop at the west end, and its tree is balanced to the core tree. Core and
+control clocks are timed together as related clocks (2:1), and a core event that the control
+side must see is held for at least two core cycles or kept sticky.
+
+A slow-corner stage has 8.696 ns less the 0.261 ns setup uncertainty, 5% OCV, a clock-to-Q of
+about 0.33 ns and the setup time, which leaves about 7.2 ns of logic and wire. The scan mux
+takes 0.18 ns of that.
+
+The macros set two margins.
+
+* Read. A read takes 6.4 to 6.6 ns from A_CLK to A_DOUT at the slow corner, which leaves about
+  1.3 ns at 115 MHz after OCV and uncertainty. Every A_DOUT bit is therefore captured by a flop
+  placed at its pin with no logic in front.
+* Hold. A_ADDR, A_DIN and A_BM need 0.9 to 1.05 ns of hold at the slow corner (0.35 to 0.41 ns
+  at the fast corner), against about 0.33 ns of clock-to-Q. The macro clock pins are clocked
+  early by at least 0.8 ns at the slow corner and 0.35 ns at the fast corner. The inputs have
+  about 5 ns to spare and can afford it, and the read path gains the same amount. Setup on
+  A_MEN and A_WEN must be rechecked with this skew.
