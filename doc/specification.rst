@@ -318,7 +318,8 @@ FFT16
 
 The transform is a streaming radix-2^2 single-path delay-feedback pipeline. Its input x[0..15]
 is the 16 mixed samples of one window. Every add is exact in 11 bits and R brings it back to 10
-bits. The sum of two 10-bit values lies in -1,024 to 1,022, so R never overflows.
+bits. A difference of two 10-bit values can reach +1,023, which R would round to +512, so every
+stage clamps its result to 511. This happens only after a saturated twiddle product.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +467,78 @@ signals generated from 3GPP TS 36.211, section 10.2.7, with noise, a carrier off
 clock drift. It compares the coherent gain at the true offset and the detection margin (peak
 over the largest other offset and over the mean) for the NPSS and the NSSS. The fixed-point
 gain must lie within 1 dB of the ideal one. You can repeat the comparison with
-``python3 model/word_lengths.py``.
+``python3 model/word_lengths.py`` (about 7 s). The figures below come from that command at 12 dB
+of input backoff. The noisy case has an SNR of -6 dB, a 250 Hz residual carrier and a 10 ppm
+sample clock. The NPSS margin leaves out two offsets on each side of the true one, and the NSSS
+margin is taken over the other 2,015 hypotheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Case
+     - Path
+     - Gain (dB)
+     - Over next (dB)
+     - Over mean (dB)
+   * - NPSS
+     - clean
+     - fixed point
+     - -0.23
+     - 8.21
+     - 20.59
+   * - NPSS
+     - clean
+     - floating point
+     - 0.00
+     - 7.95
+     - 20.77
+   * - NSSS
+     - clean
+     - fixed point
+     - -0.25
+     - 13.55
+     - 20.66
+   * - NSSS
+     - clean
+     - floating point
+     - 0.00
+     - 14.16
+     - 20.79
+   * - NPSS
+     - noisy
+     - fixed point
+     - -1.09
+     - 4.78
+     - 13.75
+   * - NPSS
+     - noisy
+     - floating point
+     - -0.49
+     - 5.20
+     - 14.35
+   * - NSSS
+     - noisy
+     - fixed point
+     - -1.17
+     - 5.14
+     - 14.26
+   * - NSSS
+     - noisy
+     - floating point
+     - -0.81
+     - 5.41
+     - 14.59
+
+The fixed-point path loses about 0.25 dB against floating point on a clean signal and about
+0.6 dB in noise, so the reference's word lengths (8-bit samples, 2-bit NCO amplitude, a rounded
+10-bit transform) hold for this correlator (Gunawardena, feasibility study, section 8.5).
+
+The same command checks two review findings. Without the per-symbol phase folded into the
+replica, the NPSS gain at the true offset falls to -29.0 dB (-4.6 dB without the 7.5 kHz shift as
+well), while the corrected fixed-point path reaches -0.25 dB. Over 256 frames at 10 ppm the
+accumulated peak loses 5.9 dB and moves from offset 12 to 15 with d = 0, and 0.5 dB with
+d = 0x000625.
 
 Peak search
 ===========

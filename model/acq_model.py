@@ -81,7 +81,8 @@ DEFAULT_CONFIG = {
 
 
 def round_half(value):
-    return (value + 1) >> 1
+    # A difference of +1023 after a saturated twiddle would round to +512, so clamp as the RTL does.
+    return np.minimum((value + 1) >> 1, 511)
 
 
 def saturate(value, low, high):
