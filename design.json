@@ -27,28 +27,85 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.696, "target_ns": 8.696},
-    {"port": "ctrl_clk", "period_ns": 17.392, "target_ns": 17.392},
-    {"port": "smp_clk", "period_ns": 130.208, "target_ns": 130.208}
+    {
+      "port": "core_clk",
+      "period_ns": 8.696,
+      "target_ns": 8.696
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 17.392,
+      "target_ns": 17.392
+    },
+    {
+      "port": "smp_clk",
+      "period_ns": 130.208,
+      "target_ns": 130.208
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ctrl_rst_n", "active": "low", "sync": false},
-    {"port": "smp_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "smp_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "acq_tb",
-    "files": ["tb/acq_tb.sv"],
+    "files": [
+      "tb/acq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=short",
+      "+test=nsss",
+      "+test=nsss_between",
+      "+test=drift",
+      "+test=core_reset",
+      "+test=sample_reset",
+      "+test=ctrl_reset",
+      "+test=fifo_full",
+      "+test=overrun",
+      "+test=axi_traffic",
+      "+test=limits"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/acq_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/acq.sdc"]},
-  "goal": {"figure": "bench_pass_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Gunawardena, Feasibility study for the implementation of GPS block processing techniques in FPGAs, section 8.5"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/acq.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Gunawardena, Feasibility study for the implementation of GPS block processing techniques in FPGAs, section 8.5"
+    ]
+  }
 }

@@ -1,0 +1,109 @@
+# Placement of acq
+
+source flow/load.tcl
+read_db $build/2_2_pdn.odb
+read_constraints
+check_constraints place
+source $::env(RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Spread the cells
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
+
+# Share each tie cell among at most eight pins that lie close together. Loads are taken in
+# serpentine order over bands of rows, and a group never spans two bands or a wide gap.
+proc share_tie_cells { cell port } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set band [expr { 20 * [$block getDbUnitsPerMicron] }]
+  set reach [expr { 50 * [$block getDbUnitsPerMicron] }]
+  set created 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $cell } {
+      continue
+    }
+    set net [[$inst findITerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getInst] ne $inst } {
+        set box [$iterm getBBox]
+        set row [expr { [$box yCenter] / $band }]
+        set x [expr { $row % 2 ? -[$box xCenter] : [$box xCenter] }]
+        lappend loads [list $row $x $iterm]
+      }
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set loads [lsort -integer -index 0 $loads]
+    set room [expr { $::env(TIE_FANOUT) - [llength [$net getBTerms]] }]
+    set loads [lrange $loads $room end]
+
+    # Cut the remaining loads into groups
+    set groups {}
+    set group {}
+    foreach load $loads {
+      lassign $load row x
+      if { [llength $group] == $::env(TIE_FANOUT) || ([llength $group] \
+        && ($row != $last_row || abs($x - $last_x) > $reach)) } {
+        lappend groups $group
+        set group {}
+      }
+      lappend group [lindex $load 2]
+      set last_row $row
+      set last_x $x
+    }
+    if { [llength $group] } {
+      lappend groups $group
+    }
+
+    # Move each group to a tie cell of its own at the group's centre
+    foreach group $groups {
+      set name "tie_${cell}_[incr created]"
+      set tie [odb::dbInst_create $block $master $name]
+      set tie_net [odb::dbNet_create $block $name]
+      [$tie findITerm $port] connect $tie_net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $tie_net
+        set box [$iterm getBBox]
+        incr sum_x [$box xCenter]
+        incr sum_y [$box yCenter]
+      }
+      $tie setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+      $tie setPlacementStatus PLACED
+    }
+  }
+  puts "flow: added $created $cell cells"
+}
+foreach tie [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
+  share_tie_cells {*}$tie
+}
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize and check
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+set reports $build/reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+tee -file $reports/place_summary.txt { report_worst_slack -max -digits 3 }
+tee -append -file $reports/place_summary.txt { report_tns -digits 3 }
+tee -append -file $reports/place_summary.txt { report_worst_slack -min -digits 3 }
+report_design_area
+
+# Write the placed design and a picture of it
+write_db $build/3_place.odb
+write_def $build/3_place.def
+puts "flow: wrote $build/3_place.odb"
+exec $::env(PYTHON_EXE) flow/layout_image.py $build/3_place.def $build/reports/place.png 1200 \
+  $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEF) >@ stdout

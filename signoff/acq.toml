@@ -1,0 +1,35 @@
+include = "signoff/acq.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "ctrl_clk"]]
+
+[files]
+synth = "build/acq/1_synth.v"
+odb = "build/acq/6_final.odb"
+gds = "build/acq/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq.sdc"]
+
+# The kit's own views: the flow platform's slow Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ctrl_rst_n", "smp_rst_n"]
+modes = ["func"]
+reason = "reset ports assert asynchronously and release through two-flop reset synchronizers"
