@@ -82,14 +82,14 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - The macro clock pins arrive early by at least 0.8 ns at the slow corner and 0.35 ns at
        the fast corner, and setup on A_MEN and A_WEN is rechecked.
      - sign-off timing after clock tree synthesis, setup and hold at both corners on every
-       macro pin
+       macro pin (not run yet, because the clock tree stage is not written)
    * - R9
      - Five lanes need 13 macros. Their 52% outline is about 4.63 mm wide, but a row of six
        macros needs about 5.0 mm, so the same scripts cannot place them.
      - medium
      - The claim was removed. Five lanes need their own arrangement, placed before they are
        chosen, and the floorplan script stops when a row is wider than the core.
-     - floorplan script row check (seen to fail on an overfull row)
+     - floorplan script row check (seen to fail on a 4,100 um core against a 4,162.4 um row)
    * - R10
      - The cell split added to 33,300 instead of 31,000 and left out about 1,570 macro tie-off
        cells. The stated minimum core width of 4.15 mm was below five macros and four 60 um
@@ -97,8 +97,9 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - medium
      - The split was corrected to 31,000 with tie and hold cells, the outline set to about
        4.32 x 1.08 mm with a minimum width of 4.17 mm, and tie cells are shared.
-     - first synthesis count, floorplan run
+     - first synthesis count (66,631 cells, which grew the outline to about 4.72 x 1.17 mm),
+       ``make place check``
 
-The bench runs ``ctrl_reset``, ``fifo_full`` and ``axi_traffic`` cover interface rules that no
-finding questioned: a control reset alone in mid-traffic, a full report FIFO and AXI accesses
-that meet core activity.
+The bench runs ``ctrl_reset``, ``fifo_full``, ``axi_traffic`` and ``limits`` cover rules that no
+finding questioned: a control reset alone in mid-traffic, a full report FIFO, AXI accesses that
+meet core activity, and saturated power and a search on noise alone.

@@ -203,7 +203,7 @@ Baseband input
 
 A sample is taken at every ``smp_clk`` edge at which ``bb_valid`` is high. You may offer one on
 every cycle. Four samples make a ring word, and the first sample after a sample reset starts a
-new word.
+new word. WRITE_INDEX counts on across a sample reset and returns to 0 only with a core reset.
 
 Report stream
 =============
@@ -286,7 +286,7 @@ ERROR word (type 4), written when a search or job stops on an error:
    * - 59:56
      - code (1 pass overrun, 2 sample reset, 3 NSSS overrun)
    * - 55:48
-     - pass n in which the error occurred
+     - passes completed when the error occurred
    * - 47:32
      - write_index at the error
 
@@ -393,7 +393,7 @@ SLVERR (2). Bits not listed read 0.
      - PASS_CYCLES
      - R
      - 0
-     - [31:0] cycles of the last completed pass
+     - [19:0] cycles of the last completed pass
    * - 0x0044
      - ERROR_CODE
      - R
@@ -423,8 +423,11 @@ SLVERR (2). Bits not listed read 0.
    * - 16
      - LAST_DETECT, the last search detected a lane
 
-Each register byte is written only when its strobe is set, and CTRL acts only when
-``axi_wstrb[0]`` is set. Set one command bit per write.
+Each register byte is written only when its strobe is set. A CTRL write with no command bit set,
+or with ``axi_wstrb[0]`` low, ends with OKAY and does nothing. STATUS (apart from CORE_IN_RESET),
+WRITE_INDEX, PASS_CYCLES and ERROR_CODE show core values registered one core cycle earlier, and
+they read 0 while the core is in reset. NSSS_BUSY includes NSSS jobs that are queued and not yet
+running.
 
 Memory windows
 --------------
@@ -458,14 +461,17 @@ Error responses
 An access ends with SLVERR and has no effect in these cases:
 
 * an unmapped address, or a bank window of a lane that does not exist
+* an address whose bits 1:0 are not zero
 * a write to a read-only register or to a window
+* a CTRL write with ``axi_wstrb[0]`` set and more than one command bit set
 * any command (ABORT included) or window read while CORE_IN_RESET is set
 * START while SEARCH_BUSY or NSSS_BUSY is set
-* NSSS_START while NSSS_BUSY is set or NSSS jobs are pending
-* a window read whose answer from the core is lost to a core reset
+* NSSS_START while NSSS_BUSY is set
+* a command or window read whose answer from the core is lost to a core reset
 
-A read that ends with SLVERR returns 0. Outside a core reset ABORT always ends with OKAY, and it
-has no effect when the block is idle.
+A read that ends with SLVERR returns 0. While CORE_IN_RESET is set, the SLVERR response comes
+within six ``ctrl_clk`` cycles of the address valid, as for a register access. Outside a core
+reset ABORT always ends with OKAY, and it has no effect when the block is idle.
 
 Interrupt
 =========
@@ -503,26 +509,37 @@ Where requests meet
    * - ring window read against sequencer read or ring write
      - The window read has the lowest priority and waits for a cycle with neither.
    * - bank window read against the lane's read-modify-write
-     - The window read waits for a cycle in which the lane does not use the bank. The lane's own
-       data is not disturbed.
+     - The window read waits for a cycle in which the lane does not use the bank. It takes four
+       core cycles inside the lane, or up to six when it meets a sum update. The lane's own data
+       is not disturbed, and the lane's clock runs for the read when the lane is idle.
    * - score window read against NSSS writes
      - The window read waits for a cycle in which the NSSS correlator does not use the store.
+       Scores are written one field at a time, so a read during a job can return a word in which
+       some fields are updated and others are not.
    * - any window read during a search or job
      - The value is the word stored in the cycle of the read, and its order against the running
        writes is free. The two halves of a word are separate reads and can come from different
        writes.
    * - START while busy
      - SLVERR, the running search goes on.
-   * - NSSS_START during an accumulation
-     - OKAY, the two jobs run after the current pass and before the next.
-   * - NSSS_START with NSSS busy or pending
+   * - NSSS_START during a search
+     - OKAY. The two jobs run while the sequencer waits for the next pass. When the command
+       comes during the last pass, they run after the peak search, and after the automatic jobs
+       of a detection.
+   * - NSSS_START with NSSS busy or queued
      - SLVERR, nothing changes.
    * - ABORT during a search or job
-     - OKAY, the search or job stops at once without a report word.
+     - OKAY. The sequencer stops at once and an ERROR word still waiting for the FIFO is
+       dropped. A peak search or NSSS scoring already under way is not stopped, so its report
+       words and its DETECTION or NSSS_DONE event can still follow the ABORT. SEARCH_DONE is
+       not set for an aborted search.
    * - configuration written during a search
      - The register takes the value and reads it back, but the running search keeps the values
-       latched at START (NSSS_BASE and NSSS_FWORD at NSSS_START). The next START uses it.
-   * - FIFO full with rpt_ready low
+       latched at START. START latches CONFIG, FRAMES, WINDOW_START, WINDOW_LENGTH,
+       FRAME_ADVANCE, POWER_SHIFT, THRESHOLD, NSSS_DISTANCE, NSSS_SHIFT and the NCO words.
+       NSSS_START latches NSSS_BASE and NSSS_FWORD, and also NSSS_DISTANCE and NSSS_SHIFT when
+       no search is running.
+   * - FIFO full with ``rpt_ready`` low
      - Every producer waits and no word is dropped. A search waiting on the FIFO stays busy.
    * - read and write presented together
      - When the slave is idle, the read is taken first and the write waits.
@@ -555,31 +572,40 @@ reset. In test mode the synchronizers are bypassed and the reset ports drive the
        word. The memories keep their contents.
      - ``rpt_valid`` low. CORE_IN_RESET is set two control cycles after the core enters reset
        and clears two control cycles after the core leaves it. While it is set, commands and
-       window reads end with SLVERR at once, and register accesses work normally. Samples keep
+       window reads end with SLVERR, and register accesses work normally. Samples keep
        arriving but are not written.
    * - ctrl_rst_n
      - Registers to their reset values, IRQ_STATUS 0, ``irq`` low, every AXI ready and valid
        low. A transaction in progress is lost without a response.
      - A running search goes on with its latched configuration and its report words appear.
-       Its events set IRQ_STATUS once the control domain is out of reset, and events during the
-       reset are lost.
+       Its events set IRQ_STATUS once the control domain is out of reset, and events raised
+       during the reset are lost.
    * - smp_rst_n
      - Capture stops and a partial word is dropped. Packing restarts at sample 0 of a new word.
      - SAMPLE_IN_RESET is set. A running search or job stops with ERROR code 2. The core
-       ignores the capture toggle while the reset lasts and until it has sampled the toggle
-       again after the release.
+       ignores the capture toggle while it sees the sample domain in reset, so the toggle
+       cleared by the reset never writes a word.
 
-After a core reset the capture toggle is taken only once its synchronizer has refilled (two
+Commands and window reads reach the core through one four-phase request and acknowledge. The
+core serves a request only after it has seen the request low, so a request that is still high
+when the core leaves reset is never carried out. An access that is waiting for the core when
+the core enters reset therefore ends with SLVERR and has no lasting effect. A command that was
+answered with OKAY just before a core reset may still be lost with the core state, so read
+STATUS after a core reset to find out whether a search is running.
+
+Keep ``core_rst_n`` low for at least one ``ctrl_clk`` period. A shorter pulse can pass between
+two control edges unseen, and an access that was waiting for the core then never completes.
+
+After a core reset the capture toggle is taken only once its synchronizer has refilled (four
 core cycles after the core leaves reset), so no stale word is written. Samples that arrive
 during a core reset are lost, and the ring restarts at index 0.
 
-Note that a command written before CORE_IN_RESET is seen, in the two control cycles after the
-core reset asserts, ends with OKAY and is lost with the core state. Read STATUS after a core
-reset to find out whether a search is running.
-
 After a sample reset, offer the first sample from the third ``smp_clk`` edge after
-``smp_rst_n`` rises. Samples offered earlier meet the domain still in reset and are ignored.
+``smp_rst_n`` rises. Samples offered on the first two edges meet the domain still in reset and
+are ignored.
 
 After a control reset, the AXI readys can rise from the second ``ctrl_clk`` edge after
 ``ctrl_rst_n`` rises. A master that holds its valid signals through the reset is served
-normally once the domain is out of reset.
+normally once the domain is out of reset. The copy of the core reset state restarts with the
+control domain and shows the core in reset for the first two control cycles after the release.
+The first access reaches the register file only after that, so no access sees it.

@@ -9,7 +9,7 @@ the peaks to the modem DSP. After a detection it scores the 2,016 NSSS hypothese
 found, which gives you the physical cell identity and the frame timing.
 
 The block is one flat level in IHP SG13G2. The core runs at 115 MHz (period 8.696 ns), the
-control interface at 57.5 MHz and the sample input at 7.68 MHz. It contains about 31,000
+control interface at 57.5 MHz and the sample input at 7.68 MHz. It contains about 74,000 placed
 standard cells and eleven RM_IHPSG13_1P_512x64_c2_bm_bist macros. The correlator follows the
 block-processing structure of Gunawardena, Feasibility study for the implementation of GPS
 block processing techniques in FPGAs, section 8.5, with its word lengths (8-bit samples, a
@@ -45,16 +45,18 @@ Capture and ring
 The sample domain registers ``bb_i``, ``bb_q`` and ``bb_valid`` and packs four valid samples
 into a 64-bit word. Sample j of a word (j = 0 to 3, oldest first) is placed at bits
 [16j+15:16j] with I in the low byte. Each full word is held and ``capture_toggle`` changes.
-The core synchronizes the toggle through two flops and then takes the held word, which stays
-stable for at least four sample clocks around the toggle change. Samples may arrive on every
+The core synchronizes the toggle through two flops, delays it one more cycle to line it up with
+the synchronized sample reset state, and then takes the held word, which stays stable for at
+least four sample clocks around the toggle change. Samples may arrive on every
 ``smp_clk`` cycle, so a testbench can fill the ring at 7.68 Msps. In the modem they arrive at
 240 ksps, one in 32 sample clocks.
 
-The core counts samples in the 16-bit ``write_index`` (0 after a core reset, +4 for every word
-written). A sample with absolute index n is stored at ring sample address n[11:0]. The word
-address is n[11:2], of which bit 11 of the index selects ``u_ring_mem0`` or ``u_ring_mem1`` and
-n[10:2] is the macro address. Ring writes take any cycle in which the sequencer does not read.
-A pass reads at most five words in 16 cycles, so writes never fall behind.
+The core counts samples in the 16-bit ``write_index``, which is 0 after a core reset and grows
+by 4 with every word written. A sample reset does not change it. A sample with absolute index n
+is stored at ring sample address n[11:0]. The word address is n[11:2], of which bit 11 of the
+index selects ``u_ring_mem0`` or ``u_ring_mem1`` and n[10:2] is the macro address. Ring writes
+take any cycle in which the sequencer does not read. A pass reads at most five words in 16
+cycles, so writes never fall behind.
 
 Search pass
 ===========
@@ -139,27 +141,31 @@ the order l = 0 to 10, m = 0 to 15. The last sample of an offset is a + 239.
 Pass schedule and frame advance
 -------------------------------
 
-START latches the whole configuration into the core (window, frames, frame advance, NCO words,
-POWER_SHIFT, THRESHOLD, NSSS_DISTANCE, NSSS_SHIFT, NSSS_AUTO). Writes made later never change a
-running search. A search of FRAMES + 1 frames is made of passes n = 0 to FRAMES, and pass n
-covers the offsets t = 0 to W - 1 with subframe starts a = start_n + t. The window length W is
-clamped to 64 to 2,400 at START.
+START latches the search configuration into the core, and later writes do not change a running
+search. *Acq interface*, section Where requests meet, lists which registers START and NSSS_START
+latch. A search of FRAMES + 1 frames is made of passes n = 0 to FRAMES, and pass n covers the
+offsets t = 0 to W - 1 with subframe starts a = start_n + t. The window length W is clamped to
+64 to 2,400 at START.
 
 The pass start follows the frame period with a signed correction d (register FRAME_ADVANCE, 24
 bits with 16 fractional bits, so up to 128 samples a frame either way)::
 
    start_n = t0 + ((n * (2400 * 65536 + d) + 32768) >> 16)   mod 2^16
 
-The product is exact (at least 40 bits). You need d because the modem's sample clock is not
-exact. An error of 10 ppm moves the NPSS by 2,400 x 10^-5 x 256 = 6.1 samples over 256 frames,
-so without a correction the accumulated peak is spread over about six offsets. For a sample
-clock that runs fast by e, set d = 2,400 x e x 65,536 (10 ppm gives d = +1,573).
+The sequencer forms this sum step by step. A 16-bit frame base starts at t0 and grows by 2,400
+each pass, and a 32-bit sum starts at 32,768 and grows by d (sign-extended). Pass n starts at the
+frame base plus bits 31:16 of the sum, which equals the formula exactly modulo 2^16.
+
+You need d because the modem's sample clock is not exact. An error of 10 ppm moves the NPSS by
+2,400 x 10^-5 x 256 = 6.1 samples over 256 frames, so without a correction the accumulated peak
+is spread over about six offsets. For a sample clock that runs fast by e, set d = 2,400 x e x
+65,536 (10 ppm gives d = +1,573).
 
 Pass n begins once the ring holds sample start_n + W + 238, which is the last sample of its
 last offset. The test is a signed 16-bit compare, ``write_index - (start_n + W + 239) >= 0``.
 Streaming then runs without a gap between windows or offsets, so a pass takes exactly 176 x W
-cycles from its first ring read to its last (PASS_CYCLES). A full pass takes 422,400 cycles,
-which is 3.67 ms of each 10 ms frame.
+cycles from its first ring read to its last (register PASS_CYCLES). A full pass takes 422,400
+cycles, which is 3.67 ms of each 10 ms frame.
 
 The sums are indexed by t, not by absolute sample. In the first pass of a search each lane
 writes the power of offset t into sum t, and every later pass adds to it. Peak tracking runs
@@ -196,17 +202,18 @@ lane in cycle R+5.
      - aligner (sample select, tags, absolute index)
      - east of the score store
    * - R+3
-     - broadcast stage 1
+     - broadcast stage 1, one register for all lanes
      - band, east of the aligner
    * - R+4
-     - broadcast stage 2, one copy per lane
-     - along the band, one for each lane
+     - broadcast stage 2, one copy for each lane
+     - on the way to its lane
    * - R+5
      - lane input register
      - inside each lane
 
-Lanes near the ring take their copy later in the chain through equalizing flops, so every lane
-sees the same latency. The stage-2 copies are kept apart in synthesis (``(* keep *)``).
+Every lane takes its own stage-2 copy from the single stage-1 register, so all lanes see the same
+latency. The copies carry ``(* keep *)`` on the register and its process, because synthesis
+would otherwise merge them into one.
 
 The broadcast bus (``acq_pkg::sample_t``) carries these fields in this order:
 
@@ -246,9 +253,6 @@ The broadcast bus (``acq_pkg::sample_t``) carries these fields in this order:
    * - final_sample
      - 1
      - last sample of the pass or of the candidate job
-
-No lane adds into its sums or peak tracking while ``job`` is set, so an NSSS job between two
-passes leaves the sums untouched.
 
 Correlation lane
 ================
@@ -398,7 +402,15 @@ registered in front of it. After the last product of the offset::
 
    Pw = sat((Cr^2 + Ci^2) >> POWER_SHIFT, 0, 4095)
 
-The square sum is exact in 48 bits and POWER_SHIFT is 0 to 63.
+The square sum is exact in 48 bits and POWER_SHIFT is 0 to 63. The squarer works by shift and
+add, one bit of each component a cycle, and always runs its full schedule of 24 multiply and 63
+shift steps, so its latency is a fixed 89 cycles whatever the shift. A result is needed only once
+every 176 cycles, and the iterative squarer saves about 2,000 cells a lane against a pipelined
+one.
+
+NSSS job samples pass through every lane and the coherent sum still runs on them, but no lane
+squares, stores or tracks a job offset. An NSSS job between two passes therefore leaves the
+sums untouched.
 
 Sums and their storage
 ----------------------
@@ -417,7 +429,34 @@ Peak tracking
 
 In the last pass each lane forms the new sum S_t and updates three values. When S_t is greater
 than the peak (strictly), the peak becomes S_t and peak_t becomes t, so a tie keeps the lowest
-t. The 32-bit total adds every S_t. All three are cleared at the start of the last pass.
+t. The 32-bit total adds every S_t. All three restart with offset 0 of the last pass.
+
+Lane latency
+------------
+
+Cycles are counted from R, the ring read of the sample concerned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - lane input register
+     - R+5
+   * - mixer output
+     - R+7
+   * - FFT output position p of a window whose first sample is read at R
+     - R+29+p
+   * - coherent sum complete, R being the read of the offset's last sample
+     - R+32
+   * - power ready
+     - R+121
+   * - sum read from the bank
+     - R+122
+   * - sum written to the bank
+     - R+125
+   * - ``result_valid`` to the peak search (last offset of the last pass)
+     - R+126
 
 Word lengths
 ------------
@@ -548,9 +587,9 @@ threshold (register THRESHOLD, the peak-to-mean ratio times 16)::
 
    above_k = 16 * W * peak_k > THRESHOLD * total_k      exact, at least 40 bits
 
-The detected lane is the lane with above_k set and the largest peak, and a tie goes to the lowest
-lane. Its subframe start in the last pass, base = start_last + peak_t (mod 2^16), and its NCO
-word are kept for the NSSS jobs.
+A lane whose two sides are exactly equal is not above. The detected lane is the lane with
+above_k set and the largest peak, and a tie goes to the lowest lane. Its subframe start in the
+last pass, base = start_last + peak_t (mod 2^16), and its NCO word are kept for the NSSS jobs.
 
 NSSS correlation
 ================
@@ -567,9 +606,9 @@ subframes::
 
 A candidate is one job, which starts once sample c + 239 is in the ring. The jobs run after the
 peak search when NSSS_AUTO is set and a lane was detected, using base and the detected lane's
-NCO word. NSSS_START runs them from NSSS_BASE with NSSS_FWORD instead. Given during an
-accumulation, it runs the two jobs after the current pass and before the next. Jobs never run
-during a pass.
+NCO word. NSSS_START runs them with base = NSSS_BASE and the NCO word NSSS_FWORD instead, at
+once when the block is idle. *Acq interface*, section Where requests meet, gives when they run
+for a command given during a search. Jobs never run during a pass.
 
 For each root r = 0 to 125 (u = r + 3), the sequencer streams the candidate's 176 samples
 (the windows above with a = c) through lane 0 with the job flag set. A candidate takes
@@ -617,10 +656,11 @@ Hypotheses and scores
 
 Hypothesis h = 16 r + 4 q + f (0 to 2,015) names root r, scrambling q and ramp f. Its score is
 placed in word h / 4 = 4 r + q of ``u_score_mem`` at bits [16 f + 15 : 16 f], so 504 words are
-used. Candidate 0 writes whole words. Candidate 1 reads each word, keeps the larger score of
-each field and writes it back, so the store ends with the better score of the two candidates
-for every hypothesis. The best hypothesis of each candidate alone (largest score, lowest h on a
-tie) is reported in an NSSS word after that candidate's job.
+used. Every score is written into its own field under the bit mask. Candidate 0 writes the score
+in the cycle after it is ready. Candidate 1 reads the word then and writes the larger of the
+stored and the new score two cycles later, so the store ends with the better score of the two
+candidates for every hypothesis. The best hypothesis of each candidate alone (largest score,
+lowest h on a tie) is reported in an NSSS word after that candidate's job.
 
 The hypothesis gives you the cell identity and the frame timing::
 
@@ -641,33 +681,57 @@ A search or job stops with an ERROR word in three cases, and the block returns t
      - pass overrun. A ring write of highest sample index w overwrites a sample that the pass
        still needs, signed16(w - 4096 - oldest) >= 0 with oldest = start_n + t (current offset).
    * - 2
-     - sample reset. The sample domain was in reset while a search or job ran, or its toggles
-       were still being ignored after the reset.
+     - sample reset. The core saw the sample domain in reset, or lost a sample to it, while a
+       search or job was under way.
    * - 3
      - NSSS overrun. The same test as code 1 with oldest = c.
 
-ABORT stops a search or job at once without a report word.
+The overrun test runs while the sequencer waits for the ring and while it streams. A window
+start that the ring has already overwritten therefore stops the search with code 1 at the next
+ring write.
+
+A sample reset is reported as soon as the search is in a state that uses the ring: while a pass
+or job is being prepared, waits for the ring or streams. START given while the sample domain is
+in reset gives code 2 at once. A sample reset during the peak search or during the drain of an
+NSSS job is reported when the next pass or job begins, and not at all when the search ends
+there.
+
+ABORT returns the sequencer to idle at once. What it does to words and events already on their
+way is given in *Acq interface*, section Where requests meet.
 
 Clock gating
 ============
 
 Every unit that idles runs on its own gated clock from ``acq_clock_gate``, which wraps the
-kit's ``sg13g2_slgcp_1``. Test mode forces every gate on through its SCE pin.
+kit's ``sg13g2_slgcp_1``. Test mode forces every gate on through its SCE pin. The block has 11
+gates.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
+     - Gates
      - Clock enabled
    * - each lane (with its banks)
-     - from START until the peak search ends, during NSSS jobs and their drain, and for a window
-       read of its banks
+     - 1
+     - while a search runs (START to the end of the peak search) or an NSSS job streams or
+       drains, for 63 cycles after that, and for a window read of its banks
    * - NSSS correlator (with the score store)
-     - during NSSS jobs and for a window read of the score store
+     - 1
+     - during NSSS jobs, while a root, score, store write or report is in flight, and for a
+       window read of the score store
+   * - NSSS accumulator groups
+     - 4
+     - below the NSSS gate, each only in the cycle in which an element of its group arrives
+   * - NSSS root snapshot
+     - 1
+     - below the NSSS gate, in the cycle after the last element of a root
    * - peak search
-     - during the peak search
+     - 1
+     - from the peak start or the first lane result until the last report word is accepted
 
-Capture, the ring write path, the AXI slave and the report FIFO run ungated.
+The 63-cycle tail lets samples already in flight leave the lanes before their clocks stop.
+Capture, the ring, the sequencer, the AXI slave and the report FIFO run ungated.
 
 Resets
 ======
@@ -687,7 +751,7 @@ to the north and the DSP subsystem to the south. Ten macros stand in two rows fl
 north and south core edges, their pins facing the band between them. The north row holds ring
 memory 0 and bank 0 of lanes 0 to 3 (orientation R0). The south row holds ring memory 1 and bank
 1 of lanes 0 to 3 (orientation MX). The score store is placed in the band at the west end, flush
-with the west edge, between the two ring memories.
+with the west edge and centred between the two ring memories.
 
 ::
 
@@ -696,59 +760,142 @@ with the west edge, between the two ring memories.
          | capture, ring control, sequencer, NSSS | broadcast runs east along the band     |
    south | ring mem 1 |    | l0 bank1 | l1 bank1 | ECO rpt | l2 bank1 | l3 bank1 |
 
-Each lane is a column between its two banks. The gaps between macros are at least 60 um wide
-and kept free of cells. The north gap between ring memory 0 and lane 0 bank 0 carries the
-baseband pins, and the south gap between lane 1 bank 1 and lane 2 bank 1 carries the report
-pins of the ECO revision. The report FIFO is placed near that gap, within reach of both edges.
+The two rows share five columns spread evenly over the core width, and each lane is a column
+between its two banks. The floorplan script stops when a row of macros and 60 um gaps is wider
+than the core. Every gap between macros of a row is blocked for the height of the row, and a
+10 um halo round each macro is kept free of cells. The placement rows are cut under the macros
+and halos, and the short rows left in the gaps are removed.
+
+The flow finds every macro by its master and its instance path, and it places every pin from
+``flow/pins.cfg``. Each group of pins is spread evenly over the span between two macros, 5 um
+clear of each, and the script stops when pins would come closer than two tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and span
+     - Pins
+     - Layers
+   * - north, between ring memory 0 and lane 0 bank 0 (west third)
+     - ``bb_valid``, ``bb_i``, ``bb_q`` (17)
+     - Metal2 and Metal4 in turn
+   * - east, across the band between the lane 3 banks
+     - report stream and AXI4-Lite (180)
+     - Metal3
+   * - west, between the score store and ring memory 0
+     - clocks, resets, ``irq`` (7)
+     - Metal3
+   * - west, between ring memory 1 and the score store
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (18)
+     - Metal3
+
+The south gap between lane 1 bank 1 and lane 2 bank 1 lies in the middle third of the south
+edge and is kept for the report pins of the ECO revision. The report FIFO is placed near that
+gap, within reach of both edges.
+
+Sizes
+-----
+
+The plan sized the outline from a cell budget of about 31,000 cells. The first synthesis gave
+66,631 logic cells without buffers and tie cells (57,092 logic cells, 9,528 flops and 11 clock
+gates), 2.1 times the budget, and 136,987 cells with the 70,354 buffers that ABC adds and the
+floorplan removes. At 52% utilization the core therefore grows from the plan's 4.32 x 1.08 mm to
+about 4.72 x 1.17 mm. A fifth lane would take the count further from the budget and needs two
+more macros, which this floorplan cannot place (a row of six macros needs about 5.0 mm), so
+``LANES`` stays at 4.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Derivation
-     - Value
+     - Plan
+     - As built
    * - macro
      - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34 um
      - 784.48 x 191.34 um
    * - macro area
      - 11 x 0.1501 mm2
      - 1.651 mm2
+     - 1.651 mm2
    * - standard cells
-     - about 31,000 cells with tie and hold cells
-     - about 0.78 mm2
+     - budget, then placed cells with tie cells and repair buffers
+     - about 31,000, 0.78 mm2
+     - 74,144, 1.206 mm2
    * - core area
-     - (0.78 + 1.651) / 0.52
+     - (cells + macros) / 0.52
      - about 4.68 mm2
+     - about 5.49 mm2
    * - core outline
-     - 4:1 at 52% utilization
+     - 4:1, set on the site and row grid
      - about 4.32 x 1.08 mm
-   * - macro row
+     - 4,719.84 x 1,166.58 um (set 4,720 x 1,165 um)
+   * - die
+     - core plus a 10 um margin, rounded up to the grid (10.08 um across, 11.34 um up)
+     - not given
+     - 4,740.00 x 1,189.26 um
+   * - minimum row
      - 5 x 784.48 + 4 x 60
      - 4,162.4 um
+     - 4,162.4 um
+   * - gap between macros
+     - (core width - 5 x 784.48) / 4, on the site grid
+     - at least 60 um
+     - 199.04 to 199.52 um
    * - band height
-     - 1.081 - 2 x 0.191
+     - core height - 2 x 191.34
      - about 0.70 mm
+     - 783.9 um
    * - broadcast run
-     - aligner to the east end of lane 3
+     - from the aligner east of the score store to the east end of lane 3
      - about 3.4 mm in three hops of at most 1.13 mm
+     - about 3.9 mm in three hops of at most 1.3 mm
+   * - utilization
+     - (standard cells + macros) / core area, placed
+     - 52%
+     - 51.9%
 
-Utilization is (standard cells + macros) / core area. The outline is fixed at RTL freeze from
-the synthesized cell area so that utilization is 52%, and the figures above come from the cell
-budget. The floorplan script stops when a macro row is wider than the core.
+The height is a whole number of placement rows below the north macros plus the macro height,
+because 191.34 um is not a whole number of rows. The utilization comes from ``make place check``
+(``flow/check_floorplan.py``), which accepts 48% to 56%.
 
-Five lanes need 13 macros and a 52% outline of about 4.63 x 1.16 mm, whose row holds at most
-five macros. This floorplan supports four lanes only.
+Power grid
+----------
 
-The power grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps. The
-Metal5 straps cross the macros to reach their Metal4 supply pins. Signals are routed on Metal2
-to Metal5, and TopMetal2 is left to the chip. Static IR drop must stay within 2% per rail.
+The grid uses two supplies, VDD and VSS, and the macro array supply is connected to VDD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Where
+   * - Metal1
+     - 0.44 um rails along the cell rows
+     - standard-cell rows
+   * - Metal5
+     - 2.2 um horizontal straps, 18 um pitch, offset 4 um
+     - over the macros only, connected to their Metal4 supply pins
+   * - TopMetal1
+     - 4.0 um vertical straps, 80 um pitch, offset 20 um, extended to the die edge
+     - whole block, the block's supply pins
+
+The rails reach the TopMetal1 straps through via stacks, and the Metal5 straps connect to
+TopMetal1 where they cross. Metal5 straps across the rows were tried first, but they blocked the
+via stacks of the rails near them (PDN-0179), so Metal5 is kept to the macros. The power grid
+script stops on any supply pin or strap that does not reach the block's pins. Signals are
+routed on Metal2 to Metal5, and TopMetal2 is left to the chip. Static IR drop must stay within
+2% per rail, which has not been analysed yet.
 
 Clocking and timing margins
 ===========================
 
-The core clock enters at the west edge and is carried east along the band by a planned trunk,
-with macros and flops as leaves. The control clock reaches the AXI registers at the east end
-and the ``irq`` flop at the west end, and its tree is balanced to the core tree. Core and
+The core clock is to enter at the west edge and be carried east along the band by a planned
+trunk, with macros and flops as leaves. The clock tree stage is not written yet, so what this
+section says about the trees and the macro clock advance is the plan, and placement is timed with
+ideal clocks. The control clock reaches the AXI registers at the east end and
+the ``irq`` flop at the west end, and its tree is to be balanced to the core tree. Core and
 control clocks are timed together as related clocks (2:1), and a core event that the control
 side must see is held for at least two core cycles or kept sticky.
 
@@ -766,3 +913,32 @@ The macros set two margins.
   early by at least 0.8 ns at the slow corner and 0.35 ns at the fast corner. The inputs have
   about 5 ns to spare and can afford it, and the read path gains the same amount. Setup on
   A_MEN and A_WEN must be rechecked with this skew.
+
+Synthesis maps every adder to a Han-Carlson prefix tree, because the default carry chain
+ripples and left the lane total add 0.31 ns short. The placed slow-corner figures before and
+after the change are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed, slow corner, ideal clocks
+     - Carry chain (run place-2)
+     - Han-Carlson (run place-3)
+   * - setup WNS
+     - -0.280 ns
+     - +0.007 ns
+   * - setup TNS
+     - -1.890 ns
+     - 0.000 ns
+   * - hold WNS
+     - -0.682 ns
+     - -0.689 ns
+   * - placed cells
+     - 74,200
+     - 74,144
+   * - utilization
+     - 51.8%
+     - 51.9%
+
+The worst hold misses are at macro data inputs (A_DIN of ring memory 0), which the macro
+clock advance is meant to remove. They stay open until the clock tree stage exists.

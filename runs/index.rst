@@ -1,0 +1,52 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow corner
+(slow_1p08V_125C, 5% derates, 3% setup uncertainty) with ideal clocks until the clock tree is
+built. Area is the standard-cell area after placement. Hold before the clock tree is not
+meaningful for the macros, whose clock is made early by design in the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - place-1
+     - f330dbc (RTL), flow before 38797ab
+     - placement
+     - -0.312
+     - -0.586
+     - -0.683
+     - not routed
+     - not routed
+     - 1.199
+     - :doc:`place-1`
+   * - place-2
+     - f330dbc (RTL), flow before 38797ab
+     - placement
+     - -0.280
+     - -1.890
+     - -0.682
+     - not routed
+     - not routed
+     - 1.201
+     - :doc:`place-1`
+   * - place-3
+     - 38797ab
+     - placement
+     - +0.007
+     - 0.000
+     - -0.689
+     - not routed
+     - not routed
+     - 1.206
+     - :doc:`place-3`
