@@ -8,8 +8,58 @@ source $::env(RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Fix every flop that captures a macro output next to its pin during global placement. The read
+# takes 6.5 ns of the 8.7 ns cycle and the macro clock runs early, so the wire must stay short,
+# and the placer would otherwise pull these flops towards their loads.
+set block [ord::get_db_block]
+set capture_gap [expr { round(($::env(MACRO_HALO) + 2.0) * [$block getDbUnitsPerMicron]) }]
+set captured 0
+set capture_flops {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $::env(MACRO) } {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  set macro_middle [expr { ([$macro_box yMin] + [$macro_box yMax]) / 2 }]
+  foreach iterm [$inst getITerms] {
+    if { ![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [set net [$iterm getNet]] eq "NULL" } {
+      continue
+    }
+    set sinks {}
+    foreach load [$net getITerms] {
+      if { $load ne $iterm && [$load isInputSignal] } {
+        lappend sinks $load
+      }
+    }
+    if { [llength $sinks] == 0 } {
+      continue
+    }
+    if { [llength $sinks] != 1 || [[[lindex $sinks 0] getMTerm] getName] ne "D" } {
+      error "[$inst getName]/[[$iterm getMTerm] getName] drives more than one capture flop"
+    }
+    set flop [[lindex $sinks 0] getInst]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$flop getMaster] getWidth] / 2 }]
+    if { [$pin_box yMin] < $macro_middle } {
+      set flop_y [expr { [$macro_box yMin] - $capture_gap - [[$flop getMaster] getHeight] }]
+    } else {
+      set flop_y [expr { [$macro_box yMax] + $capture_gap }]
+    }
+    $flop setLocation $pin_x $flop_y
+    $flop setPlacementStatus FIRM
+    lappend capture_flops $flop
+    incr captured
+  }
+}
+puts "flow: moved $captured macro capture flops to their pins"
+
 # Spread the cells
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
+
+# Let legalization move the capture flops again
+foreach flop $capture_flops {
+  $flop setPlacementStatus PLACED
+}
 
 # Share each tie cell among at most eight pins that lie close together. Loads are taken in
 # serpentine order over bands of rows, and a group never spans two bands or a wide gap.

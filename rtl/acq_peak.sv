@@ -30,6 +30,7 @@ module acq_peak
   typedef enum logic [2:0] {
     IDLE,
     WAIT,
+    LOAD,
     MEASURE,
     LANE_WORD,
     DETECT_WORD
@@ -86,9 +87,13 @@ module acq_peak
   assign bit_index = 4'd11 - bit_step;
   assign length_bit = window_length[bit_index];
   assign threshold_bit = (bit_index < 4'd8) && threshold[bit_index[2:0]];
+  // Register the selected lane's operands, because the lanes lie across the whole die.
+  logic [19:0] operand_peak;
+  logic [31:0] operand_total;
+
   assign next_difference = (difference <<< 1)
-                         + (length_bit ? {17'd0, peak, 4'd0} : 41'sd0)
-                         - (threshold_bit ? {9'd0, total} : 41'sd0);
+                         + (length_bit ? {17'd0, operand_peak, 4'd0} : 41'sd0)
+                         - (threshold_bit ? {9'd0, operand_total} : 41'sd0);
   assign above = !difference[40] && (difference != 41'sd0);
 
   // Search sequence
@@ -107,6 +112,8 @@ module acq_peak
       lane <= '0;
       bit_step <= '0;
       difference <= '0;
+      operand_peak <= '0;
+      operand_total <= '0;
       detected <= 1'b0;
       best_peak <= '0;
       best_peak_t <= '0;
@@ -133,8 +140,14 @@ module acq_peak
             lane <= '0;
             bit_step <= '0;
             difference <= '0;
-            state <= MEASURE;
+            state <= LOAD;
           end
+        end
+
+        LOAD: begin
+          operand_peak <= peak;
+          operand_total <= total;
+          state <= MEASURE;
         end
 
         MEASURE: begin
@@ -167,7 +180,7 @@ module acq_peak
               lane <= lane + 3'd1;
               bit_step <= '0;
               difference <= '0;
-              state <= MEASURE;
+              state <= LOAD;
             end
           end
         end
