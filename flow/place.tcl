@@ -86,6 +86,19 @@ proc share_tie_cells { cell port } {
     set loads [lsort -integer -index 1 $loads]
     set loads [lsort -integer -index 0 $loads]
     set room [expr { $::env(TIE_FANOUT) - [llength [$net getBTerms]] }]
+
+    # Keep the first loads on this cell and move it to their centre
+    set kept [lrange $loads 0 [expr { $room - 1 }]]
+    if { [llength $kept] } {
+      set sum_x 0
+      set sum_y 0
+      foreach load $kept {
+        set box [[lindex $load 2] getBBox]
+        incr sum_x [$box xCenter]
+        incr sum_y [$box yCenter]
+      }
+      $inst setLocation [expr { $sum_x / [llength $kept] }] [expr { $sum_y / [llength $kept] }]
+    }
     set loads [lrange $loads $room end]
 
     # Cut the remaining loads into groups

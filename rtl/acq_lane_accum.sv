@@ -153,6 +153,26 @@ module acq_lane_accum (
 
   assign win_data = window_bank ? bank1_capture : bank0_capture;
 
+  // Copy the new sum away from the macro inputs' fanout before tracking it
+  logic [19:0] tracked_sum;
+  logic [11:0] tracked_offset;
+  logic        track_valid;
+  logic        track_final;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracked_sum <= 20'd0;
+      tracked_offset <= 12'd0;
+      track_valid <= 1'b0;
+      track_final <= 1'b0;
+    end else begin
+      tracked_sum <= write_sum;
+      tracked_offset <= offset;
+      track_valid <= write_issued && last_frame;
+      track_final <= write_issued && last_frame && final_offset;
+    end
+  end
+
   // track peak and total in the last frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,18 +181,18 @@ module acq_lane_accum (
       total <= 32'd0;
       result_valid <= 1'b0;
     end else begin
-      result_valid <= write_issued && last_frame && final_offset;
-      if (write_issued && last_frame) begin
-        if (offset == 12'd0) begin
-          peak <= write_sum;
+      result_valid <= track_final;
+      if (track_valid) begin
+        if (tracked_offset == 12'd0) begin
+          peak <= tracked_sum;
           peak_t <= 12'd0;
-          total <= 32'(write_sum);
+          total <= 32'(tracked_sum);
         end else begin
-          if (write_sum > peak) begin
-            peak <= write_sum;
-            peak_t <= offset;
+          if (tracked_sum > peak) begin
+            peak <= tracked_sum;
+            peak_t <= tracked_offset;
           end
-          total <= total + 32'(write_sum);
+          total <= total + 32'(tracked_sum);
         end
       end
     end
