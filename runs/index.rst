@@ -50,3 +50,33 @@ meaningful for the macros, whose clock is made early by design in the tree.
      - not routed
      - 1.206
      - :doc:`place-3`
+   * - place-4
+     - 1a08b75 with the capture-flop step of 3773ad1
+     - placement
+     - -0.373
+     - -1.706
+     - -0.672
+     - not routed
+     - not routed
+     - 1.201
+     - :doc:`place-4`
+   * - place-5
+     - 3773ad1
+     - placement
+     - -0.125
+     - -0.140
+     - -0.674
+     - not routed
+     - not routed
+     - 1.205
+     - :doc:`place-4`
+   * - place-6
+     - 4ea9b87
+     - placement
+     - +0.032
+     - 0.000
+     - -0.675
+     - not routed
+     - not routed
+     - 1.219
+     - :doc:`place-4`
