@@ -8,12 +8,12 @@ import time
 THREADS = sys.argv[1] if len(sys.argv) > 1 else "4"
 
 STEPS = [
-    ("function", ["signoff", "run", "signoff/acq.toml", "--only", "lock,design,bench",
-                  "--out", "build/ci/function"]),
     ("placement", ["make", "--no-print-directory", "place", f"NUM_THREADS={THREADS}"]),
     ("floorplan targets", ["make", "--no-print-directory", "check", f"NUM_THREADS={THREADS}"]),
     ("early sign-off", ["signoff", "run", "signoff/acq.toml", "--early", "build/acq/3_place.odb",
                         "--out", "build/ci/early"]),
+    ("function", ["signoff", "run", "signoff/acq.toml", "--only", "lock,design,bench,coverage,faults",
+                  "-j", THREADS, "--out", "build/ci/function"]),
 ]
 
 passed = 0

@@ -33,3 +33,11 @@ scheme = "reset"
 from = ["core_rst_n", "ctrl_rst_n", "smp_rst_n"]
 modes = ["func"]
 reason = "reset ports assert asynchronously and release through two-flop reset synchronizers"
+
+# The floorplan check must see a wider keep-out than the placed design leaves free
+[[fault]]
+name = "floorplan_halo"
+build = "sed -i 's/^MACRO_HALO ?= 10/MACRO_HALO ?= 40/' flow/flow.mk"
+command = "openroad -no_init -no_splash -exit -python flow/check_floorplan.py --odb build/acq/3_place.odb --settings flow/flow.mk --pins flow/pins.cfg"
+says = "FAIL  keep-outs"
+needs = ["build/acq/3_place.odb"]
