@@ -123,7 +123,7 @@ proc share_tie_cells { cell port } {
     foreach group $groups {
       set name "tie_${cell}_[incr created]"
       set tie [odb::dbInst_create $block $master $name]
-      set tie_net [odb::dbNet_create $block $name]
+      set tie_net [odb::dbNet_create $block ${name}_net]
       [$tie findITerm $port] connect $tie_net
       set sum_x 0
       set sum_y 0

@@ -2,9 +2,13 @@ include = "signoff/acq.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "ctrl_clk"]]
 
+# The stage whose database is judged; a working run can name an earlier one
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/acq/1_synth.v"
-odb = "build/acq/6_final.odb"
+odb = "build/acq/$stage.odb"
 gds = "build/acq/6_final.gds"
 
 [[mode]]
@@ -41,3 +45,35 @@ build = "sed -i 's/^MACRO_HALO ?= 10/MACRO_HALO ?= 40/' flow/flow.mk"
 command = "openroad -no_init -no_splash -exit -python flow/check_floorplan.py --odb build/acq/3_place.odb --settings flow/flow.mk --pins flow/pins.cfg"
 says = "FAIL  keep-outs"
 needs = ["build/acq/3_place.odb"]
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of a response is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[63]"]
+reason = "report word types run from 1 to 4, so the top bit of the type field is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no writable register has bits 31:24, so the top write byte and its strobe are ignored"
+
+# Crossings from the sample clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["capture_toggle"]
+reason = "the capture toggle changes once per packed word and is synchronized by two core flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_reset_sync.released"]
+reason = "the sample domain's reset state enters the core through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["capture_word"]
+reason = "the packed word is held for four sample clocks and written only after its toggle has passed the synchronizer"
