@@ -593,8 +593,11 @@ the core enters reset therefore ends with SLVERR and has no lasting effect. A co
 answered with OKAY just before a core reset may still be lost with the core state, so read
 STATUS after a core reset to find out whether a search is running.
 
-Keep ``core_rst_n`` low for at least one ``ctrl_clk`` period. A shorter pulse can pass between
-two control edges unseen, and an access that was waiting for the core then never completes.
+A core reset pulse may be as short as the port's asynchronous reset allows. The core's reset
+synchronizer keeps the core in reset for two core edges after ``core_rst_n`` rises, so every
+pulse spans a control edge and the control side always sees it. The testbench pulls
+``core_rst_n`` low for one core cycle during waiting window reads and commands, and every
+access ends.
 
 After a core reset the capture toggle is taken only once its synchronizer has refilled (four
 core cycles after the core leaves reset), so no stale word is written. Samples that arrive

@@ -325,6 +325,54 @@ def case_noise(root):
     write_case(root, "noise", samples, config, result, count, 1, 1, extra)
 
 
+def case_medium(root):
+    t0 = 300
+    npss = t0 + 371
+    count = whole_words(t0 + 400 + model.LAST_SAMPLE)
+    samples = signals.quantize(signals.baseband(count, float(npss), 143, frame_number=8,
+                                                carrier=signals.carrier_of(546), snr_db=3.0,
+                                                seed=101))
+    config = make_config(window_start=t0, window_length=400)
+    config["power_shift"] = power_shift_for(samples, t0 + np.arange(400), NCO_WORDS)
+    result = model.search(samples, config)
+    describe(result)
+    assert result["detected"] == 3 and result["base"] == npss
+
+    # 176 x 400 cycles has bit 16 set, which W 64 and W 2400 both leave clear
+    assert (model.OFFSET_SAMPLES * 400) >> 16 & 1
+    assert timeline(config, count, count, 1)["overrun"] is None
+    extra = [NONE, NONE, 0, 0, NONE, npss]
+    write_case(root, "medium", samples, config, result, count, 1, 1, extra)
+
+
+def case_nsss_saturate(root):
+    base = 40
+    distance = 64
+    cell = 377
+    count = whole_words(base + distance + 2400 + model.LAST_SAMPLE)
+    samples = signals.quantize(signals.baseband(count, float(base + distance - 960), cell,
+                                                frame_number=2, carrier=0.0, snr_db=20.0,
+                                                seed=111), backoff_db=3.0)
+    config = make_config(nsss_base=base, nsss_fword=0, nsss_distance=distance)
+
+    # pick the smallest shift that leaves between 1% and 5% of the scores saturated
+    for shift in range(40):
+        config["nsss_shift"] = shift
+        result = model.nsss_search(samples, config)
+        saturated = sum(int((s == 65535).sum()) for s in result["scores"])
+        if saturated <= 2 * model.HYPOTHESES // 20:
+            break
+    print("  NSSS shift %d, %d of %d candidate scores saturated"
+          % (shift, saturated, 2 * model.HYPOTHESES))
+    assert 2 * model.HYPOTHESES // 100 <= saturated
+    best = (result["reports"][0] >> 48) & 0x7FF
+    assert result["reports"][0] & 0xFFFF == 65535
+    print("  candidate 0 best h %d (cell %d, ramp %d)" % ((best,) + model.cell_identity(best)))
+    result = {"reports": result["reports"], "scores": result["store"]}
+    extra = [NONE, NONE, 0, 0, NONE, NONE]
+    write_case(root, "nsss_saturate", samples, config, result, count, 1, 2, extra)
+
+
 def main():
     here = os.path.dirname(os.path.abspath(__file__))
     root = sys.argv[1] if len(sys.argv) > 1 else os.path.join(here, "..", "tests", "cases")
@@ -341,6 +389,8 @@ def main():
     case_overrun(root)
     case_saturate(root)
     case_noise(root)
+    case_medium(root)
+    case_nsss_saturate(root)
     print("gen_cases: done")
 
 

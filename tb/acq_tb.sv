@@ -11,6 +11,8 @@ module acq_tb;
   localparam int RING_SAMPLES = 4096;
   localparam int SCORE_WORDS = 504;
   localparam int AXI_LIMIT = 4000;
+  localparam int ERROR_INDEX_SLACK = 8;
+  localparam int PULSE_LIMIT = 64;
   localparam real SAMPLE_PERIOD = 130.208;
   localparam real SAMPLE_PHASE = 23.417;
   localparam real DRIVE_DELAY = 1.0;
@@ -169,6 +171,7 @@ module acq_tb;
   int ready_mode;
   logic [15:0] ready_lfsr;
   logic [63:0] received [$];
+  int received_offered [$];
   bit stream_waiting;
   logic [63:0] stream_held;
 
@@ -319,6 +322,7 @@ module acq_tb;
         end
         if (rpt_valid === 1'b1 && rpt_ready) begin
           received.push_back(rpt_data);
+          received_offered.push_back(drive_next);
           note($sformatf("report word %0d taken: %s", received.size() - 1, describe(rpt_data)));
         end
         stream_waiting = (rpt_valid === 1'b1) && !rpt_ready;
@@ -521,6 +525,7 @@ module acq_tb;
     smp_reset_hold = 1'b0;
     repeat (4) @(posedge smp_clk);
     received.delete();
+    received_offered.delete();
     armed = 1'b1;
     note("all three domains reset and released");
   endtask
@@ -693,6 +698,31 @@ module acq_tb;
     end
   endtask
 
+  task automatic wait_reports_within(input int first, input int count, input int cycles, input string what);
+    int waited;
+    waited = 0;
+    while (received.size() < first + count && waited < cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (received.size() < first + count) begin
+      fatal($sformatf("%s: %0d of %0d report words after %0d core cycles", what, received.size() - first, count, cycles));
+    end
+  endtask
+
+  // check an ERROR word's write_index against the samples offered when it was taken
+  // The capture can still hold up to two words of offered samples when the fault is seen,
+  // so the field may trail the offered count by a few samples but never lead it.
+  task automatic check_error_index(input int word, input int origin);
+    int offered;
+    int index;
+    offered = origin + received_offered[word];
+    index = int'(received[word][47:32]);
+    check(index % 4 == 0 && index <= offered && index >= offered - ERROR_INDEX_SLACK,
+          $sformatf("ERROR write_index %0d is a word boundary at most %0d samples below the %0d offered",
+                    index, ERROR_INDEX_SLACK, offered));
+  endtask
+
   // expected interrupt bits from the expected words
   function automatic logic [3:0] expected_irq(input bit search);
     logic [3:0] bits;
@@ -779,7 +809,7 @@ module acq_tb;
     return mask;
   endfunction
 
-  task automatic compare_sums();
+  task automatic compare_sum_range(input int from, input int to);
     int words;
     int mismatches;
     logic [63:0] seen;
@@ -789,9 +819,10 @@ module acq_tb;
       fail($sformatf("case %s holds %0d sum words, expected %0d", case_name, sum_count, LANES * words));
       return;
     end
+    if (to > words) to = words;
     mismatches = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int word = 0; word < words; word++) begin
+      for (int word = from; word < to; word++) begin
         read_word(bank_address(lane, word), seen);
         mask = sum_mask(word);
         if ((seen & mask) != (case_sums[lane * words + word] & mask)) begin
@@ -802,10 +833,14 @@ module acq_tb;
           end
         end
       end
-      note($sformatf("lane %0d: %0d sum words read through the bank windows", lane, words));
+      note($sformatf("lane %0d: sum words %0d to %0d read through the bank windows", lane, from, to - 1));
     end
-    check(mismatches == 0, $sformatf("sums of %s: %0d lanes x %0d words, %0d mismatches",
-                                     case_name, LANES, words, mismatches));
+    check(mismatches == 0, $sformatf("sums of %s: %0d lanes x words %0d to %0d, %0d mismatches",
+                                     case_name, LANES, from, to - 1, mismatches));
+  endtask
+
+  task automatic compare_sums();
+    compare_sum_range(0, (window_length + 2) / 3);
   endtask
 
   task automatic compare_scores();
@@ -954,14 +989,27 @@ module acq_tb;
     check_cell(first, 0);
     check_status_after(1'b1);
     check_interrupts(expected_irq(1'b1));
-    if (sum_count > 0) note("sums of the workload are not read back in this run, the short run compares sums");
     compare_scores();
+
+    // read sums at both ends of bank 0 and at the end of bank 1
+    compare_sum_range(0, 4);
+    compare_sum_range(508, 516);
+    compare_sum_range(796, 800);
   endtask
 
   task automatic test_short();
     int first;
     run_case("short", first);
     if (find_report(WORD_DETECT) < 0) fail("short case carries no detection");
+    check_detection(first);
+    check_status_after(1'b1);
+    check_interrupts(expected_irq(1'b1));
+    compare_sums();
+
+    // run a 400-offset pass, whose PASS_CYCLES has bit 16 set
+    reset_all();
+    run_case("medium", first);
+    check(window_length == 400, $sformatf("medium case has W %0d", window_length));
     check_detection(first);
     check_status_after(1'b1);
     check_interrupts(expected_irq(1'b1));
@@ -1047,6 +1095,127 @@ module acq_tb;
     check_status_after(1'b1);
     check_interrupts(expected_irq(1'b1));
     compare_sums();
+
+    // score NSSS with a few percent of the scores saturated
+    reset_all();
+    run_case("nsss_saturate", first);
+    check(received[first][15:0] == 16'hFFFF, "best score of candidate 0 saturates at 65535");
+    check_status_after(1'b0);
+    check_interrupts(expected_irq(1'b0));
+    compare_scores();
+  endtask
+
+  // pull core_rst_n low for one core cycle, starting between two edges
+  task automatic pulse_core_reset();
+    #(2.9);
+    core_rst_n = 1'b0;
+    #(core_period);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_running();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      read_status(status);
+      tries++;
+    end while (status[STATUS_CORE_IN_RESET] && tries < 16);
+    if (status[STATUS_CORE_IN_RESET]) fatal("CORE_IN_RESET stays set after a core reset pulse");
+  endtask
+
+  // a ring window read meets a core reset pulse shorter than a control cycle
+  task automatic read_across_pulse(input int word, input int delay, inout int okay_count);
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [1:0] response;
+    int cycles;
+    expected = 32'(stream_word(4 * word));
+    @(posedge ctrl_clk);
+    #(DRIVE_DELAY);
+    axi_araddr = ring_address(word);
+    axi_arvalid = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge ctrl_clk);
+      cycles++;
+      if (cycles > PULSE_LIMIT) fatal("ring window read not accepted before the reset pulse");
+    end while (!axi_arready);
+    #(DRIVE_DELAY);
+    axi_arvalid = 1'b0;
+
+    // pulse the core reset, then take the response
+    repeat (delay) @(posedge core_clk);
+    pulse_core_reset();
+    axi_rready = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge ctrl_clk);
+      cycles++;
+    end while (!axi_rvalid && cycles < PULSE_LIMIT);
+    if (!axi_rvalid) begin
+      fatal($sformatf("ring window read hangs: core_rst_n low for one core cycle from %0d core cycles after the address was taken, no rvalid in %0d control cycles",
+                      delay, PULSE_LIMIT));
+    end
+    data = axi_rdata;
+    response = axi_rresp;
+    #(DRIVE_DELAY);
+    axi_rready = 1'b0;
+    if (response == OKAY) okay_count++;
+    check((response == OKAY && data == expected) || (response == SLVERR && data == 32'h0),
+          $sformatf("window read with a reset pulse %0d core cycles after its address: %s, %08h (stored %08h)",
+                    delay, response_name(response), data, expected));
+    wait_core_running();
+  endtask
+
+  // a START meets a core reset pulse shorter than a control cycle
+  task automatic command_across_pulse(input int delay, inout int okay_count);
+    logic [31:0] status;
+    logic [1:0] response;
+    int cycles;
+    @(posedge ctrl_clk);
+    #(DRIVE_DELAY);
+    axi_awaddr = REG_CTRL;
+    axi_awvalid = 1'b1;
+    axi_wdata = CMD_START;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge ctrl_clk);
+      cycles++;
+      if (cycles > PULSE_LIMIT) fatal("START not accepted before the reset pulse");
+    end while (!axi_awready);
+    #(DRIVE_DELAY);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+
+    // pulse the core reset, then take the response
+    repeat (delay) @(posedge core_clk);
+    pulse_core_reset();
+    axi_bready = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge ctrl_clk);
+      cycles++;
+    end while (!axi_bvalid && cycles < PULSE_LIMIT);
+    if (!axi_bvalid) begin
+      fatal($sformatf("START hangs: core_rst_n low for one core cycle from %0d core cycles after the write was taken, no bvalid in %0d control cycles",
+                      delay, PULSE_LIMIT));
+    end
+    response = axi_bresp;
+    #(DRIVE_DELAY);
+    axi_bready = 1'b0;
+    if (response == OKAY) okay_count++;
+    wait_core_running();
+
+    // A refused START must leave no search behind. One answered OKAY may be lost with the
+    // core state, so abort whatever is left.
+    read_status(status);
+    check(response == OKAY || (response == SLVERR && !status[STATUS_SEARCH_BUSY]),
+          $sformatf("START with a reset pulse %0d core cycles after its write: %s, SEARCH_BUSY %b",
+                    delay, response_name(response), status[STATUS_SEARCH_BUSY]));
+    issue_command(CMD_ABORT, "ABORT after the pulse");
   endtask
 
   task automatic test_core_reset();
@@ -1152,6 +1321,17 @@ module acq_tb;
     check_no_more_reports(first + report_count);
     check_status_after(1'b1);
     check_interrupts(expected_irq(1'b1));
+
+    // pulse the core reset for one core cycle while an access waits for the core
+    tries = 0;
+    for (int delay = 0; delay < 12; delay++) read_across_pulse(5 + delay, delay, tries);
+    note($sformatf("12 window reads met a one-cycle core reset, %0d answered OKAY", tries));
+    tries = 0;
+    for (int delay = 0; delay < 12; delay++) command_across_pulse(delay, tries);
+    note($sformatf("12 START commands met a one-cycle core reset, %0d answered OKAY", tries));
+    first = received.size();
+    repeat (2000) @(posedge core_clk);
+    check(received.size() == first, "no report word after the reset pulses");
   endtask
 
   task automatic test_sample_reset();
@@ -1172,7 +1352,12 @@ module acq_tb;
     issue_command(CMD_START, "START accepted");
     drive_start(-1);
     wait_mid_pass(3000);
-    read_register(REG_WRITE_INDEX, value);
+
+    // wait for write_index bits 7 to 5 to read 001
+    // The overrun run meets an index with bit 7 high, so this run takes one with it low.
+    do begin
+      read_register(REG_WRITE_INDEX, value);
+    end while (value[7:5] != 3'b001);
     earlier = value[15:0];
 
     // assert the sample reset and keep offering samples that must be ignored
@@ -1188,6 +1373,7 @@ module acq_tb;
     difference = error_word[47:32] - earlier;
     check(!difference[15] && index_reached(value[15:0], error_word[47:32]),
           $sformatf("ERROR write_index %0d lies between %0d and %0d", error_word[47:32], earlier, value[15:0]));
+    check_error_index(first, 0);
     repeat (8) @(posedge ctrl_clk);
     read_status(status);
     check(status[STATUS_SAMPLE_IN_RESET] && !status[STATUS_SEARCH_BUSY], "STATUS shows SAMPLE_IN_RESET and no search");
@@ -1337,9 +1523,53 @@ module acq_tb;
     compare_sums();
   endtask
 
-  task automatic test_fifo_full();
+  // let exactly one word through the report port
+  task automatic take_one_word();
+    int words_before;
+    words_before = received.size();
+    @(posedge core_clk);
+    ready_mode = 0;
+    @(posedge core_clk);
+    ready_mode = 1;
+    repeat (4) @(posedge core_clk);
+    check(received.size() == words_before + 1, $sformatf("one word taken with a single rpt_ready cycle (%0d)", received.size() - words_before));
+  endtask
+
+  // hold back the detected lane's LANE word
+  // Seven words are left waiting, so the third search fits two LANE words and the word of
+  // lane 2 waits on the full FIFO. Its words must not depend on how long that wait lasts.
+  task automatic stall_lane_word(input int release_delay);
     logic [31:0] status;
     int first;
+    ready_mode = 1;
+    first = received.size();
+    issue_command(CMD_START, "START of the first search with rpt_ready low");
+    wait_idle();
+    issue_command(CMD_START, "START of the second search with rpt_ready low");
+    repeat (OFFSET_SAMPLES * window_length + 4000) @(posedge core_clk);
+    repeat (3) take_one_word();
+    wait_idle();
+
+    // start the third search and release rpt_ready a fixed time later
+    issue_command(CMD_START, "START of the third search with seven words waiting");
+    repeat (OFFSET_SAMPLES * window_length + 1000 + release_delay) @(posedge core_clk);
+    check(received.size() == first + 3, "third search held back by the full FIFO");
+    ready_mode = 0;
+    note($sformatf("rpt_ready raised %0d core cycles after the third START", OFFSET_SAMPLES * window_length + 1000 + release_delay));
+    wait_reports_within(first, 3 * report_count, 4000, "words of three searches");
+    for (int search = 0; search < 3; search++) compare_reports(first + search * report_count);
+    check_no_more_reports(first + 3 * report_count);
+    read_status(status);
+    check(!status[STATUS_SEARCH_BUSY], "idle after the stalled searches");
+    write_register(REG_IRQ_STATUS, 32'hF);
+  endtask
+
+  task automatic test_fifo_full();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [63:0] error_word;
+    int first;
+    int detect;
     load_case("short");
     if (2 * report_count <= 9) fatal($sformatf("case short gives %0d words a search, too few to fill the FIFO", report_count));
     if (sample_count > int'(case_config[0]) + RING_SAMPLES) fatal("case short overwrites its own window in the ring");
@@ -1367,6 +1597,54 @@ module acq_tb;
     check_no_more_reports(first + 2 * report_count);
     check_status_after(1'b1);
     check_interrupts(expected_irq(1'b1));
+
+    // stall the detected lane's word for two lengths one cycle apart
+    detect = find_report(WORD_DETECT);
+    if (detect != LANES) fatal("case short must end its LANE words with one DETECT word");
+    stall_lane_word(0);
+    stall_lane_word(1);
+
+    // hold the peak search on a full FIFO with NSSS jobs queued behind it
+    ready_mode = 1;
+    first = received.size();
+    issue_command(CMD_START, "START of a search to fill the FIFO");
+    wait_idle();
+    issue_command(CMD_START, "START of a search that will wait on the FIFO");
+    issue_command(CMD_NSSS_START, "NSSS_START queued during the search");
+    repeat (OFFSET_SAMPLES * window_length + 4000) @(posedge core_clk);
+    read_status(status);
+    check(status[STATUS_SEARCH_BUSY] && status[STATUS_NSSS_BUSY], "search waits on the FIFO with NSSS jobs queued");
+
+    // reset the sample domain during the wait and let capture resume
+    read_register(REG_WRITE_INDEX, value);
+    @(negedge smp_clk);
+    smp_reset_hold = 1'b1;
+    repeat (3) @(negedge smp_clk);
+    drive_stop = drive_next + 16;
+    smp_reset_hold = 1'b0;
+    note("smp_rst_n pulsed while the peak search waits on the FIFO");
+    wait_write_index(int'(value[15:0]) + 12);
+    repeat (8) @(posedge ctrl_clk);
+    read_status(status);
+    check(!status[STATUS_SAMPLE_IN_RESET] && status[STATUS_SEARCH_BUSY] && received.size() == first,
+          "sample domain back, search still waiting, no word added");
+
+    // release and expect the queued jobs to stop with ERROR code 2
+    read_register(REG_WRITE_INDEX, value);
+    ready_mode = 0;
+    wait_reports_within(first, 2 * report_count + 1, 4000, "words after the sample reset");
+    compare_reports(first);
+    compare_reports(first + report_count);
+    error_word = received[first + 2 * report_count];
+    check(error_word[63:60] == WORD_ERROR && error_word[59:56] == 4'd2 && error_word[55:48] == 8'd1 &&
+          error_word[47:32] == value[15:0] && error_word[31:0] == 32'h0,
+          $sformatf("queued NSSS jobs stop with ERROR code 2 after pass 1 at write_index %0d: %s",
+                    value[15:0], describe(error_word)));
+    check_no_more_reports(first + 2 * report_count + 1);
+    read_status(status);
+    check(!status[STATUS_SEARCH_BUSY] && !status[STATUS_NSSS_BUSY], "idle after the ERROR word");
+    expect_read(REG_ERROR_CODE, 32'h2, 32'hF, OKAY, "ERROR_CODE 2");
+    check_interrupts(IRQ_SEARCH_DONE | IRQ_DETECTION | IRQ_ERROR);
   endtask
 
   task automatic test_overrun();
@@ -1386,6 +1664,7 @@ module acq_tb;
             index_reached(value[15:0], index),
             $sformatf("ERROR write_index %0d within %0d to %0d and not past the present %0d",
                       index, case_config[25], case_config[26], value[15:0]));
+      check_error_index(first + error, 0);
     end
     check_status_after(1'b1);
     check_interrupts(expected_irq(1'b1));
@@ -1449,6 +1728,25 @@ module acq_tb;
     repeat (8) @(posedge ctrl_clk);
     expect_read(REG_STATUS, 32'h0, 32'h3, OKAY, "no search started without strobe 0");
     expect_write(REG_CTRL, CMD_ABORT, 4'hF, OKAY, "ABORT while idle");
+
+    // refuse unaligned addresses
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_read(REG_WINDOW_START + 16'(offset), 32'h0, 32'hFFFF_FFFF, SLVERR, "unaligned register read");
+      expect_write(REG_WINDOW_START + 16'(offset), 32'h0000_0011, 4'hF, SLVERR, "unaligned register write");
+      expect_read(ring_address(2) + 16'(offset), 32'h0, 32'hFFFF_FFFF, SLVERR, "unaligned ring window read");
+      expect_read(bank_address(0, 2) + 16'(offset), 32'h0, 32'hFFFF_FFFF, SLVERR, "unaligned bank window read");
+      expect_read(SCORE_BASE + 16'h10 + 16'(offset), 32'h0, 32'hFFFF_FFFF, SLVERR, "unaligned score window read");
+      expect_write(REG_CTRL + 16'(offset), CMD_START, 4'hF, SLVERR, "unaligned CTRL write");
+    end
+    expect_read(REG_WINDOW_START, 32'h56CD, 32'hFFFF, OKAY, "WINDOW_START unchanged by unaligned writes");
+
+    // refuse CTRL writes with more than one command bit
+    for (int command = 3; command < 8; command++) begin
+      if (command == 4) continue;
+      expect_write(REG_CTRL, 32'(command), 4'hF, SLVERR, $sformatf("CTRL write of %0d with several command bits", command));
+    end
+    repeat (8) @(posedge ctrl_clk);
+    expect_read(REG_STATUS, 32'h0, 32'h3, OKAY, "no search or job after refused commands and unaligned writes");
 
     // offer a write address without data
     @(posedge ctrl_clk);
@@ -1516,6 +1814,8 @@ module acq_tb;
     drive_start(sample_count);
     wait_mid_pass(200);
     expect_write(REG_CTRL, CMD_START, 4'hF, SLVERR, "START while SEARCH_BUSY is refused");
+    expect_write(REG_CTRL, CMD_ABORT | CMD_NSSS_START, 4'hF, SLVERR, "ABORT with NSSS_START refused during the search");
+    expect_read(REG_STATUS, 32'h1, 32'h3, OKAY, "search goes on with no job queued");
 
     // rewrite the configuration during the pass
     write_register(REG_WINDOW_LENGTH, 32'd100);
@@ -1636,6 +1936,7 @@ module acq_tb;
     case (test_name)
       "workload": watchdog_ns = 9.0e6;
       "nsss", "nsss_between", "drift": watchdog_ns = 3.5e6;
+      "short", "limits", "fifo_full": watchdog_ns = 2.5e6;
       default: watchdog_ns = 1.2e6;
     endcase
     fork
