@@ -12,7 +12,7 @@ STEPS = [
     ("floorplan targets", ["make", "--no-print-directory", "check", f"NUM_THREADS={THREADS}"]),
     ("early sign-off", ["signoff", "run", "signoff/acq.toml", "--early", "build/acq/3_place.odb",
                         "--out", "build/ci/early"]),
-    ("function", ["signoff", "run", "signoff/acq.toml", "--only", "lock,design,bench,coverage,faults",
+    ("function", ["signoff", "run", "signoff/acq.toml", "--only", "lock,design,bench,coverage,mutants,faults",
                   "-j", THREADS, "--out", "build/ci/function"]),
 ]
 
