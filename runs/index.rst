@@ -5,7 +5,8 @@ Runs
 Each row is one run of the flow that decided something. Timing is at the slow corner
 (slow_1p08V_125C, 5% derates, 3% setup uncertainty) with ideal clocks until the clock tree is
 built. Area is the standard-cell area after placement. Hold before the clock tree is not
-meaningful for the macros, whose clock is made early by design in the tree.
+meaningful for the macros, whose clock is made early by design in the tree. The testbench's
+runs against mutants are recorded in :doc:`bench-2`.
 
 .. list-table::
    :header-rows: 1

@@ -25,9 +25,9 @@ sign-off run come next.
 | Sample clock | 7.68 MHz, asynchronous | bounded crossing (set_max_delay 8.696 ns) | place-6, 4ea9b87 |
 | Modes | func, and shift at 20 MHz | both modes read by the early sign-off: sdc, constrained, exceptions PASS | early-place6, 4ea9b87 |
 | Port budgets | samples 45%, report stream 40%, AXI 40%, irq 45% | SDC at the mean clock arrival, sdc check PASS | early-place6, 4ea9b87 |
-| Throughput | one pass at most 422,400 cycles | 422,400 cycles (bench_pass_cycles) | bench, 38797ab |
-| Function | testbench from the specification | 12 of 12 runs pass; coverage 98.7% of lines, 97.4% of branches | bench and coverage, 38797ab |
-| Mutants | 85% of 30, 70% of 20 in control | 76.7% (23 of 30) and 75% (15 of 20): fails | mutants-1, 38797ab |
+| Throughput | one pass at most 422,400 cycles | 422,400 cycles (bench_pass_cycles) | bench2, 8964216 |
+| Function | testbench from the specification | 12 of 12 runs pass in 16.6 s; coverage 98.7% of lines, 97.9% of branches | bench2, 8964216 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 16 of 20 caught | bench2, 8964216 |
 | Cells | about 31,000 placed (estimate) | 66,631 at the first synthesis (buffers and ties aside), 74,394 placed; LANES = 4 | place-1 (synthesis), place-6, 4ea9b87 |
 | Outline | 4:1, long edges north and south, 52% at RTL freeze | die 4,740 x 1,189 um, core 4,720 x 1,167 um, 52.1% | place-6, 4ea9b87 |
 | Pins | samples north west third; AXI and report east; clocks, irq, scan west | all 222 signal pins on their edges (make check) | place-6, 4ea9b87 |
@@ -55,11 +55,13 @@ offset.
 make ci
 ```
 
-runs `signoff run signoff/acq.toml --only lock,design,bench`, the flow through placement
+runs the flow through placement
 (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an
 unconnected supply), `make check` (utilization, keep-outs, pin sides, macro orientation, routing
-layers, scan cells) and `signoff run --early` on the placed database. `.ci/run` installs what
-it needs and calls it.
+layers, scan cells), `signoff run --early` on the placed database and
+`signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants,faults`. `.ci/run`
+installs what it needs and calls it. On a clean clone with four threads it took 23 minutes
+(run ci-1: placement 6.7, early sign-off 1.0, function 14.6).
 
 ## Building
 
@@ -92,5 +94,5 @@ changes. `NUM_THREADS` (default 4) is pinned so that runs repeat exactly.
 
 - The first synthesis gave about twice the customer's cell estimate (see runs/place-1.rst).
   The locked limits plan 62,000 cells, twice the specification's estimate of about 31,000.
-- The mutants check fails (23 of 30 caught); the survivors need better tests.
+- Eight mutants survive the bench (four in each draw). runs/bench-2.rst gives the reason for each.
 - Clock trees, routing, GDS, views and the full sign-off are not built yet.
