@@ -6,7 +6,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 (slow_1p08V_125C, 5% derates, 3% setup uncertainty) with ideal clocks until the clock tree is
 built. Area is the standard-cell area after placement. Hold before the clock tree is not
 meaningful for the macros, whose clock is made early by design in the tree. The testbench's
-runs against mutants are recorded in :doc:`bench-2`.
+runs against mutants are recorded in bench-2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ runs against mutants are recorded in :doc:`bench-2`.
      - not routed
      - not routed
      - 1.199
-     - :doc:`place-1`
+     - place-1.rst
    * - place-2
      - f330dbc (RTL), flow before 38797ab
      - placement
@@ -40,7 +40,7 @@ runs against mutants are recorded in :doc:`bench-2`.
      - not routed
      - not routed
      - 1.201
-     - :doc:`place-1`
+     - place-1.rst
    * - place-3
      - 38797ab
      - placement
@@ -50,7 +50,7 @@ runs against mutants are recorded in :doc:`bench-2`.
      - not routed
      - not routed
      - 1.206
-     - :doc:`place-3`
+     - place-3.rst
    * - place-4
      - 1a08b75 with the capture-flop step of 3773ad1
      - placement
@@ -60,7 +60,7 @@ runs against mutants are recorded in :doc:`bench-2`.
      - not routed
      - not routed
      - 1.201
-     - :doc:`place-4`
+     - place-4.rst
    * - place-5
      - 3773ad1
      - placement
@@ -70,7 +70,7 @@ runs against mutants are recorded in :doc:`bench-2`.
      - not routed
      - not routed
      - 1.205
-     - :doc:`place-4`
+     - place-4.rst
    * - place-6
      - 4ea9b87
      - placement
@@ -80,4 +80,4 @@ runs against mutants are recorded in :doc:`bench-2`.
      - not routed
      - not routed
      - 1.219
-     - :doc:`place-4`
+     - place-4.rst
