@@ -106,6 +106,11 @@ if {$acq_mode ne "func"} {
   set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 }
+if {$acq_mode eq "flow"} {
+  # The flow leaves scan_en free and clocked by core_clk, and it reaches sample-clock flops,
+  # which neither sign-off mode times (func holds scan_en at 0, shift clocks all at 20 MHz).
+  set_false_path -from [get_ports scan_en] -to [get_clocks smp_clk]
+}
 
 # Asynchronous crossings
 if {$acq_mode ne "shift"} {

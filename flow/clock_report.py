@@ -11,10 +11,7 @@ from pathlib import Path
 # Dump each register's and each macro's clock arrival at both corners. The arrival is the
 # one that the SDC's port budgets use, midway between early and late.
 ARRIVALS = r"""
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
-set ::env(SLOW_LIBS) {}
+set flow_corners {slow fast}
 source flow/load.tcl
 read_db $::env(CLOCK_REPORT_ODB)
 source $::env(RC_TCL)
@@ -87,8 +84,8 @@ def main():
     for corner in ("slow", "fast"):
         difference = means["core_clk", corner] - means["ctrl_clk", corner]
         lines.append(f"core_clk mean minus ctrl_clk mean at {corner}: {difference:.3f} ns")
-        if corner == "slow" and abs(difference) > balance_limit:
-            failures.append(f"core_clk and ctrl_clk differ by {difference:.3f} ns at slow, limit {balance_limit} ns")
+        if abs(difference) > balance_limit:
+            failures.append(f"core_clk and ctrl_clk differ by {difference:.3f} ns at {corner}, limit {balance_limit} ns")
 
     # Macro clock advance on the mean flop arrival
     lines.append("")

@@ -1,20 +1,7 @@
 # Clock trees of acq
 
-# Read both corners' libraries under their corner names. load.tcl is then given no library
-# list, because it reads the slow views without a corner, which OpenSTA refuses once two
-# corners exist.
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-set slow_libs $::env(SLOW_LIBS)
-set ::env(SLOW_LIBS) {}
+set flow_corners {slow fast}
 source flow/load.tcl
-set ::env(SLOW_LIBS) $slow_libs
-
 read_db $build/4_1_scan.odb
 read_constraints
 check_constraints cts
@@ -26,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports
 set start [clock seconds]
 
-# Disconnect the macro clock pins, which are hung on early points after the tree is built
+# Disconnect the macro clock pins, which get branches of their own after the leaf trees
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -58,25 +45,23 @@ set trunk_width [expr { [$core xMax] - $trunk_west }]
 puts [format "cts: trunk along y = %.1f um from x = %.1f um" [expr { $band_y / double($dbu) }] \
   [expr { $trunk_west / double($dbu) }]]
 
-# Place a trunk buffer driven from a net and return its output net
+# Place a clock buffer driven from a net and return its output net
 set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
-set trunk_count 0
-set trunk_nodes {}
-proc trunk_buffer { input_net x y } {
-  set name "clock_trunk_[incr ::trunk_count]"
-  set inst [odb::dbInst_create $::block $::trunk_master $name]
-  set net [odb::dbNet_create $::block $name]
+set clock_buffers 0
+proc clock_buffer { prefix master input_net x y } {
+  set name "${prefix}_[incr ::clock_buffers]"
+  set inst [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $net
   $net setSigType CLOCK
   $inst setLocation [expr { round($x) }] [expr { round($y) }]
   $inst setPlacementStatus PLACED
-  lappend ::trunk_nodes [list $x $y $net]
   return $net
 }
 
-# Run a trunk leg across to x1 and then up or down to y1, with repeaters at most TRUNK_SPAN apart
-proc trunk_leg { net x0 y0 x1 y1 } {
+# Run a leg across to x1 and then up or down to y1, with repeaters at most TRUNK_SPAN apart
+proc clock_leg { prefix net x0 y0 x1 y1 { last_master "" } } {
   set run_x [expr { abs($x1 - $x0) }]
   set length [expr { $run_x + abs($y1 - $y0) }]
   set pieces [expr { max(1, int(ceil($length / ($::env(TRUNK_SPAN) * $::dbu)))) }]
@@ -89,7 +74,11 @@ proc trunk_leg { net x0 y0 x1 y1 } {
       set x $x1
       set y [expr { $y0 + ($y1 > $y0 ? $along - $run_x : $run_x - $along) }]
     }
-    set net [trunk_buffer $net $x $y]
+    set master $::trunk_master
+    if { $piece == $pieces && $last_master ne "" } {
+      set master $last_master
+    }
+    set net [clock_buffer $prefix $master $net $x $y]
   }
   return $net
 }
@@ -105,10 +94,9 @@ foreach iterm $core_loads {
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
 set root_x [expr { [$core xMin] + round(2 * $dbu) }]
-set net [trunk_buffer $port_net $root_x $pin_y]
+set net [clock_buffer clock_trunk $trunk_master $port_net $root_x $pin_y]
 set middle_x [expr { $trunk_west + $trunk_width / 2 }]
-set net [trunk_leg $net $root_x $pin_y $middle_x $band_y]
-set root_leg $trunk_nodes
+set net [clock_leg clock_trunk $net $root_x $pin_y $middle_x $band_y]
 set levels [list [list [list $middle_x $net]]]
 
 # Split the trunk in halves along the band until it has TRUNK_TAPS taps
@@ -120,14 +108,14 @@ while { [llength [lindex $levels end]] < $::env(TRUNK_TAPS) } {
     lassign $node x net
     foreach side {-1 1} {
       set child_x [expr { $x + $side * $span }]
-      lappend level [list $child_x [trunk_leg $net $x $band_y $child_x $band_y]]
+      lappend level [list $child_x [clock_leg clock_trunk $net $x $band_y $child_x $band_y]]
     }
   }
   lappend levels $level
 }
 set taps [lindex $levels end]
 set branches [lindex $levels end-1]
-puts "cts: trunk of $trunk_count buffers, [llength $levels] levels, [llength $taps] taps"
+puts "cts: trunk of $clock_buffers buffers, [llength $levels] levels, [llength $taps] taps"
 
 # Return the node of a level nearest to x
 proc nearest { nodes x } {
@@ -160,7 +148,7 @@ set appended 0
 proc append_buffer { net master x y } {
   set name "clock_append_[incr ::appended]"
   set inst [odb::dbInst_create $::block $master $name]
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
@@ -202,7 +190,7 @@ while { [llength $gates] } {
   set drive_net [append_buffer $gated_net $trunk_master [$box xMin] [$box yMin]]
   set name "[$gated_net getName]_flops"
   set buffer [odb::dbInst_create $block $trunk_master $name]
-  set flop_net [odb::dbNet_create $block $name]
+  set flop_net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $drive_net
   [$buffer findITerm X] connect $flop_net
   $flop_net setSigType CLOCK
@@ -252,46 +240,45 @@ clock_tree_synthesis -clk_nets [join $clock_names " "] -root_buf $::env(TRUNK_BU
 repair_clock_nets
 puts [format "cts: leaf trees built after %.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]
 
-# Hang the macro clock pins back on early points, each through a buffer next to that point,
-# because the macros need about 1 ns of hold on address and data at the slow corner. Ungated
-# macros take the nearest repeater of the root leg, gated ones their gate's output.
+# Return the instance that drives a net
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Give each macro a branch of its own, with repeaters at most TRUNK_SPAN apart, a first buffer
+# beside the source's driver, because a clock gate cannot drive a long wire, and a last buffer
+# beside the clock pin. Gated macros start at their gate's output and ungated ones ahead of the
+# nearest tap's buffer, so that both lead their registers' tree before any delay is added.
 set macro_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set pin_gap [expr { round(($::env(MACRO_HALO) + 4) * $dbu) }]
+set macro_buffers {}
 foreach entry $macro_clocks {
   lassign $entry inst old_net
   set pin [$inst findITerm A_CLK]
   set box [$pin getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [$box yMin]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  if { [$box yMin] > [[$inst getBBox] yMin] } {
+    set pin_y [expr { [$box yMax] + $pin_gap }]
+  } else {
+    set pin_y [expr { [$box yMin] - $pin_gap }]
+  }
   if { [llength [$old_net getBTerms]] } {
-    set best ""
-    foreach node $root_leg {
-      lassign $node node_x node_y node_net
-      set distance [expr { abs($node_x - $x) + abs($node_y - $y) }]
-      if { $best eq "" || $distance < $best } {
-        set best $distance
-        set source $node_net
-      }
-    }
+    set source [[[net_driver [nearest $taps $pin_x]] findITerm A] getNet]
   } else {
     set source $old_net
   }
-  set name "[$inst getName]_clock"
-  regsub -all {[\[\]\\. ]} $name _ name
-  set buffer [odb::dbInst_create $block $macro_master $name]
-  set net [odb::dbNet_create $block $name]
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm X] connect $net
-  $net setSigType CLOCK
+  set driver_box [[net_driver $source] getBBox]
+  set x [$driver_box xMin]
+  set y [$driver_box yMin]
+  set net [clock_buffer clock_macro $macro_master $source $x $y]
+  set net [clock_leg clock_macro $net $x $y $pin_x $pin_y $macro_master]
   $pin connect $net
-  foreach iterm [$source getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver_box [[$iterm getInst] getBBox]
-      set x [$driver_box xMin]
-      set y [$driver_box yMin]
-    }
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $inst [net_driver $net]]
   puts "cts: [$inst getName] clocked from [$source getName]"
 }
 detailed_placement
@@ -301,12 +288,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 
-# Flow mode clocks scan_en by core_clk, whose edges meet the sample clock's 0.1 ns apart, and
-# that path exists only here. Shift mode times these scan enable pins at 20 MHz.
-set_false_path -from [get_ports scan_en] -to [get_clocks smp_clk]
-estimate_parasitics -placement
-
-# Mean slow-corner clock arrival of the registers of each core leaf tree, in ns
+# Return the mean clock arrival of the registers of each core leaf tree at the slow corner, in ns
 proc leaf_means { } {
   set arrival {}
   dict for { clock pins } [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -333,66 +315,258 @@ proc leaf_means { } {
   return $means
 }
 
-# Pick the longest delay cell that does not overshoot
-proc delay_cell { missing } {
-  foreach { cell delay } $::env(DELAY_CELLS) {
-    if { $delay <= $missing + $::env(BALANCE_STEP) / 2 } {
-      return [[ord::get_db] findMaster $cell]
-    }
-  }
-  return ""
+# Return the clock arrival of a pin at a corner, in ns
+proc arrival { name corner } {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr { 1e9 * [dict get [lindex [dict values $times] 0] $corner] }]
 }
 
-# Delay the early leaf trees at their roots until every tree's mean arrival is within a step
-# of the latest one, because the trees below taps and gates differ in size and depth
-set tails {}
-dict for { net names } $leaf_registers {
-  dict set tails $net [$block findNet $net]
-}
-set added 0
-for { set round 1 } { $round <= $::env(BALANCE_ROUNDS) } { incr round } {
-  set means [leaf_means]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set earliest [tcl::mathfunc::min {*}[dict values $means]]
-  puts [format "cts: balance round %d, leaf tree means %.3f to %.3f ns" $round $earliest $latest]
-  set changed 0
-  dict for { net mean } $means {
-    set cell [delay_cell [expr { $latest - $mean }]]
-    if { $cell ne "" && $latest - $mean > $::env(BALANCE_STEP) } {
-      set tail [dict get $tails $net]
-      set box [[[lindex [$tail getITerms] 0] getInst] getBBox]
-      dict set tails $net [append_buffer $tail $cell [$box xMin] [$box yMin]]
-      incr changed
-      incr added
+# Return the output pin of an instance
+proc output_pin { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
+}
+
+# Return the pin ahead of which a leaf tree is delayed. That is the clock input of the cell
+# driving the tree, except where macro branches leave the tree's root net. Only the tree's one
+# other load is delayed then, so that the macros keep their lead.
+proc delay_input { net } {
+  set macro_loads 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [string match clock_macro_* [[$iterm getInst] getName]] } {
+      incr macro_loads
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $macro_loads && [llength $loads] == 1 } {
+    return [lindex $loads 0]
+  }
+  set inst [net_driver $net]
+  if { [$inst findITerm CLK] ne "NULL" } {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# Return the delay cells whose slow-corner delays add up to a missing delay. DELAY_CELLS gives
+# each cell's delay as measured in these trees, longest first.
+proc delay_chain { missing } {
+  set chain {}
+  foreach { cell delay } $::env(DELAY_CELLS) {
+    while { $delay <= $missing + $::env(BALANCE_STEP) / 2 } {
+      lappend chain $cell
+      set missing [expr { $missing - $delay }]
+    }
+  }
+  return $chain
+}
+
+# Put a delay cell or buffer in front of an input pin, beside its instance, and return it
+proc insert_before { iterm cell { prefix clock_delay } } {
+  set name "${prefix}_[incr ::clock_buffers]"
+  set inst [$iterm getInst]
+  set delay [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  set source [$iterm getNet]
+  $iterm disconnect
+  [$delay findITerm A] connect $source
+  [$delay findITerm X] connect $net
+  $iterm connect $net
+  set box [$inst getBBox]
+  $delay setLocation [$box xMin] [$box yMin]
+  $delay setPlacementStatus PLACED
+  return $delay
+}
+
+# Swap a cell through a list of cells and keep the one for which a measure is smallest
+proc trim_cell { inst cells measure } {
+  set best_cell [[$inst getMaster] getName]
+  set best [{*}$measure]
+  foreach cell $cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set value [{*}$measure]
+    if { $value < $best } {
+      set best $value
+      set best_cell $cell
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best_cell]
+  return $best
+}
+
+# Give a buffer of its own to each register that the tree builder left on a long inner net of
+# a tree, because the slew at such a clock pin reached 0.8 ns at the slow corner
+sta::worst_slack_cmd max
+set isolated 0
+foreach pin [sta::all_registers -clock_pins] {
+  if { [get_property $pin slew_max] > $::env(CLOCK_PIN_SLEW) } {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    insert_before [$inst findITerm [get_property $pin lib_pin_name]] [lindex $::env(CTS_BUFFERS) 0] clock_pin
+    incr isolated
+  }
+}
+puts "cts: $isolated registers with a clock slew over $::env(CLOCK_PIN_SLEW) ns given a buffer"
+estimate_parasitics -placement
+
+# Measure each leaf tree once and follow its mean from then on by the arrival after the pin
+# where it is delayed, since the tree below that pin does not change
+set means [leaf_means]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "cts: leaf tree means %.3f to %.3f ns at slow" [tcl::mathfunc::min {*}[dict values $means]] $latest]
+set inputs {}
+set depths {}
+dict for { net mean } $means {
+  set input [delay_input [$block findNet $net]]
+  dict set inputs $net $input
+  dict set depths $net [expr { $mean - [arrival [output_pin [$input getInst]] slow] }]
+}
+proc tree_mean { net } {
+  set input [dict get $::inputs $net]
+  return [expr { [arrival [output_pin [$input getInst]] slow] + [dict get $::depths $net] }]
+}
+proc tree_error { net } {
+  return [expr { abs($::latest - [tree_mean $net]) }]
+}
+
+# Delay the early leaf trees ahead of their tap, gate or buffer until each tree's mean arrival
+# is within a step of the latest one, because the trees below taps and gates differ in size and
+# depth. A delay ahead of a gate also leaves its enable more time.
+set added 0
+set last_cells {}
+for { set round 1 } { $round <= $::env(BALANCE_ROUNDS) } { incr round } {
+  set changed 0
+  dict for { net input } $inputs {
+    foreach cell [delay_chain [expr { $latest - [tree_mean $net] }]] {
+      dict set last_cells $net [insert_before $input $cell]
+      incr changed
+    }
+  }
+  puts "cts: balance round $round, $changed delay cells"
   if { $changed == 0 } {
     break
   }
+  incr added $changed
   estimate_parasitics -placement
 }
-puts "cts: $added delay cells at the leaf tree roots"
 
-# Delay the control clock at its root until its mean arrival matches the core clock's at
-# the slow corner, because the two are timed as one clock divided by two
-set ctrl_tail [[$block findBTerm ctrl_clk] getNet]
-set pin_box [[lindex [[$block findBTerm ctrl_clk] getBPins] 0] getBBox]
+# Trim the cell next to each tree's root where the tree is still more than a step off
+set delay_cells [dict keys $::env(DELAY_CELLS)]
+set spread {}
+dict for { net depth } $depths {
+  set error [tree_error $net]
+  if { $error > $::env(BALANCE_STEP) && [dict exists $last_cells $net] } {
+    set error [trim_cell [dict get $last_cells $net] $delay_cells [list tree_error $net]]
+  }
+  lappend spread $error
+}
+estimate_parasitics -placement
+puts [format "cts: %d delay cells ahead of the leaf trees, means within %.3f ns of the latest" $added \
+  [tcl::mathfunc::max {*}$spread]]
+
+# Delay each macro's last buffer until its clock leads the mean register arrival by about
+# MACRO_ADVANCE_TARGET at the slow corner. The macros need about 1 ns of hold on address and
+# data there, and a larger lead would cost the enable and address paths into them.
+set core_mean [mean_clock_arrival core_clk slow]
 set added 0
-while 1 {
-  set core_mean [mean_clock_arrival core_clk slow]
-  set ctrl_mean [mean_clock_arrival ctrl_clk slow]
-  puts [format "cts: core_clk mean %.3f ns, ctrl_clk mean %.3f ns" $core_mean $ctrl_mean]
-  set cell [delay_cell [expr { $core_mean - $ctrl_mean }]]
-  if { $cell eq "" || $core_mean - $ctrl_mean < $::env(BALANCE_STEP) } {
+foreach entry $macro_buffers {
+  lassign $entry inst buffer
+  set advance [expr { $core_mean - [arrival [$inst getName]/A_CLK slow] }]
+  foreach cell [delay_chain [expr { $advance - $::env(MACRO_ADVANCE_TARGET) }]] {
+    insert_before [$buffer findITerm A] $cell
+    incr added
+  }
+}
+puts "cts: $added delay cells ahead of the macro clock pins"
+estimate_parasitics -placement
+
+# Delay the control clock ahead of its tree until its mean arrival matches the core clock's,
+# because the two are timed as one clock divided by two. The means are followed by the arrival
+# at the tree's root.
+set ctrl_port [[$block findBTerm ctrl_clk] getNet]
+if { [llength [$ctrl_port getITerms]] != 1 } {
+  set pin_box [[lindex [[$block findBTerm ctrl_clk] getBPins] 0] getBBox]
+  append_buffer $ctrl_port $trunk_master [expr { [$core xMin] + 3 * $dbu }] [$pin_box yMin]
+}
+set ctrl_input [lindex [$ctrl_port getITerms] 0]
+set ctrl_root [output_pin [$ctrl_input getInst]]
+
+# Note the mean arrival difference less the arrival at the ctrl_clk root, at each corner
+proc ctrl_offsets { } {
+  lassign [::clock_arrival::measure core_clk] name pins core_means
+  lassign [::clock_arrival::measure ctrl_clk] name pins ctrl_means
+  set ::ctrl_offsets {}
+  foreach corner {slow fast} {
+    dict set ::ctrl_offsets $corner [expr { 1e9 * ([dict get $core_means $corner] - [dict get $ctrl_means $corner]) \
+      + [arrival $::ctrl_root $corner] }]
+  }
+}
+proc ctrl_difference { corner } {
+  return [expr { [dict get $::ctrl_offsets $corner] - [arrival $::ctrl_root $corner] }]
+}
+proc ctrl_error { } {
+  return [expr { max(abs([ctrl_difference slow]), abs([ctrl_difference fast])) }]
+}
+
+# Trim the last two cells and the tree's root buffer to leave the smaller difference over both
+# corners, since delay cells and the buffered core tree scale apart between corners. The root
+# buffer also changes the slew into the tree, which the root arrival misses, so the cells are
+# trimmed again on fresh means.
+proc trim_ctrl { } {
+  ctrl_offsets
+  foreach inst [lrange $::ctrl_cells end-1 end] {
+    trim_cell $inst [dict keys $::env(DELAY_CELLS)] ctrl_error
+  }
+  trim_cell [$::ctrl_input getInst] $::env(CTS_BUFFERS) ctrl_error
+  estimate_parasitics -placement
+  ctrl_offsets
+  foreach inst [lrange $::ctrl_cells end-1 end] {
+    trim_cell $inst [dict keys $::env(DELAY_CELLS)] ctrl_error
+  }
+  estimate_parasitics -placement
+  ctrl_offsets
+  puts [format "cts: %d delay cells at the ctrl_clk root, core_clk minus ctrl_clk %.3f ns at slow, %.3f ns at fast" \
+    [llength $::ctrl_cells] [ctrl_difference slow] [ctrl_difference fast]]
+}
+
+ctrl_offsets
+set ctrl_cells {}
+for { set round 1 } { $round <= $::env(BALANCE_ROUNDS) } { incr round } {
+  set chain [delay_chain [ctrl_difference slow]]
+  if { [llength $chain] == 0 } {
     break
   }
-  set ctrl_tail [append_buffer $ctrl_tail $cell [expr { [$core xMin] + 3 * $dbu }] [$pin_box yMin]]
-  incr added
+  foreach cell $chain {
+    lappend ctrl_cells [insert_before $ctrl_input $cell]
+  }
   estimate_parasitics -placement
 }
-puts "cts: $added delay cells at the ctrl_clk root"
+trim_ctrl
 detailed_placement
 estimate_parasitics -placement
+
+# Read the SDC again, because the register nearest the mean arrival has moved with the delays
+read_constraints
+
+# Report the macro clock advance at both corners
+foreach corner {slow fast} {
+  set core_mean [mean_clock_arrival core_clk $corner]
+  foreach entry $macro_buffers {
+    set inst [lindex $entry 0]
+    puts [format "cts: %s clock leads by %.3f ns at %s" [$inst getName] \
+      [expr { $core_mean - [arrival [$inst getName]/A_CLK $corner] }] $corner]
+  }
+}
 
 # Report the tree before repair
 report_clock_skew -setup -digits 3 > $reports/cts_skew.txt
@@ -401,15 +575,24 @@ tee -file $reports/cts_before_repair.txt { report_worst_slack -max -digits 3 }
 tee -append -file $reports/cts_before_repair.txt { report_worst_slack -min -digits 3 }
 report_tns -digits 3
 
-# Repair setup, then hold with a margin, at both corners
+# Repair setup, then hold with a margin, at both corners. Setup is repaired once more because
+# hold buffers can land on paths that setup repair has already closed.
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# Trim the ctrl_clk root once more, because setup repair resizes registers and legalization
+# moves the delay cells, and repair the few hold paths that this moves
+trim_ctrl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 puts [format "cts: repair done after %.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]
 
 # Legalize and check
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

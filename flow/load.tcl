@@ -3,12 +3,24 @@
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
 
-# Read the kit's views at the slow corner
+# Read the kit's views
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(MACRO_LEF)
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
+
+# Read the slow libraries, or each corner's under its own name where the stage names corners in
+# flow_corners. OpenSTA refuses a library without a corner once two corners are defined.
+if { [info exists ::flow_corners] } {
+  define_corners {*}$::flow_corners
+  foreach corner $::flow_corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # Read the SDC and stop on any constraint that matches nothing, so that a renamed port or

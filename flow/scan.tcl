@@ -189,7 +189,7 @@ while { [llength $loads] > $::env(SCAN_ENABLE_FANOUT) } {
       set group [lrange $members $first [expr { $first + $::env(SCAN_ENABLE_FANOUT) - 1 }]]
       set name "scan_enable_${level}_[incr created]"
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm X] connect $net
       set sum_x 0
       set sum_y 0

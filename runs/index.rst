@@ -81,3 +81,23 @@ runs against mutants are recorded in bench-2.rst.
      - not routed
      - 1.219
      - place-4.rst
+   * - cts-1
+     - 70f150a
+     - clock tree
+     - -0.897
+     - -4.507
+     - +0.026
+     - not routed
+     - not routed
+     - not kept
+     - cts-5.rst
+   * - cts-5
+     - this commit's flow on 4ea9b87 RTL
+     - clock tree
+     - +0.029
+     - 0.000
+     - +0.048
+     - not routed
+     - not routed
+     - not kept
+     - cts-5.rst

@@ -1,0 +1,80 @@
+# Routing of acq
+
+source flow/load.tcl
+read_db $build/4_2_cts.odb
+set ::clock_tree_built 1
+read_constraints
+source $::env(RC_TCL)
+set reports $build/reports
+
+# Set the signal layers and their global-route adjustments
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach { layer adjustment } $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally. Without -allow_congestion the router stops on overflow, so detailed routing
+# never starts on a congested guide.
+set start [clock seconds]
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file $reports/route_congestion.rpt -verbose
+puts [format "flow: global route took %.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+tee -file $reports/global_route_summary.txt { report_worst_slack -max -digits 3 }
+tee -append -file $reports/global_route_summary.txt { report_tns -digits 3 }
+tee -append -file $reports/global_route_summary.txt { report_worst_slack -min -digits 3 }
+report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/global_route_setup.txt
+
+# Protect long nets with diodes and legalize them
+check_antennas -report_file $reports/global_route_antennas.txt
+repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+  -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+set diodes [llength [get_cells -quiet -filter "ref_name == $::env(ANTENNA_DIODE)" *]]
+puts "flow: $diodes antenna diodes after global route"
+write_guides $build/route.guide
+write_db $build/5_1_grt.odb
+puts "flow: wrote $build/5_1_grt.odb"
+
+# Route in detail
+set start [clock seconds]
+set route_options [list -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_options
+puts [format "flow: detailed route took %.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]
+
+# Repair what the routed wires still break, and route again
+for { set round 1 } { $round <= $::env(ANTENNA_ROUNDS) } { incr round } {
+  if { ![check_antennas] } {
+    break
+  }
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  check_placement -verbose
+  detailed_route {*}$route_options
+  puts "flow: antenna round $round done"
+}
+
+# Stop on antennas, router markers or open nets
+set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]
+set markers 0
+if { [file exists $reports/route_drc.rpt] } {
+  set markers [llength [regexp -all -inline {violation type:} [read [set channel [open $reports/route_drc.rpt]]]]]
+  close $channel
+}
+set open_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
+    && [$net getWire] eq "NULL" } {
+    incr open_nets
+  }
+}
+puts "flow: $antenna_nets antenna nets, $markers router markers, $open_nets unrouted nets"
+if { $antenna_nets || $markers || $open_nets } {
+  write_db $build/5_2_route_failed.odb
+  error "routing is not clean (see $reports/route_antennas.txt and $reports/route_drc.rpt)"
+}
+
+write_db $build/5_2_route.odb
+puts "flow: wrote $build/5_2_route.odb"
