@@ -92,7 +92,7 @@ runs against mutants are recorded in bench-2.rst.
      - not kept
      - cts-5.rst
    * - cts-5
-     - this commit's flow on 4ea9b87 RTL
+     - 90052c6
      - clock tree
      - +0.029
      - 0.000
