@@ -81,8 +81,9 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - medium
      - The macro clock pins arrive early by at least 0.8 ns at the slow corner and 0.35 ns at
        the fast corner, and setup on A_MEN and A_WEN is rechecked.
-     - sign-off timing after clock tree synthesis, setup and hold at both corners on every
-       macro pin (not run yet, because the clock tree stage is not written)
+     - run cts-5 (macro clock lead 1.32 to 1.48 ns at the slow corner and 0.46 to 0.72 ns at
+       the fast corner, setup +0.029 ns and hold +0.068 ns slow, hold +0.048 ns fast after
+       repair), ``make clocks``
    * - R9
      - Five lanes need 13 macros. Their 52% outline is about 4.63 mm wide, but a row of six
        macros needs about 5.0 mm, so the same scripts cannot place them.

@@ -4,10 +4,10 @@ Acq integration notes
 
 The block ``acq`` is built as one hard macro in IHP SG13G2, in a base revision and an ECO
 revision that differ only in the report stream pins and two port budgets. The base revision is
-taken through placement so far, and the ECO revision is not built yet. It sits between the
-radio front end (north) and the DSP subsystem (south). Its ports, registers and report words are
-given in *Acq interface*, and its function, floorplan and margins in *Acq cell-search
-correlator*.
+built through the clock trees and is being routed. The ECO revision is not built yet, and
+neither revision is signed off. The block sits between the radio front end (north) and the DSP
+subsystem (south). Its ports, registers and report words are given in *Acq interface*, and its
+function, floorplan and margins in *Acq cell-search correlator*.
 
 Clocks
 ======
@@ -30,7 +30,7 @@ Clocks
      - asynchronous to both
 
 The core and control clocks are timed as one related pair without synchronizers, and the core
-and control trees will be balanced to each other inside the block. You must therefore deliver the
+and control trees are balanced to each other inside the block. You must therefore deliver the
 two clocks to the block pins with their rising edges aligned. The control interconnect must run
 on the same divided clock, so that the AXI port's clock is present at the boundary. The clock
 ports are timed with an ``sg13g2_buf_8`` driver, and the other inputs with ``sg13g2_buf_4``.
@@ -38,6 +38,30 @@ Outputs are timed into a 20 fF load.
 
 Setup is checked at the slow corner (1.08 V, 125 C) and hold at both the slow and the fast
 corner, with 5% OCV, a setup uncertainty of 3% of the period and a hold uncertainty of 50 ps.
+
+Insertion delay
+---------------
+
+The clock trees inside the block delay the clocks on their way to the registers. Run cts-5
+gives these mean arrivals at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - core_clk
+     - about 4.9 ns
+     - about 2.6 ns
+   * - ctrl_clk
+     - within 0.05 ns of core_clk
+     - within 0.05 ns of core_clk
+
+The port budgets in *Acq interface* are counted from this mean arrival, not from the clock pins.
+When you build the chip clock tree, give ``core_clk`` and ``ctrl_clk`` this latency as the pin
+insertion delay of the block, so that the registers on both sides of each port are balanced.
+``smp_clk`` is asynchronous and is not balanced to the other two.
 
 Resets
 ======
@@ -71,9 +95,9 @@ and forces every clock gate on. Capture cycles run with ``test_mode`` high and `
 In shift mode the reset ports must be held high. The SRAM macros have no scan or BIST access
 from outside the block, because their BIST inputs are tied off.
 
-The floorplan stage replaces every flop with a scan flop (9,528 in the current netlist). The
-eight chains below are planned, one clock domain to a chain, and are stitched after placement
-by a stage that is not written yet. Until then ``scan_out`` stays tied low.
+Every flop is a scan flop (9,716 in run place-6), and the flops are stitched into eight chains
+after placement, one clock domain a chain. Each chain is shifted by the clock of its domain.
+Both ends of every chain sit near the scan pins on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -81,15 +105,24 @@ by a stage that is not written yet. Until then ``scan_out`` stays tied low.
    * - Chain
      - scan_in, scan_out bit
      - Clock
+     - Flops
    * - 0 to 5
      - 0 to 5
      - core_clk
+     - 1,537 or 1,538 each
    * - 6
      - 6
      - ctrl_clk
+     - 358
    * - 7
      - 7
      - smp_clk
+     - 134
+
+A full load therefore takes 1,538 shift cycles. The scan stage writes the order of every chain
+to ``reports/scan_chains.txt`` (chain, position from ``scan_in``, flop), which you need for
+pattern generation. *Acq cell-search correlator*, section Scan, describes how the chains are
+ordered and how they are checked.
 
 Power
 =====
@@ -133,7 +166,11 @@ The block rebuilds from its own checkout with the installed tools. Outputs go to
 The flow reads the SRAM's LEF and Liberty from the kit's ``sg13g2_sram`` folder, because the
 flow platform's slow Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, which stops
 ``repair_design``. Each stage keeps a stamp of its inputs and settings, and it is redone only
-when their content changes. ``NUM_THREADS`` (default 4) sets the tool threads.
+when their content changes.
+
+``NUM_THREADS`` (default 4) sets the tool threads. It is part of the stamp of placement, and
+every later stage follows that stamp, so a different count rebuilds everything from placement
+on. Use one count for a whole build.
 
 .. list-table::
    :header-rows: 1
@@ -148,16 +185,41 @@ when their content changes. ``NUM_THREADS`` (default 4) sets the tool threads.
    * - ``make place``
      - placed database ``3_place.odb`` and DEF, slow-corner timing and electrical reports,
        picture ``reports/place.png``
+   * - ``make scan``
+     - scan chains and the ``scan_en`` tree (``4_1_scan.odb``), chain order
+       ``reports/scan_chains.txt``
+   * - ``make cts``
+     - clock trees repaired at both corners (``4_2_cts.odb`` and DEF), timing reports at both
+       corners, picture ``reports/cts.png``
+   * - ``make clocks``
+     - ``flow/clock_report.py`` on ``4_2_cts.odb``: insertion delay, skew, macro clock lead and
+       the core-to-control difference at both corners (``reports/clocks.txt``), failing outside
+       their limits
+   * - ``make route``
+     - global route with antenna diodes (``5_1_grt.odb``), then detailed route (``5_2_route.odb``)
+   * - ``make finish``
+     - fill cells and final checks (``6_final.odb`` and DEF)
+   * - ``make gds``
+     - ``6_final.gds`` with the kit's cell and SRAM layouts
+   * - ``make views``
+     - in ``views/``, Liberty and SPEF at the slow and fast corners in functional mode, and the
+       abstract LEF, netlist and SDC
    * - ``make check``
      - ``flow/check_floorplan.py`` on the placed database: utilization (48% to 56%), macro
        orientation, gaps and keep-outs, pin sides, routing layers and scan cells
+   * - ``make xcheck``
+     - four-state reset simulation of the synthesized netlist
+   * - ``make scan-sim``
+     - shift simulation through every chain of the stitched netlist
    * - ``make ci``
      - the checks run on every landing (below)
+   * - ``make signoff``
+     - everything through GDS and the views, ``make check`` and ``make clocks``, then
+       ``signoff run signoff/acq.toml``
 
 Each target runs the stages before it when they are out of date. To see the floorplan check
-fail, point ``CHECK_SETTINGS`` at a deliberately wrong copy of ``flow/flow.mk``. The stages after
-placement (clock tree, scan stitching, routing, hand-off views and sign-off) and the ECO
-revision are not written yet.
+fail, point ``CHECK_SETTINGS`` at a deliberately wrong copy of ``flow/flow.mk``. The ECO revision
+is not written yet.
 
 Checks on every landing
 -----------------------
@@ -165,11 +227,11 @@ Checks on every landing
 ``make ci`` runs these steps in order, reports each as it finishes and fails when any step
 fails:
 
-#. ``signoff run signoff/acq.toml --only lock,design,bench`` (locked limits, design checks and
-   the testbench)
 #. ``make place``
 #. ``make check``
 #. ``signoff run signoff/acq.toml --early build/acq/3_place.odb``
+#. ``signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants,faults`` (locked
+   limits, design checks, the testbench, its coverage and mutants, and the planted faults)
 
 The testbench is ``tb/acq_tb.sv``, and each run is chosen with a plusarg (``+test=workload``,
 ``short``, ``nsss``, ``nsss_between``, ``drift``, ``core_reset``, ``sample_reset``,
@@ -182,7 +244,9 @@ and ``FIGURE pass_end_ns``.
 Sign-off
 ========
 
-The block is not signed off yet. It will be signed off by the installed ``signoff`` command,
-configured in ``signoff/acq.toml``, which includes the limits of the specification in
-``signoff/acq.limits.toml``. The ECO revision will get its own configuration with the same
-limits. Only a run whose last line is ``SIGNOFF PASS`` signs a revision off.
+The block is not signed off, and its routing is in progress. It is signed off by the installed
+``signoff`` command, configured in ``signoff/acq.toml``, which includes the limits of the
+specification in ``signoff/acq.limits.toml`` and judges the final database. ``make signoff``
+does not run ``make xcheck`` or ``make scan-sim``, so you must run them as well. Only a run
+whose last line is ``SIGNOFF PASS`` signs a revision off. The ECO revision will get its own
+configuration with the same limits.

@@ -891,13 +891,8 @@ routed on Metal2 to Metal5, and TopMetal2 is left to the chip. Static IR drop mu
 Clocking and timing margins
 ===========================
 
-The core clock is to enter at the west edge and be carried east along the band by a planned
-trunk, with macros and flops as leaves. The clock tree stage is not written yet, so what this
-section says about the trees and the macro clock advance is the plan, and placement is timed with
-ideal clocks. The control clock reaches the AXI registers at the east end and
-the ``irq`` flop at the west end, and its tree is to be balanced to the core tree. Core and
-control clocks are timed together as related clocks (2:1), and a core event that the control
-side must see is held for at least two core cycles or kept sticky.
+The block is one flat level without hardened partitions inside it, so its own timing at
+sign-off is also its flat timing.
 
 A slow-corner stage has 8.696 ns less the 0.261 ns setup uncertainty, 5% OCV, a clock-to-Q of
 about 0.33 ns and the setup time, which leaves about 7.2 ns of logic and wire. The scan mux
@@ -909,10 +904,13 @@ The macros set two margins.
   1.3 ns at 115 MHz after OCV and uncertainty. Every A_DOUT bit is therefore captured by a flop
   placed at its pin with no logic in front.
 * Hold. A_ADDR, A_DIN and A_BM need 0.9 to 1.05 ns of hold at the slow corner (0.35 to 0.41 ns
-  at the fast corner), against about 0.33 ns of clock-to-Q. The macro clock pins are clocked
-  early by at least 0.8 ns at the slow corner and 0.35 ns at the fast corner. The inputs have
-  about 5 ns to spare and can afford it, and the read path gains the same amount. Setup on
-  A_MEN and A_WEN must be rechecked with this skew.
+  at the fast corner), against about 0.33 ns of clock-to-Q. Every macro clock pin must therefore
+  lead the mean clock arrival of the core registers by at least 0.8 ns at the slow corner and
+  0.35 ns at the fast corner. The macro inputs have about 5 ns to spare and can afford it, and
+  the read path gains the same amount. Setup on A_MEN and A_WEN is timed with this lead.
+
+Adders
+------
 
 Synthesis maps every adder to a Han-Carlson prefix tree, because the default carry chain
 ripples and left the lane total add 0.31 ns short. The placed slow-corner figures before and
@@ -940,5 +938,143 @@ after the change are:
      - 51.8%
      - 51.9%
 
-The worst hold misses are at macro data inputs (A_DIN of ring memory 0), which the macro
-clock advance is meant to remove. They stay open until the clock tree stage exists.
+The hold misses at placement are at macro data inputs (A_DIN of ring memory 0) under ideal
+clocks, before the macros get their lead. After the clock trees and their repair, hold passes at
+both corners.
+
+Clock trees
+-----------
+
+The trees are built by ``flow/cts.tcl`` on the stitched scan database. The core clock enters at
+the west edge, where a root buffer drives a trunk of ``sg13g2_buf_16`` repeaters, at most
+500 um apart, to the middle of the band east of the score store. The trunk is then split in
+halves along the band until it has eight taps. Every core flop hangs on its nearest tap and
+every clock gate on the nearest node one level up, so that a gated tree starts as early as a
+tap's tree. A gated clock that also feeds further gates (the NSSS unit) gets a strong driver
+and a separate buffer for its flops, which puts the inner gates at the same depth as that
+buffer.
+
+Below the taps, the gates and the ``ctrl_clk`` and ``smp_clk`` ports, OpenROAD builds the leaf
+trees from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with clusters of at most
+eight sinks within 60 um. The cluster size is the kit's fanout limit of 8, which holds on clock
+nets too. A register that the tree builder leaves on a long inner net is given a buffer of its
+own, because such clock pins reached 0.80 ns of slew at the slow corner. The control clock tree
+reaches the AXI registers at the east end and the ``irq`` flop at the west end.
+
+Every macro clock runs on a branch of its own. It starts with a buffer beside the driver of its
+source, continues with ``sg13g2_buf_16`` repeaters at most 500 um apart and ends with an
+``sg13g2_buf_8`` beside the clock pin. The first buffer sits at the source because a clock gate
+cannot drive a long wire. A gated macro (a bank or the score store) starts at its gate's output,
+and a ring memory starts ahead of the buffer of its nearest tap. Delay cells are then added
+ahead of the last buffer of each branch until the macro leads by about 1.3 ns at the slow
+corner. A larger lead would be taken from the enable and address paths into the macro.
+
+The leaf trees differ in size and depth. Each early tree is delayed ahead of its tap, gate or
+buffer until its mean arrival is within 0.04 ns of the latest tree, which also gives a gate's
+enable more time. Delay cells at the ``ctrl_clk`` root bring the control tree to the core
+tree, because the two are timed as one clock divided by two. Their mean arrivals must differ by
+at most 0.05 ns at each corner. The cells are trimmed against both corners after the tree and
+again after repair, because setup repair resizes registers and legalization moves the delay
+cells.
+
+The SDC is read again after the trees. Each port budget is then counted from the register whose
+clock arrives nearest the mean of its clock, so the budgets follow the trees. Setup is repaired,
+then hold with a 0.05 ns margin, then setup once more, at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run cts-5
+     - Slow corner
+     - Fast corner
+   * - core_clk mean insertion delay at the registers
+     - 4.87 ns
+     - about 2.6 ns
+   * - macro clock lead on the core_clk mean
+     - 1.32 to 1.48 ns
+     - 0.46 to 0.72 ns
+   * - core_clk mean minus ctrl_clk mean
+     - +0.021 ns
+     - -0.041 ns
+   * - setup worst slack after repair
+     - +0.029 ns
+     - +1.93 ns
+   * - hold worst slack after repair
+     - +0.068 ns
+     - +0.048 ns
+
+The core registers see 0.82 ns of skew at the slow corner. No register or macro clock pin has a
+slew above 0.110 ns there, and the stage reports no slew, capacitance or fanout violation. Repair
+adds 1,593 hold buffers, mostly on paths between trees. The early trees are delayed with delay
+cells, which scale from slow to fast by 0.44, while the late ones are buffers and wire, which
+scale by about 0.53. Clock-pin slew was judged at the slow and fast corners only. The typical
+corner, where a limit of 150 ps applies, was not loaded.
+
+``make clocks`` runs ``flow/clock_report.py`` on the clock tree database. It reports the
+insertion delay (earliest, mean and latest) and skew of every clock at both corners, the
+difference of the core and control means and the lead of every macro clock pin. It fails when a
+lead or the difference is outside the limits above. It passes on cts-5, and it fails as it
+should with ``MACRO_ADVANCE_SLOW=5`` on the command line.
+
+Scan
+====
+
+The floorplan stage replaces every flop with a scan flop. After placement, ``flow/scan.tcl``
+stitches the flops into eight chains, one clock domain a chain. Chains 0 to 5 hold the
+``core_clk`` flops, chain 6 the ``ctrl_clk`` flops and chain 7 the ``smp_clk`` flops. The domain
+of a flop is found by following its clock net back through buffers and clock gates to the
+port. The placed design (run place-6) has no plain flop left. *Acq integration notes*, section
+Scan and test, gives the number of flops and the length of each chain.
+
+The core flops are sorted from south to north and cut into six bands of equal count. Each chain
+is ordered by location. It runs east along the upper half of its band and back west along the
+lower half, sweeping up and down in 20 um columns, so both of its ends sit near the scan pins on
+the west edge. No chain begins or ends on the first stage of a synchronizer. A chain ending on
+one would carry the unsynchronized stage straight to ``scan_out``, which the crossing check
+rejects, so the script swaps that end with the nearest flop of the chain that is not a first
+stage.
+
+``scan_en`` reaches every scan flop through a tree built by location. Each level gathers at most
+eight pins that share a square of a grid under one buffer at their centre. The grid starts at
+55 um and widens by the square root of eight a level, and the buffers grow from
+``sg13g2_buf_2`` at the first level to ``sg13g2_buf_16``. Left to ``repair_design``, this net got
+chains of small buffers 7 ns deep.
+
+``test_mode`` bypasses the reset synchronizers, so the reset ports drive the flops directly, and
+opens every clock gate through its SCE pin.
+
+Netlist checks
+--------------
+
+Two short Icarus simulations check the netlists. Both use a copy of the kit's cell models in
+which every flop output has a delay of 0.05 ns. With zero-delay outputs a flop behind a clock
+buffer or gate can take its neighbour's new value instead of the old one, and Icarus loses bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Netlist and stimulus
+     - Passes when
+     - Seen to fail
+   * - ``make scan-sim``
+     - The stitched scan database, written out by OpenROAD. ``test_mode`` and ``scan_en`` are
+       high, the resets are released and every clock port takes one 50 ns shift clock. A
+       pattern is shifted through all eight chains.
+     - The netlist has exactly the listed scan flops and no plain flop, each ``scan_out`` shows
+       the pattern after exactly its chain length, and every listed flop then holds its own
+       bit.
+     - on a netlist copy with two neighbouring flops of a chain swapped
+       (``SCAN_SIM_ARGS="--swap 3:100"``)
+   * - ``make xcheck``
+     - The synthesized netlist. Every flop starts unknown, the resets are asserted with the
+       clocks running and then released, and a register write and read and eight samples
+       follow.
+     - From the second cycle of reset on, no control output (``rpt_valid``, the AXI readys and
+       valids, ``irq``, ``scan_out``) is unknown, nor a data output while its valid is high, and
+       the values read back are right.
+     - on a netlist copy with the reset of the ``rpt_valid`` flop tied off
+       (``XCHECK_ARGS="--drop-reset rpt_valid"``)
+
+Both pass. ``make scan-sim`` has passed on the scan database and on the clock tree database. You
+can run it on the latter with ``python3 tests/scan_shift.py --odb build/acq/4_2_cts.odb``.
