@@ -94,7 +94,7 @@ views: finish
 	  env VIEW_CORNER=$(corner) ACQ_MODE=$(VIEW_MODE) $(OPENROAD_RUN) flow/views.tcl &&) true
 
 # Build everything from the RTL to the GDS and the views, run the project's own checks, then sign off
-signoff: gds views check clocks
+signoff: gds views check clocks xcheck scan-sim
 	signoff run signoff/$(DESIGN).toml
 
 # Project checks on netlists
@@ -107,6 +107,6 @@ xcheck: synth
 	$(PYTHON) tests/xcheck.py --netlist $(BUILD_DIR)/1_synth.v --build $(VERIFY_DIR)/xcheck $(XCHECK_ARGS)
 
 # SCAN_SIM_ARGS="--swap 3:100" or "--wrong-length 7" shows the check fail
-scan-sim: scan
-	$(PYTHON) tests/scan_shift.py --odb $(BUILD_DIR)/4_1_scan.odb --chains $(BUILD_DIR)/reports/scan_chains.txt \
+scan-sim: finish
+	$(PYTHON) tests/scan_shift.py --odb $(BUILD_DIR)/6_final.odb --chains $(BUILD_DIR)/reports/scan_chains.txt \
 	  --build $(VERIFY_DIR)/scan $(SCAN_SIM_ARGS)

@@ -210,12 +210,12 @@ on. Use one count for a whole build.
    * - ``make xcheck``
      - four-state reset simulation of the synthesized netlist
    * - ``make scan-sim``
-     - shift simulation through every chain of the stitched netlist
+     - shift simulation through every chain of the final netlist
    * - ``make ci``
      - the checks run on every landing (below)
    * - ``make signoff``
-     - everything through GDS and the views, ``make check`` and ``make clocks``, then
-       ``signoff run signoff/acq.toml``
+     - everything through GDS and the views, ``make check``, ``make clocks``, ``make xcheck``
+       and ``make scan-sim``, then ``signoff run signoff/acq.toml``
 
 Each target runs the stages before it when they are out of date. To see the floorplan check
 fail, point ``CHECK_SETTINGS`` at a deliberately wrong copy of ``flow/flow.mk``. The ECO revision
@@ -247,6 +247,6 @@ Sign-off
 The block is not signed off, and its routing is in progress. It is signed off by the installed
 ``signoff`` command, configured in ``signoff/acq.toml``, which includes the limits of the
 specification in ``signoff/acq.limits.toml`` and judges the final database. ``make signoff``
-does not run ``make xcheck`` or ``make scan-sim``, so you must run them as well. Only a run
+runs the project's own checks first. Only a run
 whose last line is ``SIGNOFF PASS`` signs a revision off. The ECO revision will get its own
 configuration with the same limits.

@@ -1076,5 +1076,5 @@ buffer or gate can take its neighbour's new value instead of the old one, and Ic
      - on a netlist copy with the reset of the ``rpt_valid`` flop tied off
        (``XCHECK_ARGS="--drop-reset rpt_valid"``)
 
-Both pass. ``make scan-sim`` has passed on the scan database and on the clock tree database. You
-can run it on the latter with ``python3 tests/scan_shift.py --odb build/acq/4_2_cts.odb``.
+Both pass. ``make scan-sim`` reads the final database. It has passed on the scan database and
+on the clock-tree database, which you can name with ``SCAN_SIM_ARGS="--odb build/acq/4_2_cts.odb"``.
