@@ -101,3 +101,13 @@ runs against mutants are recorded in bench-2.rst.
      - not routed
      - not kept
      - cts-5.rst
+   * - route-1
+     - 90052c6, from the cts-1 tree
+     - GDS
+     - -1.306
+     - -61.3
+     - -0.439
+     - 0
+     - 0 router markers
+     - not kept
+     - route-1.rst
