@@ -108,6 +108,6 @@ runs against mutants are recorded in bench-2.rst.
      - -61.3
      - -0.439
      - 0
-     - 0 router markers
+     - not run (0 router markers)
      - not kept
      - route-1.rst
