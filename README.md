@@ -10,18 +10,19 @@ clock domains and full scan.
 
 ![Placed layout](runs/place.png)
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints and the
-flow through placement are complete. The layout picture is the placed database of run place-6
-(macros grey, standard cells coloured). Clock trees, routing, GDS, hand-off views and the full
-sign-off run come next.
+The design is **not signed off**. The RTL, testbench, reference model, constraints, scan chains
+and clock trees are complete, and the routing, GDS and view stages have run once (route-1) on an
+earlier clock tree. Timing after routing is not closed yet, and no full sign-off run has been
+made. The layout picture is the placed database of run place-6 (macros grey, standard cells
+coloured).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 115 MHz (8.696 ns) at slow_1p08V_125C with 5% OCV, 3% setup uncertainty | placed WNS +0.032 ns, TNS 0.000 ns, ideal clocks, scan flops in | place-6, 4ea9b87 |
-| Hold | 50 ps uncertainty, slow and fast corners | not measured: needs the clock tree (macro clocks run early by design) | |
-| Control clock | 57.5 MHz, core_clk / 2, related | timed with core_clk in the same run | place-6, 4ea9b87 |
+| Core clock | 115 MHz (8.696 ns) at slow_1p08V_125C with 5% OCV, 3% setup uncertainty | after the clock tree, WNS +0.029 ns, TNS 0 (placement parasitics); after routing an earlier tree, -1.306 ns | cts-5, 90052c6; route-1 |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.068 ns slow, +0.048 ns fast after the tree; -0.439 and -0.223 ns after routing an earlier tree | cts-5, 90052c6; route-1 |
+| Control clock | 57.5 MHz, core_clk / 2, related | timed with core_clk; tree mean arrival within +0.021 ns (slow) and -0.041 ns (fast) of core_clk's | cts-5, 90052c6 |
 | Sample clock | 7.68 MHz, asynchronous | bounded crossing (set_max_delay 8.696 ns) | place-6, 4ea9b87 |
 | Modes | func, and shift at 20 MHz | both modes read by the early sign-off: sdc, constrained, exceptions PASS | early-place6, 4ea9b87 |
 | Port budgets | samples 45%, report stream 40%, AXI 40%, irq 45% | SDC at the mean clock arrival, sdc check PASS | early-place6, 4ea9b87 |
@@ -32,7 +33,9 @@ sign-off run come next.
 | Outline | 4:1, long edges north and south, 52% at RTL freeze | die 4,740 x 1,189 um, core 4,720 x 1,167 um, 52.1% | place-6, 4ea9b87 |
 | Pins | samples north west third; AXI and report east; clocks, irq, scan west | all 222 signal pins on their edges (make check) | place-6, 4ea9b87 |
 | Layers | signals Metal2 to Metal5; grid Metal5 and TopMetal1 | routing layers Metal2 to Metal5; grid TopMetal1 straps, Metal5 over the macros | place-6, 4ea9b87 |
-| Full scan | every flop on a chain, eight chains | 9,528 scan flops, 0 plain flops; chains not stitched yet | place-6, 4ea9b87 |
+| Full scan | every flop on a chain, eight chains | 9,716 scan flops in eight chains (six of 1,537 or 1,538 on core_clk, 358 on ctrl_clk, 134 on smp_clk); shift simulation passes | place-6, cts-5, 90052c6 |
+| Macro clock lead | at least 0.8 ns slow, 0.35 ns fast (review finding R8) | 1.32 to 1.48 ns slow, 0.46 to 0.72 ns fast | cts-5, 90052c6 |
+| Routing | no overflow, no violation | no overflow, 0 router markers, 0 antenna violations, 155 diodes | route-1 |
 | Static IR drop | 2% per rail | not measured yet | |
 | ECO revision | report stream south, 50% budgets, at most 600 cells | not started | |
 
@@ -95,4 +98,7 @@ changes. `NUM_THREADS` (default 4) is pinned so that runs repeat exactly.
 - The first synthesis gave about twice the customer's cell estimate (see runs/place-1.rst).
   The locked limits plan 62,000 cells, twice the specification's estimate of about 31,000.
 - Eight mutants survive the bench (four in each draw). runs/bench-2.rst gives the reason for each.
-- Clock trees, routing, GDS, views and the full sign-off are not built yet.
+- Timing after routing is not closed (route-1 on an earlier tree), and no full sign-off run has
+  been made, so no check beyond those above has a verdict yet.
+- The core-to-control balance and the macro clock lead at the typical corner (where the clock
+  slew limit applies) were not measured.
