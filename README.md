@@ -73,8 +73,18 @@ installs what it needs and calls it. On a clean clone with four threads it took 
 | `make synth` | build/acq/1_synth.v and a cell report |
 | `make floorplan` | floorplan, macros, pins and power grid (2_2_pdn.odb) |
 | `make place` | placed database 3_place.odb, slow-corner reports, a picture |
+| `make scan` | eight stitched chains (4_1_scan.odb) and the chain order |
+| `make cts` | clock trees, repair at both corners (4_2_cts.odb) |
+| `make route` | global and detailed routes with antenna repair (5_2_route.odb) |
+| `make finish` | fill and final checks (6_final.odb) |
+| `make gds` | 6_final.gds streamed with KLayout |
+| `make views` | LEF, Liberty and SPEF for each corner, netlist and SDC |
 | `make check` | the floorplan and scan targets on the placed database |
+| `make clocks` | insertion, skew, macro clock lead and core-to-control balance |
+| `make xcheck` | four-state reset simulation of the synthesized netlist (Icarus) |
+| `make scan-sim` | shift simulation through every chain of the final netlist |
 | `make ci` | the checks of every landing |
+| `make signoff` | everything above, then `signoff run signoff/acq.toml` |
 
 Each stage keeps a stamp with a hash of its inputs and runs again only when their content
 changes. `NUM_THREADS` (default 4) is pinned so that runs repeat exactly.
