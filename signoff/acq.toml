@@ -2,14 +2,15 @@ include = "signoff/acq.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "ctrl_clk"]]
 
-# The stage whose database is judged; a working run can name an earlier one
+# The build folder and stage that are judged; a working run can name others
 [vars]
+build = "acq"
 stage = "6_final"
 
 [files]
 synth = "build/acq/1_synth.v"
-odb = "build/acq/$stage.odb"
-gds = "build/acq/6_final.gds"
+odb = "build/$build/$stage.odb"
+gds = "build/$build/6_final.gds"
 
 [[mode]]
 name = "func"
