@@ -113,13 +113,12 @@ if {$acq_mode eq "flow"} {
 }
 
 # Asynchronous crossings
-if {$acq_mode ne "shift"} {
-  # The sample word is held for four sample clocks while its toggle is synchronized, so the bound
-  # only keeps the word and toggle skew well inside one core cycle.
-  set_max_delay $core_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
-  # Hold is meaningless across the asynchronous boundary.
-  set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
-}
+# The sample word is held for four sample clocks while its toggle is synchronized, so the bound
+# only keeps the word and toggle skew well inside one core cycle. Shift mode keeps it too,
+# because the flops' functional inputs are still timed there.
+set_max_delay 8.696 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+# Hold is meaningless across the asynchronous boundary.
+set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
 
 # Reset ports
 if {$acq_mode ne "shift"} {

@@ -658,7 +658,7 @@ Hypothesis h = 16 r + 4 q + f (0 to 2,015) names root r, scrambling q and ramp f
 placed in word h / 4 = 4 r + q of ``u_score_mem`` at bits [16 f + 15 : 16 f], so 504 words are
 used. Every score is written into its own field under the bit mask. Candidate 0 writes the score
 in the cycle after it is ready. Candidate 1 reads the word then and writes the larger of the
-stored and the new score two cycles later, so the store ends with the better score of the two
+stored and the new score three cycles later, from a register, so the store ends with the better score of the two
 candidates for every hypothesis. The best hypothesis of each candidate alone (largest score,
 lowest h on a tie) is reported in an NSSS word after that candidate's job.
 

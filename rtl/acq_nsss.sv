@@ -519,7 +519,7 @@ module acq_nsss
   // Scale and saturate
 
   // The score stays until the next hypothesis is done, eight cycles later, because the
-  // store write of candidate 1 needs it three cycles after it is ready.
+  // store compare of candidate 1 needs it three cycles after it is ready.
   logic [36:0] scaled;
   logic [15:0] score;
   logic        score_ready;
@@ -566,10 +566,13 @@ module acq_nsss
   // Score store access
 
   // Each score goes to its own 16-bit field under the write mask. Candidate 0 writes it in
-  // the cycle after it is ready. Candidate 1 reads the word then and writes the larger of
-  // the two fields two cycles later, when the read data has been captured. Window reads
-  // take any other cycle.
-  logic [1:0]  score_delay;
+  // the cycle after it is ready. Candidate 1 reads the word then, compares the captured field
+  // with the score three cycles after it is ready and writes the larger one a cycle later.
+  // The write data is registered because the macro clock runs early and leaves no time for
+  // the compare in front of A_DIN. The word address is held for the write back because window
+  // reads reload mem_address in between. Scores come at least eight cycles apart, so a read
+  // and its write back never meet the next score's access. Window reads take any other cycle.
+  logic [2:0]  score_delay;
   logic        store_read;
   logic        store_write;
   logic        window_issue;
@@ -582,13 +585,16 @@ module acq_nsss
   logic [63:0] mem_mask;
   logic [63:0] mem_read_data;
   logic [63:0] read_word;
+  logic [8:0]  write_address;
   logic [15:0] stored_score;
   logic [15:0] kept_score;
+  logic [15:0] write_score;
 
   assign store_read = score_ready & score_candidate;
-  assign store_write = score_candidate ? score_delay[1] : score_ready;
+  assign store_write = score_candidate ? score_delay[2] : score_ready;
   assign window_issue = win_req & ~window_active & ~store_read & ~store_write;
 
+  // Issue store and window accesses
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       score_delay <= '0;
@@ -597,12 +603,14 @@ module acq_nsss
       mem_address <= '0;
       mem_field <= '0;
     end else begin
-      score_delay <= {score_delay[0], score_ready};
+      score_delay <= {score_delay[1:0], score_ready};
       mem_enable <= store_read | store_write | window_issue;
       mem_write <= store_write;
-      if (store_read || store_write) begin
+      if (score_ready) begin
         mem_address <= {score_root, score_hypothesis[3:2]};
         mem_field <= score_hypothesis[1:0];
+      end else if (store_write) begin
+        mem_address <= write_address;
       end else begin
         mem_address <= win_addr[8:0];
       end
@@ -616,15 +624,26 @@ module acq_nsss
     end
   end
 
+  // Keep the larger score of the two candidates
   assign stored_score = read_word[16 * mem_field +: 16];
   assign kept_score = (score_candidate && stored_score > score) ? stored_score : score;
+
+  // Register the write back
+  always_ff @(posedge gated_clk) begin
+    if (score_ready) begin
+      write_address <= {score_root, score_hypothesis[3:2]};
+    end
+    if (store_write) begin
+      write_score <= kept_score;
+    end
+  end
 
   acq_sram u_score_mem (
     .clk(gated_clk),
     .enable(mem_enable),
     .write(mem_write),
     .address(mem_address),
-    .write_data({4{kept_score}}),
+    .write_data({4{write_score}}),
     .write_mask(mem_mask),
     .read_data(mem_read_data)
   );
