@@ -66,15 +66,21 @@ clean-flow:
 ci:
 	$(PYTHON) flow/ci.py $(NUM_THREADS)
 
-.PHONY: route finish gds views signoff
+.PHONY: route repair finish gds views signoff
 
 route: cts
 	@$(STAGE) route --after cts --inputs flow/route.tcl $(OPENROAD_SHARED) $(SDC_FILE) \
 	  --settings $(ROUTE_SETTINGS) --outputs $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_2_route.odb -- \
 	  $(OPENROAD_RUN) flow/route.tcl
 
-finish: route
-	@$(STAGE) finish --after route --inputs flow/finish.tcl $(OPENROAD_SHARED) \
+# Repair timing on the routed layout, timed in the functional mode as sign-off times it
+repair: route
+	@$(STAGE) repair --after route --inputs flow/repair.tcl $(OPENROAD_SHARED) $(SDC_FILE) $(RCX_RULES) \
+	  --settings $(REPAIR_SETTINGS) --outputs $(BUILD_DIR)/5_3_repair.odb -- \
+	  env ACQ_MODE=func $(OPENROAD_RUN) flow/repair.tcl
+
+finish: repair
+	@$(STAGE) finish --after repair --inputs flow/finish.tcl $(OPENROAD_SHARED) \
 	  --settings $(FINISH_SETTINGS) --outputs $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def -- \
 	  $(OPENROAD_RUN) flow/finish.tcl
 

@@ -1,7 +1,7 @@
 # Finishing of acq
 
 source flow/load.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_repair.odb
 set block [ord::get_db_block]
 set reports $build/reports
 

@@ -111,3 +111,23 @@ runs against mutants are recorded in bench-2.rst.
      - not run (0 router markers)
      - not kept
      - route-1.rst
+   * - route-2
+     - 90052c6, from the cts-5 tree
+     - GDS
+     - -0.487
+     - -10.93
+     - -0.285 (func), -3.199 (shift)
+     - 0
+     - not run (0 router markers)
+     - 1.379
+     - route-2.rst
+   * - repair-1
+     - this commit's flow, on route-2
+     - repair (not finished)
+     - -0.523 before
+     - -12.2 before
+     - -0.282 before
+     - 0
+     - not run
+     - not kept
+     - repair-1.rst

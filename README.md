@@ -11,17 +11,17 @@ clock domains and full scan.
 ![Placed layout](runs/place.png)
 
 The design is **not signed off**. The RTL, testbench, reference model, constraints, scan chains
-and clock trees are complete, and the routing, GDS and view stages have run once (route-1) on an
-earlier clock tree. Timing after routing is not closed yet, and no full sign-off run has been
-made. The layout picture is the placed database of run place-6 (macros grey, standard cells
-coloured).
+and clock trees are complete, and the layout has been routed and streamed to GDS (route-2) with
+no router marker or antenna violation. Timing after routing is not closed yet, and no full
+sign-off run has been made. The layout picture is the placed database of run place-6 (macros
+grey, standard cells coloured).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 115 MHz (8.696 ns) at slow_1p08V_125C with 5% OCV, 3% setup uncertainty | after the clock tree, WNS +0.029 ns, TNS 0 (placement parasitics); after routing an earlier tree, -1.306 ns | cts-5, 90052c6; route-1 |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.068 ns slow, +0.048 ns fast after the tree; -0.439 and -0.223 ns after routing an earlier tree | cts-5, 90052c6; route-1 |
+| Core clock | 115 MHz (8.696 ns) at slow_1p08V_125C with 5% OCV, 3% setup uncertainty | after the clock tree, WNS +0.029 ns, TNS 0 (placement parasitics); after routing, -0.487 ns, 38 endpoints (the score store's write path, fixed in the RTL since) | cts-5, route-2, 90052c6 |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.068 ns slow, +0.048 ns fast after the tree; after routing -0.285 ns slow and -0.157 ns fast in func (control-to-core copies), -3.2 ns in shift (sample-word inputs, excepted since) | cts-5, route-2, 90052c6 |
 | Control clock | 57.5 MHz, core_clk / 2, related | timed with core_clk; tree mean arrival within +0.021 ns (slow) and -0.041 ns (fast) of core_clk's | cts-5, 90052c6 |
 | Sample clock | 7.68 MHz, asynchronous | bounded crossing (set_max_delay 8.696 ns) | place-6, 4ea9b87 |
 | Modes | func, and shift at 20 MHz | both modes read by the early sign-off: sdc, constrained, exceptions PASS | early-place6, 4ea9b87 |
@@ -35,7 +35,8 @@ coloured).
 | Layers | signals Metal2 to Metal5; grid Metal5 and TopMetal1 | routing layers Metal2 to Metal5; grid TopMetal1 straps, Metal5 over the macros | place-6, 4ea9b87 |
 | Full scan | every flop on a chain, eight chains | 9,716 scan flops in eight chains (six of 1,537 or 1,538 on core_clk, 358 on ctrl_clk, 134 on smp_clk); shift simulation passes | place-6, cts-5, 90052c6 |
 | Macro clock lead | at least 0.8 ns slow, 0.35 ns fast (review finding R8) | 1.32 to 1.48 ns slow, 0.46 to 0.72 ns fast | cts-5, 90052c6 |
-| Routing | no overflow, no violation | no overflow, 0 router markers, 0 antenna violations, 155 diodes | route-1 |
+| Routing | no overflow, no violation | no overflow, 0 router markers, 0 antenna violations; signoff placement, grid, antenna, routing, parasitics and clocks pass | route-2, 90052c6 |
+| DRC and LVS | no marker, every pin on its net | LVS passes on route-1's GDS; DRC not finished | so-route1 |
 | Static IR drop | 2% per rail | not measured yet | |
 | ECO revision | report stream south, 50% budgets, at most 600 cells | not started | |
 
@@ -76,6 +77,7 @@ installs what it needs and calls it. On a clean clone with four threads it took 
 | `make scan` | eight stitched chains (4_1_scan.odb) and the chain order |
 | `make cts` | clock trees, repair at both corners (4_2_cts.odb) |
 | `make route` | global and detailed routes with antenna repair (5_2_route.odb) |
+| `make repair` | timing and electrical repair on the routed layout at both corners, then a new route (5_3_repair.odb) |
 | `make finish` | fill and final checks (6_final.odb) |
 | `make gds` | 6_final.gds streamed with KLayout |
 | `make views` | LEF, Liberty and SPEF for each corner, netlist and SDC |
@@ -108,7 +110,10 @@ changes. `NUM_THREADS` (default 4) is pinned so that runs repeat exactly.
 - The first synthesis gave about twice the customer's cell estimate (see runs/place-1.rst).
   The locked limits plan 62,000 cells, twice the specification's estimate of about 31,000.
 - Eight mutants survive the bench (four in each draw). runs/bench-2.rst gives the reason for each.
-- Timing after routing is not closed (route-1 on an earlier tree), and no full sign-off run has
-  been made, so no check beyond those above has a verdict yet.
+- Timing after routing is not closed (route-2: setup -0.487 ns, hold -0.285 ns), and the
+  electrical limits fail on the ring's capture flops (488 fF against 300 fF) and on ring memory
+  1's input slews at the typical and fast corners. The repair stage has not finished a run yet.
+- No full sign-off run has been made, so power, IR drop, gate-level simulation, equivalence and
+  DRC have no verdict yet.
 - The core-to-control balance and the macro clock lead at the typical corner (where the clock
   slew limit applies) were not measured.
