@@ -115,5 +115,6 @@ changes. `NUM_THREADS` (default 4) is pinned so that runs repeat exactly.
   1's input slews at the typical and fast corners. The repair stage has not finished a run yet.
 - No full sign-off run has been made, so power, IR drop, gate-level simulation, equivalence and
   DRC have no verdict yet.
-- The core-to-control balance and the macro clock lead at the typical corner (where the clock
-  slew limit applies) were not measured.
+- The core-to-control balance and the macro clock lead were measured at the slow and fast
+  corners only. The sign-off's clocks check (clock-pin slew at the typical corner, port
+  registers near the mean arrival) passes on route-2.
