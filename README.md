@@ -64,8 +64,9 @@ runs the flow through placement
 unconnected supply), `make check` (utilization, keep-outs, pin sides, macro orientation, routing
 layers, scan cells), `signoff run --early` on the placed database and
 `signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants,faults`. `.ci/run`
-installs what it needs and calls it. On a clean clone with four threads it took 23 minutes
-(run ci-1: placement 6.7, early sign-off 1.0, function 14.6).
+installs what it needs and calls it. On a clean clone with an empty HOME it took 17 minutes at
+eight threads (run ci-2 on 096ff12: placement 7.2, check 0.1, early sign-off 1.0, function 8.6)
+and 23 minutes at four (run ci-1).
 
 ## Building
 
