@@ -36,6 +36,16 @@ if {$acq_mode eq "shift"} {
   set_clock_uncertainty -hold 0.05 [all_clocks]
 }
 
+# Core and control clock pins
+# Integration keeps the two clock pins within 0.15 ns of each other, so paths between the two
+# clocks carry that skew on top of the specified uncertainty.
+set pin_skew 0.15
+foreach {launch capture} {core_clk ctrl_clk ctrl_clk core_clk} {
+  set setup_uncertainty [expr {$acq_mode eq "shift" ? 1.5 : ($capture eq "core_clk" ? 0.261 : 0.522)}]
+  set_clock_uncertainty -setup [expr {$setup_uncertainty + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold [expr {0.05 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # Mode pins
 if {$acq_mode eq "func"} {
   # Functional mode keeps the reset synchronizers and clock gates in use.

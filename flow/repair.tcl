@@ -60,6 +60,27 @@ set ::clock_tree_built 1
 read_constraints
 set summary [report_corners before]
 
+# Keep the routed layout when both corners already meet timing and the electrical limits,
+# because a repair here costs a whole detailed route
+set misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count] }]
+foreach corner $flow_corners {
+  foreach side {max min} {
+    if { [sta::worst_slack_scene [sta::find_scene $corner] $side] < 0 } {
+      incr misses
+    }
+  }
+}
+if { $misses == 0 } {
+  lappend summary "no repair needed, routed layout kept"
+  set channel [open $reports/repair_summary.txt w]
+  puts $channel [join $summary \n]
+  close $channel
+  write_db $build/5_3_repair.odb
+  puts "repair: no repair needed, wrote $build/5_3_repair.odb"
+  exit
+}
+
 # Note every cell's master and place before the edits
 set cells {}
 foreach inst [$block getInsts] {

@@ -1,10 +1,12 @@
 # Routing of acq
 
+set flow_corners {slow fast}
 source flow/load.tcl
 read_db $build/4_2_cts.odb
 set ::clock_tree_built 1
 read_constraints
 source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
 set reports $build/reports
 
 # Set the signal layers and their global-route adjustments
@@ -20,12 +22,44 @@ global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/route_congestion.rpt -verbose
 puts [format "flow: global route took %.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]
 
-# Report timing on the global routes
+# Report timing on the global routes at both corners
+proc report_global_route { name } {
+  estimate_parasitics -global_routing
+  foreach corner $::flow_corners {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      puts [format "flow: %s %s %s worst %.3f ns total %.3f ns" $name $corner \
+        [expr { $side eq "max" ? "setup" : "hold" }] \
+        [expr { 1e9 * [sta::worst_slack_scene $scene $side] }] \
+        [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene $side] }]]
+    }
+  }
+  report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    > $::reports/global_route_${name}_setup.txt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $::reports/global_route_${name}_hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::reports/global_route_${name}_electrical.txt
+}
+report_global_route before
+
+# Repair slews and loads with margins on the global routes. The margins cover the macros' input
+# slew limits, which at the fast corner are 0.38 ns against 0.595 ns at the slow one.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
+
+# Repair setup, then hold at both corners with a margin, and setup again after the hold buffers
 estimate_parasitics -global_routing
-tee -file $reports/global_route_summary.txt { report_worst_slack -max -digits 3 }
-tee -append -file $reports/global_route_summary.txt { report_tns -digits 3 }
-tee -append -file $reports/global_route_summary.txt { report_worst_slack -min -digits 3 }
-report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/global_route_setup.txt
+repair_timing -setup -repair_tns $::env(ROUTE_REPAIR_TNS) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_timing -setup -repair_tns $::env(ROUTE_REPAIR_TNS) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+check_placement -verbose
+report_global_route after
+puts [format "flow: global route and repair took %.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]
 
 # Protect long nets with diodes and legalize them
 check_antennas -report_file $reports/global_route_antennas.txt

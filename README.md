@@ -90,7 +90,7 @@ and 23 minutes at four (run ci-1).
 | `make signoff` | everything above, then `signoff run signoff/acq.toml` |
 
 Each stage keeps a stamp with a hash of its inputs and runs again only when their content
-changes. `NUM_THREADS` (default 4) is pinned so that runs repeat exactly.
+changes. `NUM_THREADS` (default 8) is pinned so that runs repeat exactly.
 
 ## Layout of the repository
 
