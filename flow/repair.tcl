@@ -90,10 +90,13 @@ foreach inst [$block getInsts] {
 # Repair slews and loads, then setup, hold with a margin, and setup once more, because hold
 # buffers can land on paths that the first setup pass has closed
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+
+# Repair slews once more, because a hold buffer can drive a long wire into a macro input
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 puts [format "repair: timing repair done after %.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]
 
 # Lock the unchanged cells so that legalization moves only new and resized ones
