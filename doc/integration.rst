@@ -31,7 +31,11 @@ Clocks
 
 The core and control clocks are timed as one related pair without synchronizers, and the core
 and control trees are balanced to each other inside the block. You must therefore deliver the
-two clocks to the block pins with their rising edges aligned. The control interconnect must run
+two clocks to the block pins with their rising edges aligned within 0.15 ns either way, divider
+and unshared branches included. The block's constraints add these 0.15 ns to the setup and hold
+uncertainty of every path between the two clocks, on top of the specified uncertainty, so hold
+between them is repaired to 0.2 ns and setup carries 0.411 ns (into core_clk) or 0.672 ns (into
+ctrl_clk). A larger skew at the pins is not covered by sign-off. The control interconnect must run
 on the same divided clock, so that the AXI port's clock is present at the boundary. The clock
 ports are timed with an ``sg13g2_buf_8`` driver, and the other inputs with ``sg13g2_buf_4``.
 Outputs are timed into a 20 fF load.

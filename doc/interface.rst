@@ -176,7 +176,8 @@ Hold is checked with an outside delay of zero.
      - west
 
 The samples are signed two's complement. ``ctrl_clk`` is ``core_clk`` divided by two outside the
-block, with rising edges aligned to ``core_clk`` at the pins. ``smp_clk`` is asynchronous to
+block, with rising edges aligned to ``core_clk`` at the pins within 0.15 ns either way.
+``smp_clk`` is asynchronous to
 both. In functional mode ``test_mode`` and ``scan_en`` are held low. ``scan_out`` is tied low in
 the RTL and driven by the chains after scan insertion.
 

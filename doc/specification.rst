@@ -797,12 +797,22 @@ Sizes
 -----
 
 The plan sized the outline from a cell budget of about 31,000 cells. The first synthesis gave
-66,631 logic cells without buffers and tie cells (57,092 logic cells, 9,528 flops and 11 clock
-gates), 2.1 times the budget, and 136,987 cells with the 70,354 buffers that ABC adds and the
-floorplan removes. At 52% utilization the core therefore grows from the plan's 4.32 x 1.08 mm to
-about 4.72 x 1.17 mm. A fifth lane would take the count further from the budget and needs two
-more macros, which this floorplan cannot place (a row of six macros needs about 5.0 mm), so
-``LANES`` stays at 4.
+66,631 logic cells without buffers and tie cells, 2.1 times the budget, so ``LANES`` stays at 4.
+A fifth lane would take the count further from the budget and needs two more macros, which this
+floorplan cannot place (a row of six macros needs about 5.0 mm).
+
+At RTL freeze (run signoff-1) synthesis gives 67,746 cells without buffers and tie cells (57,993
+logic cells, 9,742 flops and 11 clock gates), and 139,278 with the 71,530 buffers that ABC adds
+and the floorplan removes. The placed database holds 74,422 standard cells, tie cells and repair
+buffers included, with 1.218 mm2 of standard-cell area. The macros add 11 x 784.48 x 191.34 um
+= 1.651 mm2, so the core that gives 52% utilization is
+
+   (1.218 + 1.651) mm2 / 0.52 = 5.518 mm2.
+
+At 4:1 with the long edges north and south, its height is sqrt(5.518 / 4) = 1.175 mm and its width
+4 x 1.175 = 4.698 mm. The built core is 4,719.84 x 1,166.58 um (5.506 mm2, 4.05:1), because its
+width is set by the macro rows and gaps and its height by whole placement rows, and its measured
+utilization is 52.1%.
 
 .. list-table::
    :header-rows: 1
@@ -810,7 +820,7 @@ more macros, which this floorplan cannot place (a row of six macros needs about 
    * - Quantity
      - Derivation
      - Plan
-     - As built
+     - As built (signoff-1, placed)
    * - macro
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 784.48 x 191.34 um
@@ -822,15 +832,15 @@ more macros, which this floorplan cannot place (a row of six macros needs about 
    * - standard cells
      - budget, then placed cells with tie cells and repair buffers
      - about 31,000, 0.78 mm2
-     - 74,144, 1.206 mm2
+     - 74,422, 1.218 mm2
    * - core area
      - (cells + macros) / 0.52
      - about 4.68 mm2
-     - about 5.49 mm2
+     - 5.518 mm2 needed, 5.506 mm2 built
    * - core outline
      - 4:1, set on the site and row grid
      - about 4.32 x 1.08 mm
-     - 4,719.84 x 1,166.58 um (set 4,720 x 1,165 um)
+     - 4,698 x 1,175 um needed, 4,719.84 x 1,166.58 um built (set 4,720 x 1,165 um)
    * - die
      - core plus a 10 um margin, rounded up to the grid (10.08 um across, 11.34 um up)
      - not given
@@ -854,11 +864,11 @@ more macros, which this floorplan cannot place (a row of six macros needs about 
    * - utilization
      - (standard cells + macros) / core area, placed
      - 52%
-     - 51.9%
+     - 52.1%
 
 The height is a whole number of placement rows below the north macros plus the macro height,
-because 191.34 um is not a whole number of rows. The utilization comes from ``make place check``
-(``flow/check_floorplan.py``), which accepts 48% to 56%.
+because 191.34 um is not a whole number of rows. The utilization is also measured by ``make
+check`` (``flow/check_floorplan.py``), which accepts 48% to 56%.
 
 Power grid
 ----------
