@@ -18,6 +18,7 @@ OFFSET_SAMPLES = WINDOWS * WINDOW_SAMPLES
 FRAME_SAMPLES = 2400
 RING_SAMPLES = 4096
 LAST_SAMPLE = 239
+OFFSET_SPAN = LAST_SAMPLE + 1
 MIN_WINDOW = 64
 MAX_WINDOW = 2400
 ROOTS = 126
@@ -448,6 +449,35 @@ def search(samples, config, nsss_between=False):
     }
 
 
+# Start checks
+
+def start_lag(write_index, start):
+    """Samples from start to write_index as a signed 16-bit number; negative means ahead."""
+    return signed(write_index - start, 16)
+
+
+def pass_start_error(write_index, start):
+    """Error code of a pass whose first offset the ring has already overwritten, else None."""
+    return ERROR_PASS_OVERRUN if start_lag(write_index, start) > RING_SAMPLES else None
+
+
+def job_start_error(write_index, start, base, resume=None):
+    """Error code with which a candidate job ends before it streams, else None.
+
+    resume is the write_index at which capture last resumed after a sample reset (0 after a
+    core reset), or None when that lies 32,768 or more samples back. A resume point after base
+    and no later than the candidate's last sample breaks the time scale of the job.
+    """
+    if resume is not None:
+        gap = (resume - base) & 0xFFFF
+        span = (start + OFFSET_SPAN - base) & 0xFFFF
+        if 0 < gap < span:
+            return ERROR_SAMPLE_RESET
+    if start_lag(write_index, start) > RING_SAMPLES:
+        return ERROR_NSSS_OVERRUN
+    return None
+
+
 def nsss_search(samples, config):
     """NSSS_START while idle: both jobs from NSSS_BASE with NSSS_FWORD."""
     settings = dict(DEFAULT_CONFIG)
@@ -506,11 +536,32 @@ def check_nsss(signals):
     return passed
 
 
+def check_starts():
+    base = 1000
+    start = base + 960
+    cases = [
+        (job_start_error(start + 100, start, base), None),
+        (job_start_error(start + 4096, start, base), None),
+        (job_start_error(start + 4097, start, base), ERROR_NSSS_OVERRUN),
+        (job_start_error(start - 30000, start, base), None),
+        (job_start_error(start + 100, start, base, resume=base), None),
+        (job_start_error(start + 100, start, base, resume=base + 1), ERROR_SAMPLE_RESET),
+        (job_start_error(start + 100, start, base, resume=start + LAST_SAMPLE), ERROR_SAMPLE_RESET),
+        (job_start_error(start + 300, start, base, resume=start + OFFSET_SPAN), None),
+        (job_start_error(5, 70, (-500) & 0xFFFF, resume=0), ERROR_SAMPLE_RESET),
+        (pass_start_error(5000, 904), None),
+        (pass_start_error(5000, 903), ERROR_PASS_OVERRUN),
+    ]
+    passed = all(seen == expected for seen, expected in cases)
+    print("check: start rules on %d cases: %s" % (len(cases), "pass" if passed else "FAIL"))
+    return passed
+
+
 def main():
     import signals
 
     rng = np.random.default_rng(1)
-    results = [check_fft(rng), check_npss(signals), check_nsss(signals)]
+    results = [check_fft(rng), check_npss(signals), check_nsss(signals), check_starts()]
     if not all(results):
         print("check: FAIL")
         sys.exit(1)

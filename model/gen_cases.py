@@ -373,6 +373,36 @@ def case_nsss_saturate(root):
     write_case(root, "nsss_saturate", samples, config, result, count, 1, 2, extra)
 
 
+def case_nsss_auto(root):
+    t0 = 400
+    npss = t0 + 41
+    cell = 188
+    count = whole_words(npss + 960 + 2400 + model.LAST_SAMPLE)
+    samples = signals.quantize(signals.baseband(count, float(npss), cell, frame_number=13,
+                                                carrier=signals.carrier_of(546), snr_db=3.0,
+                                                seed=121))
+    config = make_config(window_start=t0, window_length=64, nsss_auto=1)
+    config["power_shift"] = power_shift_for(samples, t0 + np.arange(64), NCO_WORDS)
+    config["nsss_shift"] = nsss_shift_for(samples, npss, 546)
+    result = model.search(samples, config)
+    describe(result)
+    assert result["detected"] == 3 and result["base"] == npss
+    best = (result["reports"][-1] >> 48) & 0x7FF
+    assert best == model.hypothesis_of(cell, 14)
+
+    # candidate 0 must still wait for its samples when the DETECT word leaves
+    prefill = t0 + 64 + model.OFFSET_SPAN + 8
+    pace = 2
+    plan = timeline(config, count, prefill, pace, jobs_auto=[npss + 960, npss + 3360])
+    assert plan["overrun"] is None
+    assert arrival(npss + 960 + model.LAST_SAMPLE, prefill, pace) > 2 * 176 * 64
+    for candidate in range(2):
+        start = npss + 960 + candidate * model.FRAME_SAMPLES
+        assert model.job_start_error(start + model.OFFSET_SPAN, start, npss) is None
+    extra = [NONE, NONE, 0, 0, cell, npss]
+    write_case(root, "nsss_auto", samples, config, result, prefill, pace, 1, extra)
+
+
 def main():
     here = os.path.dirname(os.path.abspath(__file__))
     root = sys.argv[1] if len(sys.argv) > 1 else os.path.join(here, "..", "tests", "cases")
@@ -391,6 +421,7 @@ def main():
     case_noise(root)
     case_medium(root)
     case_nsss_saturate(root)
+    case_nsss_auto(root)
     print("gen_cases: done")
 
 

@@ -16,6 +16,15 @@ module acq_tb;
   localparam real SAMPLE_PERIOD = 130.208;
   localparam real SAMPLE_PHASE = 23.417;
   localparam real DRIVE_DELAY = 1.0;
+  localparam real EDGE_LEAD = 0.3;
+  localparam int EDGE_REPORT_LIMIT = 4;
+  localparam int NSSS_DISTANCE = 960;
+  localparam int JOB_CYCLES = 126 * OFFSET_SAMPLES;
+  localparam string TEST_NAMES [16] = '{
+    "workload", "short", "nsss", "nsss_between", "drift", "core_reset", "sample_reset", "ctrl_reset",
+    "fifo_full", "overrun", "axi_traffic", "limits", "reset_edges", "nsss_hold", "nsss_sample_reset",
+    "nsss_late"
+  };
 
   // register map
   localparam logic [15:0] REG_CTRL = 16'h0000;
@@ -143,6 +152,15 @@ module acq_tb;
   int failures;
   bit armed;
   string test_name;
+  string run_name;
+  real deadline_ns;
+
+  // reset monitors
+  realtime core_edge_ns;
+  int edge_faults;
+  int core_reset_edges;
+  int core_reset_recent;
+  int ctrl_reset_edges;
 
   // case data
   string case_name;
@@ -310,13 +328,22 @@ module acq_tb;
   end
 
   // report stream monitor
+  // The core enters reset two core edges after core_rst_n falls, and a word still held
+  // across those edges may be lost with the FIFO.
   always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      core_reset_recent = 3;
+    end else begin
+      core_reset_edges = 0;
+      if (core_reset_recent > 0) core_reset_recent--;
+    end
     if (armed) begin
-      if (!core_rst_n) begin
-        if (rpt_valid !== 1'b0) fail("rpt_valid is high while core_rst_n is asserted");
+      if (core_reset_edges > 2) begin
+        if (rpt_valid !== 1'b0) fail("rpt_valid is high two core edges after core_rst_n fell");
         stream_waiting = 1'b0;
       end else begin
-        if (stream_waiting && (rpt_valid !== 1'b1 || rpt_data !== stream_held)) begin
+        if (stream_waiting && core_reset_recent == 0 && (rpt_valid !== 1'b1 || rpt_data !== stream_held)) begin
           fail($sformatf("report word changed before it was accepted: held %016h, now valid %b data %016h",
                          stream_held, rpt_valid, rpt_data));
         end
@@ -332,12 +359,18 @@ module acq_tb;
   end
 
   // AXI protocol monitor
+  // The control domain enters reset two core edges after ctrl_rst_n falls, so its outputs
+  // are low from the second control edge on.
   always @(posedge ctrl_clk) begin
+    if (!ctrl_rst_n) ctrl_reset_edges++;
+    else ctrl_reset_edges = 0;
     if (armed) begin
-      if (!ctrl_rst_n) begin
-        if (axi_awready || axi_wready || axi_arready) fail("an AXI ready is high during the control reset");
-        if (axi_bvalid || axi_rvalid) fail("an AXI response valid is high during the control reset");
-        if (irq) fail("irq is high during the control reset");
+      if (ctrl_reset_edges > 0) begin
+        if (ctrl_reset_edges > 1) begin
+          if (axi_awready || axi_wready || axi_arready) fail("an AXI ready is high during the control reset");
+          if (axi_bvalid || axi_rvalid) fail("an AXI response valid is high during the control reset");
+          if (irq) fail("irq is high during the control reset");
+        end
         reads_open = 0;
         writes_open = 0;
         read_waiting = 1'b0;
@@ -368,6 +401,22 @@ module acq_tb;
         read_response_held = axi_rresp;
         write_waiting = axi_bvalid && !axi_bready;
         write_response_held = axi_bresp;
+      end
+    end
+  end
+
+  // check that every output changes only at a core_clk edge
+  // Control edges are core edges too. An output that moves between edges shows a reset
+  // that reached the flops without passing its synchronizer.
+  always @(posedge core_clk) core_edge_ns = $realtime;
+
+  always @(rpt_valid or rpt_data or axi_awready or axi_wready or axi_bvalid or axi_bresp or axi_arready
+           or axi_rvalid or axi_rdata or axi_rresp or irq) begin
+    if (armed && $realtime != core_edge_ns) begin
+      edge_faults++;
+      if (edge_faults <= EDGE_REPORT_LIMIT) begin
+        fail($sformatf("outputs changed %0.3f ns after the last core_clk edge (rpt_valid %b, arready %b, rvalid %b, irq %b)",
+                       $realtime - core_edge_ns, rpt_valid, axi_arready, axi_rvalid, irq));
       end
     end
   end
@@ -1881,9 +1930,472 @@ module acq_tb;
     compare_sums();
   endtask
 
+  // present a read and leave its response waiting
+  task automatic open_read(input logic [15:0] address);
+    int cycles;
+    @(posedge ctrl_clk);
+    #(DRIVE_DELAY);
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge ctrl_clk);
+      cycles++;
+      if (cycles > PULSE_LIMIT) fatal($sformatf("read of %04h not accepted", address));
+    end while (!axi_arready);
+    #(DRIVE_DELAY);
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+  endtask
+
+  // take the response of an open read
+  task automatic close_read(output logic [31:0] data, output logic [1:0] response);
+    int cycles;
+    axi_rready = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge ctrl_clk);
+      cycles++;
+    end while (!axi_rvalid && cycles < PULSE_LIMIT);
+    if (!axi_rvalid) fatal($sformatf("open read got no response in %0d control cycles", PULSE_LIMIT));
+    data = axi_rdata;
+    response = axi_rresp;
+    #(DRIVE_DELAY);
+    axi_rready = 1'b0;
+  endtask
+
+  task automatic pulse_sample_reset(input int cycles);
+    @(negedge smp_clk);
+    smp_reset_hold = 1'b1;
+    repeat (cycles) @(negedge smp_clk);
+    smp_reset_hold = 1'b0;
+  endtask
+
+  task automatic test_reset_edges();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0] response;
+    int first;
+    int okay_count;
+    load_case("short");
+    program_case();
+    first = received.size();
+    issue_command(CMD_START, "START accepted");
+    drive_start(sample_count);
+    wait_mid_pass(1000);
+
+    // drop the control reset just ahead of a core edge while a bank read waits for the core
+    for (int delay = 0; delay < 6; delay++) begin
+      open_read(bank_address(delay % LANES, delay));
+      repeat (delay) @(posedge core_clk);
+      @(posedge core_clk);
+      #(core_period - EDGE_LEAD);
+      ctrl_rst_n = 1'b0;
+      repeat (6) @(posedge ctrl_clk);
+
+      // release and read in the first control cycle
+      @(posedge ctrl_clk);
+      #(DRIVE_DELAY);
+      ctrl_rst_n = 1'b1;
+      axi_read(REG_WINDOW_LENGTH, data, response, 1'b1);
+      check(response == OKAY && data[11:0] == 12'd2400,
+            $sformatf("control reset %0.1f ns before a core edge, %0d core cycles into a bank read: next read %s, WINDOW_LENGTH %0d",
+                      EDGE_LEAD, delay, response_name(response), data[11:0]));
+    end
+    read_status(status);
+    check(status[STATUS_SEARCH_BUSY], "search still busy after six control resets");
+
+    // follow the search to its end
+    write_register(REG_IRQ_ENABLE, 32'hF);
+    wait_reports(first, report_count);
+    compare_reports(first);
+    check_no_more_reports(first + report_count);
+    check_status_after(1'b1);
+    check_interrupts(expected_irq(1'b1));
+
+    // drop the core reset just ahead of a control edge while a ring read waits for the core
+    okay_count = 0;
+    for (int delay = 0; delay < 6; delay++) begin
+      expected = 32'(stream_word(4 * (8 + delay)));
+      open_read(ring_address(8 + delay));
+      repeat (delay) @(posedge core_clk);
+      @(posedge ctrl_clk);
+      #(2.0 * core_period - EDGE_LEAD);
+      core_rst_n = 1'b0;
+      repeat (3) @(posedge core_clk);
+      #(DRIVE_DELAY);
+      core_rst_n = 1'b1;
+      close_read(data, response);
+      if (response == OKAY) okay_count++;
+      check((response == OKAY && data == expected) || (response == SLVERR && data == 32'h0),
+            $sformatf("core reset %0.1f ns before a control edge, %0d core cycles into a ring read: %s, %08h (stored %08h)",
+                      EDGE_LEAD, delay, response_name(response), data, expected));
+      wait_core_running();
+    end
+    note($sformatf("6 ring reads met a core reset, %0d answered OKAY", okay_count));
+
+    // check that the block serves again and reports nothing
+    axi_read(ring_address(8), data, response);
+    check(response == OKAY && data == 32'(stream_word(32)), $sformatf("ring read after the core resets: %s", response_name(response)));
+    expect_read(REG_STATUS, 32'h0, 32'h7, OKAY, "idle and out of reset");
+    check_no_more_reports(first + report_count);
+    check(edge_faults == 0, $sformatf("%0d output changes away from a core_clk edge", edge_faults));
+  endtask
+
+  task automatic test_nsss_hold();
+    logic [31:0] status;
+    int first;
+    load_case("nsss_auto");
+    program_case();
+    first = received.size();
+    issue_command(CMD_START, "START accepted");
+    drive_start(sample_count);
+    wait_reports(first, LANES + 1);
+    note("DETECT word taken, candidate 0 waits for its samples");
+
+    // offer other carrier words and a new search while candidate 0 is pending
+    for (int lane = 0; lane < LANES; lane++) write_register(REG_NCO + 16'(4 * lane), 32'h1000 * (lane + 1));
+    write_register(REG_NSSS_FWORD, 32'h4321);
+    read_status(status);
+    check(status[STATUS_NSSS_BUSY] && !status[STATUS_SEARCH_BUSY], "NSSS busy and the search done after DETECT");
+    expect_write(REG_CTRL, CMD_START, 4'hF, SLVERR, "START before candidate 0 is refused");
+    expect_write(REG_CTRL, CMD_NSSS_START, 4'hF, SLVERR, "NSSS_START before candidate 0 is refused");
+
+    // try again between the two candidates
+    wait_reports(first, LANES + 2);
+    read_status(status);
+    check(status[STATUS_NSSS_BUSY], "NSSS busy between the candidates");
+    expect_write(REG_CTRL, CMD_START, 4'hF, SLVERR, "START between the candidates is refused");
+
+    // check that candidate 1 used the detected lane's word and position
+    wait_reports(first, report_count);
+    compare_reports(first);
+    check_no_more_reports(first + report_count);
+    check_cell(first, 1);
+    check_status_after(1'b1);
+    check_interrupts(expected_irq(1'b1));
+    compare_scores();
+
+    // take a new search once both candidates are done
+    issue_command(CMD_START, "START accepted after both candidates");
+    repeat (20) @(posedge ctrl_clk);
+    issue_command(CMD_ABORT, "ABORT of that search");
+  endtask
+
+  task automatic test_nsss_sample_reset();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [63:0] word;
+    logic [15:0] base;
+    logic [15:0] resumed;
+    logic [15:0] fresh;
+    int first;
+    int lane;
+
+    // reset the sample domain while candidate 0 waits for its samples
+    load_case("nsss_auto");
+    program_case();
+    first = received.size();
+    issue_command(CMD_START, "START accepted");
+    drive_start(-1);
+    wait_reports(first, LANES + 1);
+    for (int index = 0; index <= LANES; index++) begin
+      check(received[first + index] == case_reports[index], $sformatf("search word %0d: %s", index, describe(received[first + index])));
+    end
+    read_status(status);
+    check(status[STATUS_NSSS_BUSY], "candidate 0 pending after DETECT");
+    pulse_sample_reset(4);
+    note("smp_rst_n pulsed while candidate 0 waits");
+    wait_reports_within(first, LANES + 2, 4000, "ERROR word after the sample reset");
+    word = received[first + LANES + 1];
+    check(word[63:56] == {WORD_ERROR, 4'd2} && word[55:48] == 8'd1 && word[31:0] == 32'h0,
+          $sformatf("pending jobs end with ERROR code 2 after pass 1: %s", describe(word)));
+    check_no_more_reports(first + LANES + 2);
+    read_status(status);
+    check(!status[STATUS_NSSS_BUSY] && !status[STATUS_SEARCH_BUSY], "idle after the ERROR word");
+    expect_read(REG_ERROR_CODE, 32'h2, 32'hF, OKAY, "ERROR_CODE 2");
+    check_interrupts(IRQ_SEARCH_DONE | IRQ_DETECTION | IRQ_ERROR);
+
+    // search without NSSS_AUTO, then reset the sample domain while idle
+    reset_all();
+    load_case("nsss_auto");
+    program_case();
+    program_register(REG_CONFIG, 32'h0, 32'h1);
+    first = received.size();
+    issue_command(CMD_START, "START accepted without NSSS_AUTO");
+    drive_start(-1);
+    wait_reports(first, LANES + 1);
+    for (int index = 0; index <= LANES; index++) begin
+      check(received[first + index] == case_reports[index], $sformatf("search word %0d: %s", index, describe(received[first + index])));
+    end
+    word = received[first + LANES];
+    base = word[43:28];
+    lane = int'(word[59:57]);
+    wait_idle();
+    check_interrupts(IRQ_SEARCH_DONE | IRQ_DETECTION);
+    read_register(REG_WRITE_INDEX, value);
+    check(index_reached(16'(base + NSSS_DISTANCE), value[15:0]),
+          $sformatf("write_index %0d still below candidate 0 at %0d", value[15:0], base + NSSS_DISTANCE));
+    pulse_sample_reset(4);
+    read_register(REG_WRITE_INDEX, value);
+    resumed = value[15:0];
+    wait_write_index(int'(resumed) + 16);
+    note($sformatf("sample domain reset while idle, capture resumed at write_index %0d", resumed));
+
+    // command NSSS from the detection made before the reset
+    first = received.size();
+    write_register(REG_NSSS_BASE, 32'(base));
+    write_register(REG_NSSS_FWORD, case_config[11 + lane]);
+    issue_command(CMD_NSSS_START, "NSSS_START from the base found before the sample reset");
+    wait_reports_within(first, 1, 2 * JOB_CYCLES, "word after NSSS_START across a sample reset");
+    word = received[first];
+    check(word[63:56] == {WORD_ERROR, 4'd2} && word[31:0] == 32'h0,
+          $sformatf("jobs across the sample reset end with ERROR code 2: %s", describe(word)));
+    check_no_more_reports(first + 1);
+    wait_idle();
+    expect_read(REG_ERROR_CODE, 32'h2, 32'hF, OKAY, "ERROR_CODE 2");
+    check_interrupts(IRQ_ERROR);
+
+    // command NSSS from a base after the resume point, which must run
+    @(negedge smp_clk);
+    drive_pace = 1;
+    read_register(REG_WRITE_INDEX, value);
+    fresh = value[15:0] + 16'd16;
+    first = received.size();
+    write_register(REG_NSSS_BASE, 32'(fresh));
+    write_register(REG_NSSS_DISTANCE, 32'd64);
+    issue_command(CMD_NSSS_START, "NSSS_START from a base after the sample reset");
+    wait_reports_within(first, 2, 4 * JOB_CYCLES, "NSSS words after the sample reset");
+    for (int candidate = 0; candidate < 2; candidate++) begin
+      word = received[first + candidate];
+      check(word[63:59] == {WORD_NSSS, 1'(candidate)} && word[47:32] == fresh + 16'd64 + 16'(candidate * FRAME_SAMPLES),
+            $sformatf("candidate %0d runs from a base after the resume point: %s", candidate, describe(word)));
+    end
+    check_no_more_reports(first + 2);
+    wait_idle();
+    check_interrupts(IRQ_NSSS_DONE);
+  endtask
+
+  task automatic test_nsss_late();
+    logic [31:0] value;
+    logic [63:0] word;
+    logic [15:0] base;
+    logic [15:0] frozen;
+    int first;
+    int detect;
+    load_case("short");
+    program_case();
+    first = received.size();
+    issue_command(CMD_START, "START accepted");
+    drive_start(-1);
+    wait_reports(first, report_count);
+    compare_reports(first);
+    detect = find_report(WORD_DETECT);
+    base = received[first + detect][43:28];
+    wait_idle();
+    write_register(REG_IRQ_STATUS, 32'hF);
+
+    // let the ring overwrite candidate 0, then stop the stream on a word boundary
+    wait_write_index(int'(base) + NSSS_DISTANCE + RING_SAMPLES + 64);
+    @(negedge smp_clk);
+    drive_stop = ((drive_next + 3) / 4) * 4 + 4;
+    wait (drive_next == drive_stop);
+    repeat (20) @(posedge smp_clk);
+    read_register(REG_WRITE_INDEX, value);
+    frozen = value[15:0];
+    note($sformatf("stream stopped at write_index %0d, candidate 0 at %0d is overwritten", frozen, base + NSSS_DISTANCE));
+
+    // command NSSS from the old detection
+    first = received.size();
+    write_register(REG_NSSS_BASE, 32'(base));
+    issue_command(CMD_NSSS_START, "NSSS_START on overwritten samples");
+    wait_reports_within(first, 1, 2 * JOB_CYCLES, "word after a late NSSS_START");
+    word = received[first];
+    check(word[63:56] == {WORD_ERROR, 4'd3} && word[55:48] == 8'd1 && word[47:32] == frozen && word[31:0] == 32'h0,
+          $sformatf("late NSSS_START ends with ERROR code 3 at write_index %0d: %s", frozen, describe(word)));
+    check(received_offered[first] == drive_next, "ERROR word with no sample offered since the stop");
+    check_no_more_reports(first + 1);
+    wait_idle();
+    expect_read(REG_ERROR_CODE, 32'h3, 32'hF, OKAY, "ERROR_CODE 3");
+    check_interrupts(IRQ_ERROR);
+
+    // start a search whose first offset the ring has overwritten
+    first = received.size();
+    write_register(REG_WINDOW_START, 32'(frozen - 16'(RING_SAMPLES) - 16'd1));
+    issue_command(CMD_START, "START on an overwritten window");
+    wait_reports_within(first, 1, 4000, "word after START on an overwritten window");
+    word = received[first];
+    check(word[63:56] == {WORD_ERROR, 4'd1} && word[55:48] == 8'd0 && word[47:32] == frozen,
+          $sformatf("search on an overwritten window ends with ERROR code 1: %s", describe(word)));
+    check_no_more_reports(first + 1);
+    check_interrupts(IRQ_SEARCH_DONE | IRQ_ERROR);
+
+    // start one whose first offset is the oldest sample still held
+    first = received.size();
+    write_register(REG_WINDOW_START, 32'(frozen - 16'(RING_SAMPLES)));
+    issue_command(CMD_START, "START on the oldest samples in the ring");
+    wait_reports_within(first, LANES, OFFSET_SAMPLES * window_length + 4000, "LANE words of a search on the oldest samples");
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(received[first + lane][63:57] == {WORD_LANE, 3'(lane)}, $sformatf("word %0d: %s", lane, describe(received[first + lane])));
+    end
+    wait_idle();
+  endtask
+
+  // watchdog about 1.5 times the simulated length of each test
+  task automatic start_watchdog();
+    real limit;
+    case (test_name)
+      "workload": limit = 9.0e6;
+      "nsss", "nsss_between", "drift", "nsss_sample_reset": limit = 3.5e6;
+      "short", "limits", "fifo_full", "nsss_hold", "nsss_late": limit = 2.5e6;
+      default: limit = 1.2e6;
+    endcase
+    deadline_ns = $realtime + limit;
+  endtask
+
+  initial begin
+    forever begin
+      #(10000.0);
+      if (deadline_ns > 0.0 && $realtime > deadline_ns) begin
+        fatal($sformatf("watchdog: test %s still running %0.0f us after its limit", test_name,
+                        ($realtime - deadline_ns) / 1000.0));
+      end
+    end
+  end
+
+  // run one test, each in a process of its own
+  // Separate processes keep every test a function of its own in the compiled bench, which
+  // the C++ compiler builds far faster than one function holding every test.
+  event test_go;
+  event test_end;
+
+  always @(test_go) begin
+    if (test_name == "workload") begin
+      test_workload();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "short") begin
+      test_short();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "nsss") begin
+      test_nsss();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "nsss_between") begin
+      test_nsss_between();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "drift") begin
+      test_drift();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "sample_reset") begin
+      test_sample_reset();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "ctrl_reset") begin
+      test_ctrl_reset();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "fifo_full") begin
+      test_fifo_full();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "overrun") begin
+      test_overrun();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "axi_traffic") begin
+      test_axi_traffic();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "limits") begin
+      test_limits();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "reset_edges") begin
+      test_reset_edges();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "nsss_hold") begin
+      test_nsss_hold();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "nsss_sample_reset") begin
+      test_nsss_sample_reset();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "nsss_late") begin
+      test_nsss_late();
+      -> test_end;
+    end
+  end
+
+  task automatic run_test();
+    bit known;
+    known = 1'b0;
+    foreach (TEST_NAMES[index]) if (TEST_NAMES[index] == test_name) known = 1'b1;
+    if (!known) begin
+      fail($sformatf("unknown test %s", test_name));
+      return;
+    end
+    -> test_go;
+    @(test_end);
+  endtask
+
   // main sequence
   initial begin
-    real watchdog_ns;
     failures = 0;
     armed = 1'b0;
     core_rst_n = 1'b1;
@@ -1930,39 +2442,31 @@ module acq_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 8'h0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    deadline_ns = 0.0;
+    edge_faults = 0;
+    core_reset_edges = 0;
+    core_reset_recent = 0;
+    ctrl_reset_edges = 0;
+    core_edge_ns = 0.0;
+    if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
 
-    // watchdog about 1.5 times the simulated length of each run
-    case (test_name)
-      "workload": watchdog_ns = 9.0e6;
-      "nsss", "nsss_between", "drift": watchdog_ns = 3.5e6;
-      "short", "limits", "fifo_full": watchdog_ns = 2.5e6;
-      default: watchdog_ns = 1.2e6;
-    endcase
-    fork
-      begin
-        #(watchdog_ns);
-        fatal($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_ns / 1000.0));
+    // run each test of the list, joined by +, from its own reset
+    begin
+      int from;
+      from = 0;
+      for (int position = 0; position <= run_name.len(); position++) begin
+        if (position == run_name.len() || run_name[position] == "+") begin
+          test_name = run_name.substr(from, position - 1);
+          from = position + 1;
+          start_watchdog();
+          note($sformatf("test %s", test_name));
+          reset_all();
+          run_test();
+          note($sformatf("test %s done", test_name));
+        end
       end
-    join_none
-
-    note($sformatf("test %s", test_name));
-    reset_all();
-    case (test_name)
-      "workload": test_workload();
-      "short": test_short();
-      "nsss": test_nsss();
-      "nsss_between": test_nsss_between();
-      "drift": test_drift();
-      "core_reset": test_core_reset();
-      "sample_reset": test_sample_reset();
-      "ctrl_reset": test_ctrl_reset();
-      "fifo_full": test_fifo_full();
-      "overrun": test_overrun();
-      "axi_traffic": test_axi_traffic();
-      "limits": test_limits();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    end
+    test_name = run_name;
     finish_run();
   end
 
