@@ -222,8 +222,11 @@ module acq
     .rst_n_out(core_rst_sync)
   );
 
+  // Clock the control reset synchronizer with core_clk. Every control edge is also a core
+  // edge, so the control flops still change only on timed edges, and the control outputs are
+  // low within two core cycles of the port falling.
   acq_reset_sync u_ctrl_reset_sync (
-    .clk(ctrl_clk),
+    .clk(core_clk),
     .rst_n_in(ctrl_rst_n),
     .test_mode(test_mode),
     .rst_n_out(ctrl_rst_sync)

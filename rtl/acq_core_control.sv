@@ -119,6 +119,8 @@ module acq_core_control
 
   logic                 request_seen;
   logic                 armed;
+  logic                 settled;
+  logic                 stale;
   logic                 cancelled;
   logic                 serve;
   logic                 serve_command;
@@ -161,6 +163,11 @@ module acq_core_control
   // then ended with SLVERR by the control side and never executed here.
   assign serve = (state == READY) & request_seen & armed;
   assign serve_command = serve & ~request_window;
+
+  // refuse a request held across a core reset
+  // The control side sees a core reset only when it spans a control edge. A request still
+  // high after a shorter one is answered with SLVERR here, so that the handshake ends.
+  assign stale = (state == READY) & settled & request_seen & ~armed;
   assign serve_window = serve & request_window;
 
   // decide the command
@@ -218,6 +225,7 @@ module acq_core_control
       state <= READY;
       request_seen <= 1'b1;
       armed <= 1'b0;
+      settled <= 1'b0;
       cancelled <= 1'b0;
       core_acknowledge <= 1'b0;
       acknowledge_refused <= 1'b0;
@@ -229,6 +237,7 @@ module acq_core_control
       score_request <= 1'b0;
     end else begin
       request_seen <= core_request;
+      settled <= 1'b1;
       ring_request <= ring_request_next;
       lane_request <= lane_request_next;
       score_request <= score_request_next;
@@ -240,11 +249,11 @@ module acq_core_control
         armed <= 1'b1;
       end
 
-      // answer a command at once
-      if (serve_command | (serve_window & ~target_found)) begin
+      // answer a command at once, and refuse a stale request
+      if (serve_command | (serve_window & ~target_found) | stale) begin
         state <= ANSWER;
         core_acknowledge <= 1'b1;
-        acknowledge_refused <= command_refused | serve_window;
+        acknowledge_refused <= command_refused | serve_window | stale;
         acknowledge_data <= '0;
       end
 

@@ -10,15 +10,12 @@ module acq_reset_sync (
   logic stage;
   logic released;
 
-  // assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage <= 1'b0;
-      released <= 1'b0;
-    end else begin
-      stage <= 1'b1;
-      released <= stage;
-    end
+  // sample the port on two edges
+  // Assertion passes the flops as well as release, so the domain's flops clear just after a
+  // clock edge and every signal they send to a related domain changes on a timed edge.
+  always_ff @(posedge clk) begin
+    stage <= rst_n_in;
+    released <= stage;
   end
 
   // In test mode the port drives the domain directly, so that scan controls every reset.
