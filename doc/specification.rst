@@ -610,6 +610,23 @@ NCO word. NSSS_START runs them with base = NSSS_BASE and the NCO word NSSS_FWORD
 once when the block is idle. *Acq interface*, section Where requests meet, gives when they run
 for a command given during a search. Jobs never run during a pass.
 
+The sequencer keeps c and the NCO word of the jobs from the detection or the command until the
+NSSS word of candidate 1 is written. START is refused while jobs are pending or running, so a new
+search cannot change the carrier or the position of a candidate that has not yet run.
+
+Before a candidate streams, the sequencer checks it against the ring every cycle of its wait:
+
+* when sample c has already been overwritten (write_index - c > 4,096), the job ends at once
+  with ERROR code 3;
+* when the sample domain was reset after base and no later than sample c + 239, the job ends
+  at once with ERROR code 2.
+
+The second rule uses the write_index R at which capture resumed after the last sample reset
+(R = 0 after a core reset). The ring index does not count the samples lost during the reset, so
+the distance from base to c is no longer the elapsed time when base < R <= c + 239. A
+candidate that lies wholly before or wholly after the gap is scored normally. R is forgotten
+32,768 samples after the reset, because the wrapping compare could place it after base again.
+
 For each root r = 0 to 125 (u = r + 3), the sequencer streams the candidate's 176 samples
 (the windows above with a = c) through lane 0 with the job flag set. A candidate takes
 126 x 176 = 22,176 cycles without gaps, and the windows are read again for every root, so no
@@ -682,13 +699,17 @@ A search or job stops with an ERROR word in three cases, and the block returns t
        still needs, signed16(w - 4096 - oldest) >= 0 with oldest = start_n + t (current offset).
    * - 2
      - sample reset. The core saw the sample domain in reset, or lost a sample to it, while a
-       search or job was under way.
+       search or job was under way, or a job spans the point where capture resumed.
    * - 3
      - NSSS overrun. The same test as code 1 with oldest = c.
 
-The overrun test runs while the sequencer waits for the ring and while it streams. A window
-start that the ring has already overwritten therefore stops the search with code 1 at the next
-ring write.
+The overrun test runs on every ring write while the sequencer waits for the ring and while it
+streams. While it waits, the sequencer also compares the start (start_n or c) with
+write_index in every cycle, so a start that the ring has already overwritten
+(write_index - start > 4,096) stops the search or job at once, even when no sample arrives.
+The difference is taken as a signed 16-bit number. A start more than 32,767 samples behind
+write_index therefore reads as ahead of it, and the sequencer waits for the index to come
+round. Give a start within the ring or ahead of write_index to avoid this.
 
 A sample reset is reported as soon as the search is in a state that uses the ring: while a pass
 or job is being prepared, waits for the ring or streams. START given while the sample domain is
@@ -736,8 +757,25 @@ Capture, the ring, the sequencer, the AXI slave and the report FIFO run ungated.
 Resets
 ======
 
-Each clock domain has its own active-low reset, asserted asynchronously and released through two
-flops in the domain. A reset of one domain leaves the others running. A core reset loses any
+Each clock domain has its own active-low reset. In functional mode the reset port is sampled by
+two flops, and their output drives the asynchronous reset pins of the domain. The domain
+therefore enters reset just after the second clock edge at which the port is seen low and
+leaves it just after the second edge at which it is seen high. The core and sample
+synchronizers run on their own clocks. The control synchronizer runs on ``core_clk``, whose
+rising edges include every ``ctrl_clk`` edge, so the control domain enters reset within two
+core cycles.
+
+Assertion passes the flops as well as release because the core and control domains are
+related and exchange requests, acknowledges, events and status without synchronizers. A reset
+port that cleared flops at any moment would change those signals inside the setup window of
+the other domain's flops, and a handshake could hang or a search be disturbed. With the
+flops, every such signal changes only just after a core edge, where static timing covers it.
+For the sample domain the flops also keep the packed word unchanged for at least two sample
+clocks after its toggle, which the core needs to take it. A reset must be held low for at
+least one cycle of the clock of its synchronizer to be seen. In test mode the synchronizers are
+bypassed and the ports drive the flops directly, so that scan controls every reset.
+
+A reset of one domain leaves the others running. A core reset loses any
 search and empties the report FIFO, a control reset returns the registers to their reset values
 while a running search goes on, and a sample reset aborts a running search with error code 2.
 The memories keep their contents through every reset. *Acq interface*, section Resets, gives

@@ -122,6 +122,15 @@ module acq_sequencer
   logic [15:0] selected;
 
   logic        ring_ready;
+  logic [15:0] start_lag;
+  logic        start_lost;
+  logic [15:0] job_origin;
+  logic [15:0] resume_index;
+  logic        resume_recent;
+  logic [15:0] resume_age;
+  logic [15:0] resume_offset;
+  logic [15:0] job_span;
+  logic        job_split;
   logic [15:0] overrun_limit;
   logic        overrun_watch;
   logic        overrun;
@@ -144,21 +153,40 @@ module acq_sequencer
 
   // compare against the ring
   // Both differences are taken as signed 16-bit numbers, so the checks follow the wrapping index.
-  assign ring_ready = $signed(write_index - ready_index) >= 16'sd0;
+  // A start more than 32,767 samples back reads as ahead and waits.
+  assign start_lag = write_index - offset_base;
+  assign ring_ready = !start_lag[15] && $signed(write_index - ready_index) >= 16'sd0;
+
+  // refuse a start that the ring has already overwritten
+  // The test runs every cycle of the wait, because no ring write may follow to trip the
+  // overrun test when the sample stream has stopped.
+  assign start_lost = (state == PASS_WAIT || state == JOB_WAIT) && !start_lag[15]
+                   && start_lag > 16'(RING_SAMPLES);
 
   assign overrun_limit = {offset_base[15:12] + 4'd1, offset_base[11:0]};
   assign overrun_watch = state == PASS_WAIT || state == JOB_WAIT || state == STREAM;
-  assign overrun = ring_write && overrun_watch && $signed(ring_write_last - overrun_limit) >= 16'sd0;
+  assign overrun = (ring_write && overrun_watch && $signed(ring_write_last - overrun_limit) >= 16'sd0)
+                || start_lost;
 
   // detect lost samples
   assign samples_missing = samples_lost | smp_in_reset | ~capture_resampled;
+
+  // refuse a job that spans the point where capture resumed
+  // The ring index does not count the time that the sample domain spent in reset, so a
+  // job whose base lies before that point and whose last sample does not would score
+  // samples at the wrong distance from its base.
+  assign resume_age = write_index - resume_index;
+  assign resume_offset = resume_index - job_origin;
+  assign job_span = ready_index - job_origin;
+  assign job_split = state == JOB_WAIT && resume_recent && resume_offset != 16'd0
+                  && resume_offset < job_span;
   assign sample_watch = state == PASS_START || state == PASS_LIMIT || state == PASS_WAIT
                      || state == STREAM || state == JOB_START || state == JOB_LIMIT
                      || state == JOB_WAIT;
 
   // name the error
   always_comb begin
-    if (sample_watch && samples_missing) begin
+    if ((sample_watch && samples_missing) || job_split) begin
       fault_code = ERROR_SAMPLE_RESET;
     end else if (state == JOB_WAIT || (state == STREAM && streaming_job)) begin
       fault_code = ERROR_NSSS_OVERRUN;
@@ -167,7 +195,7 @@ module acq_sequencer
     end
   end
 
-  assign fault = (sample_watch & samples_missing) | overrun;
+  assign fault = (sample_watch & samples_missing) | job_split | overrun;
   assign halt = abort | fault;
 
   // find the stream boundaries
@@ -217,6 +245,7 @@ module acq_sequencer
       advance_sum <= '0;
       last_start <= '0;
       offset_base <= '0;
+      job_origin <= '0;
       ready_index <= '0;
       offset_limit <= '0;
       pass_count <= '0;
@@ -311,6 +340,7 @@ module acq_sequencer
               search_running <= 1'b0;
               if (detect_valid && nsss_auto) begin
                 offset_base <= detect_base + {4'd0, nsss_distance};
+                job_origin <= detect_base;
                 job_auto <= 1'b1;
                 candidate <= 1'b0;
                 nsss_running <= 1'b1;
@@ -326,6 +356,7 @@ module acq_sequencer
               offset_base <= offset_base + FRAME_STEP;
             end else if (!job_auto) begin
               offset_base <= nsss_base + {4'd0, nsss_distance};
+              job_origin <= nsss_base;
             end
             state <= JOB_LIMIT;
           end
@@ -403,6 +434,21 @@ module acq_sequencer
       samples_lost <= 1'b0;
     end else begin
       samples_lost <= state != IDLE && samples_missing;
+    end
+  end
+
+  // note where capture resumed after a sample reset
+  // The mark is dropped 32,768 samples later, before the wrapping compare could place it
+  // after a base again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resume_index <= '0;
+      resume_recent <= 1'b0;
+    end else if (smp_in_reset || !capture_resampled) begin
+      resume_index <= write_index;
+      resume_recent <= 1'b1;
+    end else if (resume_age >= 16'h8000) begin
+      resume_recent <= 1'b0;
     end
   end
 
