@@ -101,6 +101,52 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - first synthesis count (66,631 cells, which grew the outline to about 4.72 x 1.17 mm),
        ``make place check``
 
+Findings R11 to R13 came from a later review of the plan for resets and NSSS jobs. Each run
+named below failed on the RTL of that time and passes after the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - A reset port that clears its domain at once puts untimed edges into the related domain.
+       With a search running and a window read waiting, ``ctrl_rst_n`` falling just before a
+       core edge clears the request inside the setup window of core flops that take it without
+       synchronizers, and a core reset does the same to the acknowledge and status. A
+       handshake can hang, a read can return a torn word as OKAY, or one bit can go metastable.
+     - high
+     - In functional mode assertion passes the two synchronizer flops as well as release, so
+       every domain enters reset just after a clock edge. The control synchronizer runs on
+       ``core_clk``. Test mode still drives the resets from the ports.
+     - bench ``reset_edges`` (control and core resets 0.3 ns before an edge during window
+       reads, and no output may change away from a core edge in any run)
+   * - R12
+     - The ring index does not count the samples lost during a sample reset. NSSS_START with the
+       base of a detection made before the reset scores candidates at the wrong distance from
+       it and reports them as valid.
+     - medium
+     - The core keeps the write_index at which capture resumed. A job with base before that
+       point and its last sample after it ends at once with ERROR code 2. Jobs already pending
+       still stop with code 2 as before.
+     - bench ``nsss_sample_reset`` (reset while candidate 0 waits, reset while idle then
+       NSSS_START, and a job after the reset that must run)
+   * - R13
+     - A late NSSS_START, or START with an old window, waits on no sample and streams samples
+       that the ring has overwritten. The overrun test ran only on ring writes, so with the
+       stream stopped the job reported valid scores.
+     - medium
+     - While a pass or job waits, its start is compared with write_index in every cycle, and an
+       overwritten start ends it at once with ERROR code 1 or 3.
+     - bench ``nsss_late`` (NSSS_START and START on overwritten samples with the stream
+       stopped, and a search on the oldest samples still held)
+
 The bench runs ``ctrl_reset``, ``fifo_full``, ``axi_traffic`` and ``limits`` cover rules that no
 finding questioned: a control reset alone in mid-traffic, a full report FIFO, AXI accesses that
-meet core activity, and saturated power and a search on noise alone.
+meet core activity, and saturated power and a search on noise alone. The run ``nsss_hold``
+checks that START stays refused while NSSS jobs from a detection are pending, so candidate 1
+keeps the detected lane's NCO word and position.

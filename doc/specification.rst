@@ -765,21 +765,27 @@ synchronizers run on their own clocks. The control synchronizer runs on ``core_c
 rising edges include every ``ctrl_clk`` edge, so the control domain enters reset within two
 core cycles.
 
+A reset of one domain leaves the others running. A core reset loses any search and empties
+the report FIFO, a control reset returns the registers to their reset values while a running
+search goes on, and a sample reset aborts a running search with error code 2. The memories
+keep their contents through every reset. *Acq interface*, section Resets, gives what each port
+does in each case.
+
 Assertion passes the flops as well as release because the core and control domains are
 related and exchange requests, acknowledges, events and status without synchronizers. A reset
 port that cleared flops at any moment would change those signals inside the setup window of
 the other domain's flops, and a handshake could hang or a search be disturbed. With the
 flops, every such signal changes only just after a core edge, where static timing covers it.
-For the sample domain the flops also keep the packed word unchanged for at least two sample
-clocks after its toggle, which the core needs to take it. A reset must be held low for at
+For the sample domain the flops also keep the packed word unchanged for at least one sample
+clock after its toggle, which covers the few core cycles the core needs to take it. A reset must be held low for at
 least one cycle of the clock of its synchronizer to be seen. In test mode the synchronizers are
 bypassed and the ports drive the flops directly, so that scan controls every reset.
 
-A reset of one domain leaves the others running. A core reset loses any
-search and empties the report FIFO, a control reset returns the registers to their reset values
-while a running search goes on, and a sample reset aborts a running search with error code 2.
-The memories keep their contents through every reset. *Acq interface*, section Resets, gives
-what each port does in each case.
+A core reset of one core cycle can fall between two control edges, and the control side then
+does not see it. The core therefore answers a request that is still high after its reset,
+and that it has not seen low, with SLVERR, so that the handshake always ends. Read STATUS after
+a core reset to learn whether a search is running, because a command answered with OKAY just
+before the reset may be lost.
 
 Floorplan
 =========
