@@ -2175,6 +2175,40 @@ module acq_tb;
     check_no_more_reports(first + 2);
     wait_idle();
     check_interrupts(IRQ_NSSS_DONE);
+
+    // hold the peak search on a full FIFO, then reset the sample domain after both candidates
+    // are in the ring
+    reset_all();
+    load_case("nsss_auto");
+    program_case();
+    program_register(REG_CONFIG, 32'h0, 32'h1);
+    ready_mode = 1;
+    first = received.size();
+    issue_command(CMD_START, "START of a search that fills the FIFO");
+    drive_start(-1);
+    wait_idle();
+    program_register(REG_CONFIG, 32'h1, 32'h1);
+    issue_command(CMD_START, "START of a search whose peak search waits on the FIFO");
+    wait_write_index(int'(case_config[28]) + NSSS_DISTANCE + FRAME_SAMPLES + OFFSET_SAMPLES + 64);
+    read_status(status);
+    check(status[STATUS_SEARCH_BUSY] && received.size() == first, "peak search waits on the full FIFO");
+    pulse_sample_reset(4);
+    read_register(REG_WRITE_INDEX, value);
+    note($sformatf("sample domain reset during the peak search at write_index %0d", value[15:0]));
+
+    // expect both searches and then ERROR code 2 in place of the jobs
+    ready_mode = 0;
+    wait_reports_within(first, 2 * (LANES + 1) + 1, 4000, "words after the sample reset in the peak search");
+    for (int index = 0; index < 2 * (LANES + 1); index++) begin
+      if (received[first + index] != case_reports[index % (LANES + 1)]) begin
+        fail($sformatf("search word %0d: %s", index, describe(received[first + index])));
+      end
+    end
+    word = received[first + 2 * (LANES + 1)];
+    check(word[63:56] == {WORD_ERROR, 4'd2} && word[55:48] == 8'd1,
+          $sformatf("jobs after a sample reset in the peak search end with ERROR code 2: %s", describe(word)));
+    check_no_more_reports(first + 2 * (LANES + 1) + 1);
+    wait_idle();
   endtask
 
   task automatic test_nsss_late();
