@@ -2195,6 +2195,9 @@ module acq_tb;
     pulse_sample_reset(4);
     read_register(REG_WRITE_INDEX, value);
     note($sformatf("sample domain reset during the peak search at write_index %0d", value[15:0]));
+    wait_write_index(int'(value[15:0]) + 16);
+    read_status(status);
+    check(!status[STATUS_SAMPLE_IN_RESET] && status[STATUS_SEARCH_BUSY], "capture resumed, peak search still waiting");
 
     // expect both searches and then ERROR code 2 in place of the jobs
     ready_mode = 0;
