@@ -73,14 +73,14 @@
     "plusargs": [
       "+test=workload",
       "+test=short",
-      "+test=nsss",
+      "+test=nsss+nsss_hold",
       "+test=nsss_between",
       "+test=drift",
-      "+test=core_reset",
-      "+test=sample_reset",
+      "+test=core_reset+reset_edges",
+      "+test=sample_reset+nsss_sample_reset",
       "+test=ctrl_reset",
       "+test=fifo_full",
-      "+test=overrun",
+      "+test=overrun+nsss_late",
       "+test=axi_traffic",
       "+test=limits"
     ],

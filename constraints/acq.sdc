@@ -132,7 +132,7 @@ set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
 
 # Reset ports
 if {$acq_mode ne "shift"} {
-  # Resets assert asynchronously and are released through the two-flop reset synchronizers.
+  # The reset ports reach only the first flop of their two-flop synchronizers.
   set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ctrl_rst_n smp_rst_n}]
   # Reset release has no hold requirement at the synchronizer's first stage.
   set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n smp_rst_n}]

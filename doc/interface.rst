@@ -285,7 +285,9 @@ ERROR word (type 4), written when a search or job stops on an error:
    * - 63:60
      - 4
    * - 59:56
-     - code (1 pass overrun, 2 sample reset, 3 NSSS overrun)
+     - code (1 pass overrun, 2 sample reset, 3 NSSS overrun). Code 1 or 3 also ends a pass or
+       job at once when its first sample has already been overwritten when it would start, and
+       code 2 also ends a job whose samples span a sample reset.
    * - 55:48
      - passes completed when the error occurred
    * - 47:32
@@ -556,8 +558,10 @@ of the previous one has been transferred.
 Resets
 ======
 
-Each reset is active low, asserted asynchronously and released through two flops in its own
-domain, so a domain leaves reset two edges of its clock after the reset port rises. No port
+Each reset is active low and is sampled by two synchronizer flops (the control reset's on
+``core_clk``, the others' on their own clocks). A domain therefore enters reset two synchronizer
+clock edges after its port falls and leaves it two edges after the port rises. A reset must be
+held low for at least one cycle of its synchronizer's clock to be seen. No port
 accepts a transfer while the logic behind it is in reset. The AXI readys are low during a
 control reset, samples are ignored during a sample reset and ``rpt_valid`` is low during a core
 reset. In test mode the synchronizers are bypassed and the reset ports drive the flops directly.
@@ -594,11 +598,10 @@ the core enters reset therefore ends with SLVERR and has no lasting effect. A co
 answered with OKAY just before a core reset may still be lost with the core state, so read
 STATUS after a core reset to find out whether a search is running.
 
-A core reset pulse may be as short as the port's asynchronous reset allows. The core's reset
-synchronizer keeps the core in reset for two core edges after ``core_rst_n`` rises, so every
-pulse spans a control edge and the control side always sees it. The testbench pulls
-``core_rst_n`` low for one core cycle during waiting window reads and commands, and every
-access ends.
+A core reset of one core cycle can fall between two control edges, so the control side may not
+see it. The core then answers a request that is still high after its reset, and that it has not
+seen low, with SLVERR, so every access ends. The testbench pulls ``core_rst_n`` low for one core
+cycle during waiting window reads and commands.
 
 After a core reset the capture toggle is taken only once its synchronizer has refilled (four
 core cycles after the core leaves reset), so no stale word is written. Samples that arrive

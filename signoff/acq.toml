@@ -37,7 +37,7 @@ reason = "scan flops replace the functional flops and the chains are stitched af
 scheme = "reset"
 from = ["core_rst_n", "ctrl_rst_n", "smp_rst_n"]
 modes = ["func"]
-reason = "reset ports assert asynchronously and release through two-flop reset synchronizers"
+reason = "each reset port reaches only the first of two synchronizer flops (the control port's on core_clk), whose output asserts and releases its domain just after a clock edge"
 
 # The floorplan check must see a wider keep-out than the placed design leaves free
 [[fault]]
