@@ -9,6 +9,10 @@ foreach { layer adjustment } $::env(ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Keep the weakest buffer out of routed repair, because a repeater sized on estimated wires
+# drove 160 fF into macro inputs at 1.36 ns of slew once the wires were extracted
+set_dont_use $::env(REPAIR_DONT_USE)
 set block [ord::get_db_block]
 set reports $build/reports
 set parasitics $build/repair

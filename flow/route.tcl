@@ -7,6 +7,10 @@ set ::clock_tree_built 1
 read_constraints
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Keep the weakest buffer out of routed repair, because a repeater sized on estimated wires
+# drove 160 fF into macro inputs at 1.36 ns of slew once the wires were extracted
+set_dont_use $::env(REPAIR_DONT_USE)
 set reports $build/reports
 
 # Set the signal layers and their global-route adjustments
@@ -54,6 +58,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $::env(ROUTE_REPAIR_TNS) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 repair_timing -setup -repair_tns $::env(ROUTE_REPAIR_TNS) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+
+# Repair slews once more, because hold buffers can drive long wires into macro inputs
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
