@@ -99,9 +99,18 @@ views: finish
 	  $(if $(filter slow,$(corner)),$(addprefix $(BUILD_DIR)/views/$(DESIGN),.lef .v .sdc)) -- \
 	  env VIEW_CORNER=$(corner) ACQ_MODE=$(VIEW_MODE) $(OPENROAD_RUN) flow/views.tcl &&) true
 
-# Build everything from the RTL to the GDS and the views, run the project's own checks, then sign off
-signoff: gds views check clocks xcheck scan-sim
-	signoff run signoff/$(DESIGN).toml
+# Build everything from the RTL to the GDS and the views, run the project's own checks, then sign
+# off. A failing own check is reported and the sign-off still runs, so that every miss is seen.
+SIGNOFF_ARGS ?=
+SIGNOFF_CHECKS = check clocks xcheck scan-sim
+
+signoff: gds views
+	@failed=""; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Project checks on netlists
 VERIFY_DIR ?= build/verify

@@ -43,9 +43,14 @@ proc check_constraints { stage } {
   tee -quiet -file $log { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
   set problems {}
   set scan_pins 0
+  set reset_pins 0
   foreach line [split [read [set channel [open $log]]] \n] {
     if { [regexp {/(SCD|SCE)$} [string trim $line]] } {
       incr scan_pins
+    } elseif { [regexp {_reset_sync\.stage[^/]*/D$} [string trim $line]] } {
+      # The reset ports are asynchronous and bounded by set_max_delay alone, which check_setup
+      # counts as unconstrained at the first synchronizer stage.
+      incr reset_pins
     } elseif { [string trim $line] ne "" && ![regexp {unconstrained endpoints\.$} $line] } {
       lappend problems [string trim $line]
     }
@@ -54,5 +59,5 @@ proc check_constraints { stage } {
   if { [llength $problems] } {
     error "check_setup found [llength $problems] problems (see $log):\n[join [lrange $problems 0 9] \n]"
   }
-  puts "flow: check_setup clean, $scan_pins unstitched scan pins left out"
+  puts "flow: check_setup clean, $scan_pins unstitched scan pins and $reset_pins reset synchronizer inputs left out"
 }
