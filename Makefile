@@ -66,7 +66,7 @@ clean-flow:
 ci:
 	$(PYTHON) flow/ci.py $(NUM_THREADS)
 
-.PHONY: route repair finish gds views signoff
+.PHONY: route repair finish gds picture views signoff
 
 route: cts
 	@$(STAGE) route --after cts --inputs flow/route.tcl $(OPENROAD_SHARED) $(SDC_FILE) \
@@ -90,6 +90,11 @@ gds: finish
 	  $(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/6_final.def --design $(DESIGN) --lyt $(KLAYOUT_TECH) \
 	  --map $(KLAYOUT_MAP) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(CELL_GDS) $(MACRO_GDS) \
 	  --out $(BUILD_DIR)/6_final.gds
+
+# Picture of the routed metals, copied to runs/ by hand for a run that is recorded
+picture: gds
+	$(PYTHON_EXE) flow/gds_image.py $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/reports/route.png 1200 \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 # Each corner is written in a session of its own, in the functional mode
 views: finish

@@ -101,8 +101,8 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - first synthesis count (66,631 cells, which grew the outline to about 4.72 x 1.17 mm),
        ``make place check``
 
-Findings R11 to R13 came from a later review of the plan for resets and NSSS jobs. Each run
-named below failed on the RTL of that time and passes after the fix.
+Findings R11 to R14 came from a later review of the plan for resets, NSSS jobs and the related
+clocks. Each bench run named below failed on the RTL of that time and passes after the fix.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +144,19 @@ named below failed on the RTL of that time and passes after the fix.
        overwritten start ends it at once with ERROR code 1 or 3.
      - bench ``nsss_late`` (NSSS_START and START on overwritten samples with the stream
        stopped, and a search on the oldest samples still held)
+   * - R14
+     - The plan only says that the core and control clock edges are aligned at the pins, and
+       the paths between them were signed off with 50 ps of hold uncertainty. Outside the
+       block the control clock passes a divider and its own branch, so 5% variation on 1.5 ns
+       of unshared branch gives about 150 ps of skew, and a path repaired to zero slack then
+       fails in silicon.
+     - medium
+     - *Acq interface* and the integration notes require the two clock pins within 0.15 ns of
+       each other. The SDC adds 0.15 ns to the setup and hold uncertainty of every path between
+       the two clocks, on top of the specified uncertainty.
+     - sign-off slack in both modes with the added uncertainty (run signoff-1: control-to-core
+       hold misses of up to 0.200 ns at the fast corner before the routed repair, none after it
+       in the flow's timing)
 
 The bench runs ``ctrl_reset``, ``fifo_full``, ``axi_traffic`` and ``limits`` cover rules that no
 finding questioned: a control reset alone in mid-traffic, a full report FIFO, AXI accesses that

@@ -19,6 +19,11 @@ foreach { layer adjustment } $::env(ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Buffer every data port, so that no flop or gate meets a block pin directly
+buffer_ports -inputs -outputs
+detailed_placement
+check_placement -verbose
+
 # Route globally. Without -allow_congestion the router stops on overflow, so detailed routing
 # never starts on a congested guide.
 set start [clock seconds]
