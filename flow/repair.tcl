@@ -80,8 +80,8 @@ if { $misses == 0 } {
   set channel [open $reports/repair_summary.txt w]
   puts $channel [join $summary \n]
   close $channel
-  write_db $build/5_3_repair.odb
-  puts "repair: no repair needed, wrote $build/5_3_repair.odb"
+  file copy -force $build/5_2_route.odb $build/5_3_repair.odb
+  puts "repair: no repair needed, copied $build/5_2_route.odb"
   exit
 }
 
@@ -206,6 +206,11 @@ if { $antenna_nets || $markers || $open_nets } {
   error "routing after repair is not clean (see $reports/repair_antennas.txt and $reports/repair_drc.rpt)"
 }
 
+# Write the repaired layout before extraction, which drops the router's patches (17,052 Metal2
+# minimum-area markers at sign-off when it was written after)
+write_db $build/5_3_repair.odb
+puts "repair: wrote $build/5_3_repair.odb"
+
 # Time the repaired layout. The SDC is read again because rerouted clock wires move the mean
 # clock arrival that the port budgets follow.
 extract_corners repaired
@@ -216,6 +221,3 @@ puts $channel [join $summary \n]
 close $channel
 report_design_area
 puts [format "repair: done after %.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]
-
-write_db $build/5_3_repair.odb
-puts "repair: wrote $build/5_3_repair.odb"
