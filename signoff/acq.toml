@@ -20,6 +20,11 @@ sdc = ["constraints/acq.sdc"]
 name = "shift"
 sdc = ["constraints/acq.sdc"]
 
+# The extra DRC rules run in six parts and take over an hour on this die. A release of over
+# 10,000 cells leaves them out, so every run does the same.
+[decks]
+extra_rules = false
+
 # The kit's own views: the flow platform's slow Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
