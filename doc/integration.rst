@@ -4,8 +4,9 @@ Acq integration notes
 
 The block ``acq`` is built as one hard macro in IHP SG13G2, in a base revision and an ECO
 revision that differ only in the report stream pins and two port budgets. The base revision is
-built through the clock trees and is being routed. The ECO revision is not built yet, and
-neither revision is signed off. The block sits between the radio front end (north) and the DSP
+built to GDS and its views, and its last sign-off run (signoff-2) misses setup by 0.0056 ns on
+one core-to-control path. The ECO revision is not built yet, and neither revision is signed
+off. The block sits between the radio front end (north) and the DSP
 subsystem (south). Its ports, registers and report words are given in *Acq interface*, and its
 function, floorplan and margins in *Acq cell-search correlator*.
 

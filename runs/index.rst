@@ -131,3 +131,31 @@ runs against mutants are recorded in bench-2.rst.
      - not run
      - not kept
      - repair-1.rst
+   * - signoff-1
+     - 9fdd99b (RTL 7b8b89a, frozen), clean checkout
+     - full sign-off
+     - +0.185 (flow); sign-off slack PASS
+     - 0.000
+     - +0.120 slow, +0.006 fast (flow); sign-off slack PASS
+     - 0
+     - see signoff-1.rst
+     - 1.398 (routed, fill aside)
+     - signoff-1.rst
+   * - signoff-2
+     - 1bf235b (RTL after freeze), clean checkout
+     - full sign-off
+     - -0.006 (sign-off), one endpoint
+     - -0.006
+     - +0.052 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 1.397 (routed, fill aside)
+     - signoff-2.rst
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 7b8b89a, which run signoff-1 built and signed off in full, with
+the coverage check passing (at least 90% of lines and branches). CI runs the coverage check on
+every landing. The changes after the freeze are listed in the README with their reasons (review
+findings R11 to R13 in the design review). Run signoff-2 builds them.

@@ -8,36 +8,53 @@ the 2,016 NSSS hypotheses of the detected cell. Control is AXI4-Lite. The block 
 level in IHP SG13G2 at 115 MHz with eleven RM_IHPSG13_1P_512x64_c2_bm_bist macros, three
 clock domains and full scan.
 
-![Placed layout](runs/place.png)
+The design is **not signed off**. `make signoff` has run twice from a clean checkout to a
+verdict. Run signoff-1 built the frozen RTL and failed on electrical, clocks, routing and DRC,
+each traced to a flow fault (runs/signoff-1.rst). Run signoff-2 built the RTL after freeze with
+those faults fixed. It passes 28 checks, DRC, LVS, gate-level simulation, equivalence, power
+and IR drop among them. It misses setup by 0.0056 ns on one core-to-control endpoint, and has
+no record row yet. Both misses are listed in signoff/pending. The picture is signoff-1's GDS
+(metal layers).
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints, scan chains
-and clock trees are complete, and the layout has been routed and streamed to GDS (route-2) with
-no router marker or antenna violation. Timing after routing is not closed yet, and no full
-sign-off run has been made. The layout picture is the placed database of run place-6 (macros
-grey, standard cells coloured).
+![Routed layout](runs/route.png)
+
+## RTL freeze
+
+The RTL was frozen at commit 7b8b89a, the RTL of run signoff-1. Every later RTL change needs
+a reason from a report, a review or a failing test, and is listed here.
+
+| Commit | Change | Reason |
+|---|---|---|
+| eda0067 | reset assertion passes the two synchronizer flops | review finding R11, bench `reset_edges` failed |
+| 88202fe | passes and NSSS jobs end at once on overwritten or split samples | review findings R12 and R13, bench `nsss_sample_reset` and `nsss_late` failed |
+| 8c4af71, 4b641b8 | held peak search waits for capture after a sample reset | a mutant that `nsss_sample_reset` exposed |
 
 ## Targets and measured results
 
+Figures are from run signoff-2 (commit 1bf235b) unless the row names another run.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 115 MHz (8.696 ns) at slow_1p08V_125C with 5% OCV, 3% setup uncertainty | after the clock tree, WNS +0.029 ns, TNS 0 (placement parasitics); after routing, -0.487 ns, 38 endpoints (the score store's write path, fixed in the RTL since) | cts-5, route-2, 90052c6 |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.068 ns slow, +0.048 ns fast after the tree; after routing -0.285 ns slow and -0.157 ns fast in func (control-to-core copies), -3.2 ns in shift (sample-word inputs, excepted since) | cts-5, route-2, 90052c6 |
-| Control clock | 57.5 MHz, core_clk / 2, related | timed with core_clk; tree mean arrival within +0.021 ns (slow) and -0.041 ns (fast) of core_clk's | cts-5, 90052c6 |
-| Sample clock | 7.68 MHz, asynchronous | bounded crossing (set_max_delay 8.696 ns) | place-6, 4ea9b87 |
-| Modes | func, and shift at 20 MHz | both modes read by the early sign-off: sdc, constrained, exceptions PASS | early-place6, 4ea9b87 |
-| Port budgets | samples 45%, report stream 40%, AXI 40%, irq 45% | SDC at the mean clock arrival, sdc check PASS | early-place6, 4ea9b87 |
-| Throughput | one pass at most 422,400 cycles | 422,400 cycles (bench_pass_cycles) | bench2, 8964216 |
-| Function | testbench from the specification | 12 of 12 runs pass in 16.6 s; coverage 98.7% of lines, 97.9% of branches | bench2, 8964216 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 16 of 20 caught | bench2, 8964216 |
-| Cells | about 31,000 placed (estimate) | 66,631 at the first synthesis (buffers and ties aside), 74,394 placed; LANES = 4 | place-1 (synthesis), place-6, 4ea9b87 |
-| Outline | 4:1, long edges north and south, 52% at RTL freeze | die 4,740 x 1,189 um, core 4,720 x 1,167 um, 52.1% | place-6, 4ea9b87 |
-| Pins | samples north west third; AXI and report east; clocks, irq, scan west | all 222 signal pins on their edges (make check) | place-6, 4ea9b87 |
-| Layers | signals Metal2 to Metal5; grid Metal5 and TopMetal1 | routing layers Metal2 to Metal5; grid TopMetal1 straps, Metal5 over the macros | place-6, 4ea9b87 |
-| Full scan | every flop on a chain, eight chains | 9,716 scan flops in eight chains (six of 1,537 or 1,538 on core_clk, 358 on ctrl_clk, 134 on smp_clk); shift simulation passes | place-6, cts-5, 90052c6 |
-| Macro clock lead | at least 0.8 ns slow, 0.35 ns fast (review finding R8) | 1.32 to 1.48 ns slow, 0.46 to 0.72 ns fast | cts-5, 90052c6 |
-| Routing | no overflow, no violation | no overflow, 0 router markers, 0 antenna violations; signoff placement, grid, antenna, routing, parasitics and clocks pass | route-2, 90052c6 |
-| DRC and LVS | no marker, every pin on its net | LVS passes on route-1's GDS; DRC not finished | so-route1 |
-| Static IR drop | 2% per rail | not measured yet | |
+| Core clock | 115 MHz (8.696 ns) at slow_1p08V_125C with 5% OCV, 3% setup uncertainty | worst setup -0.0056 ns on 1 of 20,906 endpoints (core to control, with the 0.15 ns pin skew); +0.236 ns on the frozen RTL | signoff-2, 1bf235b; signoff-1, 9fdd99b |
+| Hold | 50 ps uncertainty, every corner; 0.15 ns more between core_clk and ctrl_clk (R14) | worst hold +0.052 ns, both modes, every corner | signoff-2, 1bf235b |
+| Control clock | 57.5 MHz, core_clk / 2, related | core_clk mean arrival minus ctrl_clk's: +0.056 ns slow, -0.059 ns fast (own limit 0.05 ns, missed) | signoff-2, 1bf235b |
+| Sample clock | 7.68 MHz, asynchronous | bounded crossing (set_max_delay 8.696 ns); crossings PASS | signoff-2, 1bf235b |
+| Modes | func, and shift at 20 MHz | sdc, constrained, exceptions, corners PASS | signoff-2, 1bf235b |
+| Port budgets | samples 45%, report stream 40%, AXI 40%, irq 45% | SDC at the mean clock arrival, sdc PASS; every data port buffered | signoff-2, 1bf235b |
+| Throughput | one pass at most 422,400 cycles | 422,400 cycles (bench_pass_cycles) | signoff-2, 1bf235b |
+| Function | testbench from the specification | bench 17 of 17 items, gatesim 24 of 24; coverage 98.9% of lines, 98.2% of branches | signoff-2, 1bf235b; fn-merge, 48a5551 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 16 of 20 caught | fn-merge, 48a5551 |
+| Cells | about 31,000 placed (estimate) | 68,185 at synthesis (buffers and ties aside), 75,129 placed; size PASS against 1.5 x 62,000 | signoff-2, 1bf235b |
+| Outline | 4:1, long edges north and south, 52% at RTL freeze | die 4,740 x 1,189.26 um, core 4,719.84 x 1,166.58 um; 52.1% placed at freeze (52% needs 4,698 x 1,175 um) | signoff-1, 9fdd99b |
+| Pins | samples north west third; AXI and report east; clocks, irq, scan west | all 222 signal pins on their edges (make check) | signoff-2, 1bf235b |
+| Layers | signals Metal2 to Metal5; grid Metal5 and TopMetal1 | routing, grid and antenna PASS | signoff-2, 1bf235b |
+| Full scan | every flop on a chain, eight chains | 9,773 scan flops in eight chains; make scan-sim passes on the final netlist | signoff-2, 1bf235b |
+| Macro clock lead | at least 0.8 ns slow, 0.35 ns fast (review finding R8) | 1.337 to 1.465 ns slow, 0.476 to 0.722 ns fast, after the tree (make clocks) | signoff-2, 1bf235b |
+| Electrical | Liberty's limits at every corner, a buffer at each port | electrical PASS, 19 of 19 items | signoff-2, 1bf235b |
+| Clock slew | 150 ps at the typical corner | clocks PASS, 22 of 22 items | signoff-2, 1bf235b |
+| DRC and LVS | no marker, every pin on its net | DRC PASS (main rules), LVS PASS | signoff-2, 1bf235b |
+| Power | on the sustained workload | 94.4 mW | signoff-2, 1bf235b |
+| Static IR drop | 2% per rail | 0.06% VDD, 0.12% VSS, fed over every TopMetal1 pin shape | signoff-2, 1bf235b |
 | ECO revision | report stream south, 50% budgets, at most 600 cells | not started | |
 
 Figures from the reference model (`python3 model/word_lengths.py`) are in
@@ -77,8 +94,8 @@ and 23 minutes at four (run ci-1).
 | `make place` | placed database 3_place.odb, slow-corner reports, a picture |
 | `make scan` | eight stitched chains (4_1_scan.odb) and the chain order |
 | `make cts` | clock trees, repair at both corners (4_2_cts.odb) |
-| `make route` | global and detailed routes with antenna repair (5_2_route.odb) |
-| `make repair` | timing and electrical repair on the routed layout at both corners, then a new route (5_3_repair.odb) |
+| `make route` | port buffers, global route with repair at both corners, detailed route with antenna repair (5_2_route.odb) |
+| `make repair` | timing and electrical repair on the routed layout at both corners and a new route, or the routed layout kept when it passes (5_3_repair.odb) |
 | `make finish` | fill and final checks (6_final.odb) |
 | `make gds` | 6_final.gds streamed with KLayout |
 | `make views` | LEF, Liberty and SPEF for each corner, netlist and SDC |
@@ -87,7 +104,8 @@ and 23 minutes at four (run ci-1).
 | `make xcheck` | four-state reset simulation of the synthesized netlist (Icarus) |
 | `make scan-sim` | shift simulation through every chain of the final netlist |
 | `make ci` | the checks of every landing |
-| `make signoff` | everything above, then `signoff run signoff/acq.toml` |
+| `make picture` | a picture of the routed metals from the GDS |
+| `make signoff` | everything above, then `signoff run signoff/acq.toml $(SIGNOFF_ARGS)`; a failing own check is reported and the sign-off still runs |
 
 Each stage keeps a stamp with a hash of its inputs and runs again only when their content
 changes. `NUM_THREADS` (default 8) is pinned so that runs repeat exactly.
@@ -108,14 +126,20 @@ changes. `NUM_THREADS` (default 8) is pinned so that runs repeat exactly.
 
 ## Open items
 
+- Setup misses by 0.0056 ns on one core-to-control endpoint (signoff-2), and there is no
+  record row in runs/signoff.csv yet. Both stand in signoff/pending. The last setup miss is to
+  be closed by a scripted ECO on the routed database, which the flow does not have yet.
+- `make clocks` misses the flow's own 0.05 ns limit on the core-to-control arrival difference
+  by 6 to 9 ps (signoff-2). The sign-off's clocks check passes.
+- The routed repair reroutes the whole block (about 55 minutes), because an incremental route
+  of the changed nets has not been made to work here.
+- Static IR drop is measured with every TopMetal1 pin shape as an ideal supply. The chip's
+  real feed points are not known, so the figure says little about the drop at the top level.
+- The DRC of signoff-2 ran the main rules only. The extra rules, which a release of this size
+  also leaves out, ran on signoff-1 and found only minimum-area markers from a flow fault fixed
+  since.
 - The first synthesis gave about twice the customer's cell estimate (see runs/place-1.rst).
   The locked limits plan 62,000 cells, twice the specification's estimate of about 31,000.
 - Eight mutants survive the bench (four in each draw). runs/bench-2.rst gives the reason for each.
-- Timing after routing is not closed (route-2: setup -0.487 ns, hold -0.285 ns), and the
-  electrical limits fail on the ring's capture flops (488 fF against 300 fF) and on ring memory
-  1's input slews at the typical and fast corners. The repair stage has not finished a run yet.
-- No full sign-off run has been made, so power, IR drop, gate-level simulation, equivalence and
-  DRC have no verdict yet.
-- The core-to-control balance and the macro clock lead were measured at the slow and fast
-  corners only. The sign-off's clocks check (clock-pin slew at the typical corner, port
-  registers near the mean arrival) passes on route-2.
+- The sign-off runs were made in a checkout outside the project's usual place, so their lock
+  check had nothing to compare. CI runs the lock check on every landing.
