@@ -87,3 +87,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_pass_cycles"
 max = 422400
+
+# Outline at RTL freeze: 52% utilization of standard cells and macros, 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 5650000
