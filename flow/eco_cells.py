@@ -1,0 +1,150 @@
+"""ECO touched-cell count"""
+
+import argparse
+import sys
+from pathlib import Path
+
+import odb
+
+SUPPLY = {"POWER", "GROUND"}
+
+
+def physical_only(master):
+    return master.getType() == "CORE_SPACER" or master.getName().startswith(("sg13g2_fill_", "sg13g2_decap_"))
+
+
+def read_cells(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        sys.exit(f"eco_cells: FAIL  {path} holds no design")
+    block = chip.getBlock()
+    cells = {}
+    left_out = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isCore():
+            continue
+        if physical_only(master):
+            left_out += 1
+            continue
+        x, y = inst.getLocation()
+        cells[inst.getName()] = (master.getName(), x, y, inst.getOrient())
+    return db, block, cells, left_out
+
+
+def read_connections(block):
+    nets = {}
+    for net in block.getNets():
+        if net.getSigType() in SUPPLY:
+            continue
+        pins = {f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in net.getITerms()}
+        pins |= {bterm.getName() for bterm in net.getBTerms()}
+        nets[net.getName()] = pins
+    return nets
+
+
+def microns(value, dbu):
+    return f"{value / dbu:.2f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", default="build/acq/6_final.odb")
+    parser.add_argument("--eco", default="build/acq_eco/6_final.odb")
+    parser.add_argument("--limit", type=int, default=600)
+    parser.add_argument("--report", default="build/acq_eco/reports/eco_cells.txt")
+    args = parser.parse_args()
+    sys.stdout.reconfigure(line_buffering=True)
+
+    for path in (args.base, args.eco):
+        if not Path(path).is_file():
+            sys.exit(f"eco_cells: FAIL  {path} is missing")
+
+    # Read both databases
+    print(f"eco_cells: reading {args.base}")
+    base_db, base_block, base_cells, base_left_out = read_cells(args.base)
+    print(f"eco_cells: reading {args.eco}")
+    eco_db, eco_block, eco_cells, eco_left_out = read_cells(args.eco)
+    if base_block.getName() != eco_block.getName():
+        sys.exit(f"eco_cells: FAIL  the databases hold {base_block.getName()} and {eco_block.getName()}")
+    dbu = base_block.getDbUnitsPerMicron()
+    if eco_block.getDbUnitsPerMicron() != dbu:
+        sys.exit("eco_cells: FAIL  the databases use different database units")
+    print(f"eco_cells: {len(base_cells)} standard cells in the base, {len(eco_cells)} in the ECO; "
+          f"filler and decap cells are physical only and left out ({base_left_out} and {eco_left_out})")
+
+    # Compare cells by instance name
+    touched = {}
+    for name in sorted(eco_cells.keys() - base_cells.keys()):
+        master, x, y, orient = eco_cells[name]
+        touched[name] = (master, ["added"], f"at ({microns(x, dbu)}, {microns(y, dbu)}) {orient}")
+    for name in sorted(base_cells.keys() - eco_cells.keys()):
+        master, x, y, orient = base_cells[name]
+        touched[name] = (master, ["removed"], f"was at ({microns(x, dbu)}, {microns(y, dbu)}) {orient}")
+    for name in sorted(base_cells.keys() & eco_cells.keys()):
+        base_master, base_x, base_y, base_orient = base_cells[name]
+        eco_master, eco_x, eco_y, eco_orient = eco_cells[name]
+        changes = []
+        details = []
+        if base_master != eco_master:
+            changes.append("resized")
+            details.append(f"{base_master} -> {eco_master}")
+        if (base_x, base_y, base_orient) != (eco_x, eco_y, eco_orient):
+            changes.append("moved")
+            details.append(f"({microns(base_x, dbu)}, {microns(base_y, dbu)}) {base_orient} -> "
+                           f"({microns(eco_x, dbu)}, {microns(eco_y, dbu)}) {eco_orient}")
+        if changes:
+            touched[name] = (eco_master, changes, "; ".join(details))
+    counts = {kind: sum(kind in changes for _, changes, _ in touched.values())
+              for kind in ("added", "removed", "resized", "moved")}
+
+    # Compare the connections of every signal net
+    print("eco_cells: comparing net connections")
+    base_nets = read_connections(base_block)
+    eco_nets = read_connections(eco_block)
+    nets = []
+    for name in sorted(base_nets.keys() | eco_nets.keys()):
+        before = base_nets.get(name)
+        after = eco_nets.get(name)
+        if before == after:
+            continue
+        if before is None:
+            nets.append((name, "added", " ".join(sorted(after))))
+        elif after is None:
+            nets.append((name, "removed", " ".join(sorted(before))))
+        else:
+            gained = " ".join(f"+{pin}" for pin in sorted(after - before))
+            lost = " ".join(f"-{pin}" for pin in sorted(before - after))
+            nets.append((name, "reconnected", f"{gained} {lost}".strip()))
+
+    # Write the report
+    report = Path(args.report)
+    report.parent.mkdir(parents=True, exist_ok=True)
+    with report.open("w") as out:
+        out.write(f"Touched standard cells, {args.eco} against {args.base}\n")
+        out.write("Filler and decap cells are physical only and left out. A cell counts once, "
+                  "whatever changed.\n\n")
+        out.write(f"{'change':<16} {'cell':<60} {'master':<24} detail\n")
+        for name in sorted(touched):
+            master, changes, detail = touched[name]
+            out.write(f"{','.join(changes):<16} {name:<60} {master:<24} {detail}\n")
+        out.write(f"\nTouched signal nets (connections changed): {len(nets)}\n\n")
+        for name, change, detail in nets:
+            out.write(f"{change:<12} {name:<60} {detail}\n")
+        out.write(f"\ntouched {len(touched)} (added {counts['added']}, removed {counts['removed']}, "
+                  f"resized {counts['resized']}, moved {counts['moved']}), limit {args.limit}\n")
+    print(f"eco_cells: wrote {report}")
+
+    # Print the totals
+    for kind, count in counts.items():
+        print(f"eco_cells: {kind:<8} {count}")
+    print(f"eco_cells: nets with changed connections {len(nets)}")
+    verdict = "PASS" if len(touched) <= args.limit else "FAIL"
+    print(f"eco_cells: {verdict}  {len(touched)} standard cells touched, each once, limit {args.limit}")
+    sys.exit(0 if verdict == "PASS" else 1)
+
+
+if __name__ == "__main__":
+    main()
