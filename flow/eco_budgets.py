@@ -58,7 +58,9 @@ def corner_libraries():
     fast = make_variable("FAST_LIBS")
 
     # Take the typical views from beside the slow ones
-    typical = [re.sub(r"slow_1p08V_125C", TYPICAL, path) for path in slow]
+    typical = [path.replace("slow_1p08V_125C", TYPICAL) for path in slow]
+    if typical == slow or any(TYPICAL not in path for path in typical):
+        sys.exit(f"eco_budgets: FAIL  can't find the typical views beside {' '.join(slow)}")
     corners = {"slow": slow, "typical": typical, "fast": fast}
     for corner, paths in corners.items():
         for path in paths:
@@ -93,12 +95,11 @@ def read_constraints(text):
                     "value": float(value),
                     "clock": clock.group(1) if clock else None,
                     "sides": sides,
-                    "falling": "-clock_fall" in words,
                 })
     return clocks, delays
 
 
-def check_session(corner, mode, ports, clocks, delays):
+def check_session(ports, clocks, delays):
     misses = []
     figures = {}
     by_port = {}
@@ -118,10 +119,9 @@ def check_session(corner, mode, ports, clocks, delays):
                 misses.append(f"{port} -max {wanted} delay has no clock of a known period")
                 continue
             period = clocks[clock]
-            share = delay["value"] / period
             if abs(delay["value"] - BUDGET * period) > TOLERANCE_NS:
                 misses.append(f"{port} -max {wanted} delay {delay['value']:.4f} ns is "
-                              f"{100 * share:.2f}% of {clock} ({period:.3f} ns)")
+                              f"{100 * delay['value'] / period:.2f}% of {clock} ({period:.3f} ns)")
             group = "rpt" if port.startswith("rpt_") else "axi"
             figures.setdefault((group, wanted, clock, period), set()).add(round(delay["value"], 6))
     return misses, figures
@@ -201,7 +201,7 @@ def main():
                 print(f"FAIL  {corner:<8} {mode:<6} {problem}")
                 failed += 1
                 continue
-            misses, figures = check_session(corner, mode, ports, clocks, delays)
+            misses, figures = check_session(ports, clocks, delays)
 
             # Print one line for the corner and mode, then each miss
             summary = []
