@@ -62,7 +62,8 @@ def main():
         if not Path(path).is_file():
             sys.exit(f"eco_cells: FAIL  {path} is missing")
 
-    # Read both databases
+    # Read both databases. Each database is held until the end, because its blocks are freed
+    # with it.
     print(f"eco_cells: reading {args.base}")
     base_db, base_block, base_cells, base_left_out = read_cells(args.base)
     print(f"eco_cells: reading {args.eco}")
