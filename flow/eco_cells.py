@@ -31,7 +31,7 @@ def read_cells(path):
             continue
         x, y = inst.getLocation()
         cells[inst.getName()] = (master.getName(), x, y, inst.getOrient())
-    return db, block, cells, left_out
+    return block, cells, left_out
 
 
 def read_connections(block):
@@ -62,12 +62,11 @@ def main():
         if not Path(path).is_file():
             sys.exit(f"eco_cells: FAIL  {path} is missing")
 
-    # Read both databases. Each database is held until the end, because its blocks are freed
-    # with it.
+    # Read both databases
     print(f"eco_cells: reading {args.base}")
-    base_db, base_block, base_cells, base_left_out = read_cells(args.base)
+    base_block, base_cells, base_left_out = read_cells(args.base)
     print(f"eco_cells: reading {args.eco}")
-    eco_db, eco_block, eco_cells, eco_left_out = read_cells(args.eco)
+    eco_block, eco_cells, eco_left_out = read_cells(args.eco)
     if base_block.getName() != eco_block.getName():
         sys.exit(f"eco_cells: FAIL  the databases hold {base_block.getName()} and {eco_block.getName()}")
     dbu = base_block.getDbUnitsPerMicron()
