@@ -67,31 +67,12 @@ make_tracks TopMetal2
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Find each macro by its role in the instance path
-proc find_macro { pattern } {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if { [[$inst getMaster] getName] eq $::env(MACRO) && [regexp $pattern [$inst getName]] } {
-      lappend found $inst
-    }
-  }
-  if { [llength $found] != 1 } {
-    error "macro pattern '$pattern' matches [llength $found] instances"
-  }
-  return [lindex $found 0]
-}
-set lanes 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq $::env(MACRO) && [regexp {bank0} [$inst getName]] } {
-    incr lanes
-  }
-}
-set macros [dict create ring_mem0 [find_macro ring_mem0] ring_mem1 [find_macro ring_mem1] \
-  score_mem [find_macro score_mem]]
+source flow/pins.tcl
+set macros [macro_roles]
+set lanes [expr { ([dict size $macros] - 3) / 2 }]
 set north_row [list ring_mem0]
 set south_row [list ring_mem1]
 for { set lane 0 } { $lane < $lanes } { incr lane } {
-  dict set macros bank0_$lane [find_macro "lane\\D*${lane}\\D.*bank0"]
-  dict set macros bank1_$lane [find_macro "lane\\D*${lane}\\D.*bank1"]
   lappend north_row bank0_$lane
   lappend south_row bank1_$lane
 }
@@ -173,91 +154,10 @@ dict for { key inst } $macros {
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) \
   -row_min_width [microns [expr { $widest_gap + $site_width }]]
 
-# Expand bus ranges such as rpt_data[0:63] in the order written
-proc expand_pins { names } {
-  set expanded {}
-  foreach name $names {
-    if { [regexp {^(.*)\[([0-9]+):([0-9]+)\]$} $name -> base first last] } {
-      set step [expr { $last >= $first ? 1 : -1 }]
-      for { set bit $first } { $bit != $last + $step } { incr bit $step } {
-        lappend expanded "$base\[$bit\]"
-      }
-    } else {
-      lappend expanded $name
-    }
-  }
-  return $expanded
-}
-# Read the pin file, joining lines that share an edge and a gap
-set pin_file [open $::env(PIN_FILE)]
-set groups [dict create]
-while { [gets $pin_file line] >= 0 } {
-  set line [string trim $line]
-  if { $line eq "" || [string index $line 0] eq "#" } {
-    continue
-  }
-  set pins [expand_pins [lassign $line edge from to layers]]
-  foreach pin $pins {
-    dict lappend groups [list $edge $from $to] [list $pin [split $layers ,]]
-  }
-}
-close $pin_file
-
-# Spread each group over the span between its two macros
+# Place every pin from the pin file
 set placed_pins {}
-set end_margin [expr { round($::env(PIN_END_MARGIN) * $dbu) }]
-dict for { key entries } $groups {
-  lassign $key edge from to
-  set vertical_edge [expr { $edge in {east west} }]
-  set from_box [[dict get $macros $from] getBBox]
-  set to_box [[dict get $macros $to] getBBox]
-  if { $vertical_edge } {
-    set from_span [list [$from_box yMin] [$from_box yMax]]
-    set to_span [list [$to_box yMin] [$to_box yMax]]
-    set pitch [expr { round(0.42 * $dbu) }]
-    set size {1.0 0.2}
-  } else {
-    set from_span [list [$from_box xMin] [$from_box xMax]]
-    set to_span [list [$to_box xMin] [$to_box xMax]]
-    set pitch [expr { round(0.48 * $dbu) }]
-    set size {0.2 1.0}
-  }
-  if { [lindex $from_span 1] <= [lindex $to_span 0] } {
-    set start [expr { [lindex $from_span 1] + $end_margin }]
-    set stop [expr { [lindex $to_span 0] - $end_margin }]
-  } else {
-    set start [expr { [lindex $from_span 0] - $end_margin }]
-    set stop [expr { [lindex $to_span 1] + $end_margin }]
-  }
-  set step [expr { double($stop - $start) / [llength $entries] }]
-  if { abs($step) < 2 * $pitch } {
-    error "pins between $from and $to on the $edge edge are closer than two tracks"
-  }
-
-  # Use layers that run across the edge, in turn
-  set index 0
-  foreach entry $entries {
-    lassign $entry pin layers
-    set layer [lindex $layers [expr { $index % [llength $layers] }]]
-    set direction [[[ord::get_db_tech] findLayer $layer] getDirection]
-    if { ($vertical_edge && $direction ne "HORIZONTAL") || (!$vertical_edge && $direction ne "VERTICAL") } {
-      error "layer $layer does not run across the $edge edge"
-    }
-    if { [$block findBTerm $pin] eq "NULL" } {
-      error "pin $pin of $::env(PIN_FILE) is not a port of $::env(DESIGN)"
-    }
-    set along [expr { round(($start + ($index + 0.5) * $step) / $pitch) * $pitch }]
-    switch $edge {
-      north { set location [list [microns $along] [microns $die_uy]] }
-      south { set location [list [microns $along] 0] }
-      east { set location [list [microns $die_ux] [microns $along]] }
-      west { set location [list 0 [microns $along]] }
-    }
-    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
-    lappend placed_pins $pin
-    incr index
-  }
-  puts "flow: [llength $entries] pins on the $edge edge between $from and $to"
+dict for { key entries } [read_pin_groups $::env(PIN_FILE)] {
+  lappend placed_pins {*}[place_pin_group $macros $key $entries]
 }
 foreach bterm [$block getBTerms] {
   if { [[$bterm getNet] getSigType] in {POWER GROUND} } {

@@ -53,6 +53,38 @@ foreach inst [$block getInsts] {
 }
 puts "flow: moved $captured macro capture flops to their pins"
 
+# Hold the report stream's output flops above the south gap that the ECO revision's report pins
+# use, so that the report stage settles between that gap and the east pins. The ECO freezes
+# every flop, and with the stage at the east end its ready path missed the 50% budget by 1.7 ns.
+source flow/pins.tcl
+set macros [macro_roles]
+set gap_west [[dict get $macros $::env(REPORT_GAP_WEST)] getBBox]
+set gap_east [[dict get $macros $::env(REPORT_GAP_EAST)] getBBox]
+set report_flops {}
+foreach inst [$block getInsts] {
+  if { [regexp {^rpt_(data\\?\[[0-9]+\\?\]|valid)\$} [$inst getName]] && [[$inst getMaster] isSequential] } {
+    lappend report_flops $inst
+  }
+}
+if { [llength $report_flops] == 0 } {
+  error "no report stream flops found"
+}
+set flop_width [[[lindex $report_flops 0] getMaster] getWidth]
+set flop_height [[[lindex $report_flops 0] getMaster] getHeight]
+set per_row [expr { int(ceil([llength $report_flops] / double($::env(REPORT_ROWS)))) }]
+set report_x [expr { ([$gap_west xMax] + [$gap_east xMin]) / 2 - $per_row * $flop_width / 2 }]
+set report_y [expr { [$gap_west yMax] + $capture_gap + $flop_height }]
+set index 0
+foreach flop $report_flops {
+  $flop setLocation [expr { $report_x + ($index % $per_row) * $flop_width }] \
+    [expr { $report_y + ($index / $per_row) * 2 * $flop_height }]
+  $flop setPlacementStatus FIRM
+  lappend capture_flops $flop
+  incr index
+}
+puts "flow: held [llength $report_flops] report stream flops above the gap between\
+  $::env(REPORT_GAP_WEST) and $::env(REPORT_GAP_EAST)"
+
 # Spread the cells
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
