@@ -1008,7 +1008,11 @@ tap's tree. A gated clock that also feeds further gates (the NSSS unit) gets a s
 and a separate buffer for its flops, which puts the inner gates at the same depth as that
 buffer.
 
-Below the taps, the gates and the ``ctrl_clk`` and ``smp_clk`` ports, OpenROAD builds the leaf
+The control clock also enters at the west edge. Its root buffer drives a leg of the same
+``sg13g2_buf_16`` repeaters, at most 500 um apart, along the band to the middle of the control
+registers, so that both clocks reach their trees over the same kind of buffered wire.
+
+Below the taps, the gates, the end of the control leg and the ``smp_clk`` port, OpenROAD builds the leaf
 trees from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with clusters of at most
 eight sinks within 60 um. The cluster size is the kit's fanout limit of 8, which holds on clock
 nets too. A register that the tree builder leaves on a long inner net is given a buffer of its
@@ -1025,11 +1029,18 @@ corner. A larger lead would be taken from the enable and address paths into the 
 
 The leaf trees differ in size and depth. Each early tree is delayed ahead of its tap, gate or
 buffer until its mean arrival is within 0.04 ns of the latest tree, which also gives a gate's
-enable more time. Delay cells at the ``ctrl_clk`` root bring the control tree to the core
-tree, because the two are timed as one clock divided by two. Their mean arrivals must differ by
-at most 0.05 ns at each corner. The cells are trimmed against both corners after the tree and
-again after repair, because setup repair resizes registers and legalization moves the delay
-cells.
+enable more time. The control tree is brought to the core tree, because the two are timed as
+one clock divided by two, and their mean arrivals must differ by at most 0.05 ns at each
+corner. Delay cells scale by about 2.2 from the slow to the fast corner, and buffered wire by
+about 1.5. The core clock reaches most registers through the whole trunk and its delay cells,
+so a control path made mostly of delay cells runs late against it at the slow corner and early
+at the fast one. Before signoff-3 the control clock had only delay cells at its root and the
+tree builder's own repeaters, and its mean was 0.056 ns behind the core clock's at the slow
+corner and 0.059 ns ahead at the fast one. The flow therefore first lengthens the control leg,
+out and back from its root, by the share of wire that balances the fast corner once delay cells
+balance the slow one. Delay cells ahead of the root then bring the slow corner to the core
+clock, and the last two are trimmed against both corners after the tree and again after
+repair, because setup repair resizes registers and legalization moves the delay cells.
 
 The SDC is read again after the trees. Each port budget is then counted from the register whose
 clock arrives nearest the mean of its clock, so the budgets follow the trees. Setup is repaired,

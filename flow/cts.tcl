@@ -203,7 +203,30 @@ while { [llength $gates] } {
   lappend leaf_nets $flop_net
   lappend gates {*}$inner
 }
-set clock_nets [list [[$block findBTerm ctrl_clk] getNet] [[$block findBTerm smp_clk] getNet]]
+
+# Carry the control clock from its west pin to the middle of its registers with the core
+# trunk's buffers and spacing. Built from delay cells and the tree builder's own repeaters
+# instead, it ran 0.06 ns behind the core clock at the slow corner and 0.06 ns ahead at the fast one.
+set ctrl_net [[$block findBTerm ctrl_clk] getNet]
+set ctrl_loads [$ctrl_net getITerms]
+set sum_x 0
+set sum_y 0
+foreach iterm $ctrl_loads {
+  set box [[$iterm getInst] getBBox]
+  set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2 }]
+  set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2 }]
+  $iterm disconnect
+}
+set pin_box [[lindex [[$block findBTerm ctrl_clk] getBPins] 0] getBBox]
+set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+set ctrl_leg [clock_buffer clock_ctrl $trunk_master $ctrl_net $root_x $pin_y]
+set ctrl_leg [clock_leg clock_ctrl $ctrl_leg $root_x $pin_y [expr { $sum_x / [llength $ctrl_loads] }] \
+  [expr { $sum_y / [llength $ctrl_loads] }]]
+foreach iterm $ctrl_loads {
+  $iterm connect $ctrl_leg
+}
+puts "cts: ctrl_clk carried to [llength $ctrl_loads] loads by [llength [get_cells clock_ctrl_*]] buffers"
+set clock_nets [list $ctrl_leg [[$block findBTerm smp_clk] getNet]]
 foreach node $taps {
   lappend clock_nets [lindex $node 1]
 }
@@ -490,16 +513,13 @@ foreach entry $macro_buffers {
 puts "cts: $added delay cells ahead of the macro clock pins"
 estimate_parasitics -placement
 
-# Delay the control clock ahead of its tree until its mean arrival matches the core clock's,
+# Delay the control clock ahead of its leg until its mean arrival matches the core clock's,
 # because the two are timed as one clock divided by two. The means are followed by the arrival
-# at the tree's root.
+# at the end of the leg, since the tree below it does not change.
 set ctrl_port [[$block findBTerm ctrl_clk] getNet]
-if { [llength [$ctrl_port getITerms]] != 1 } {
-  set pin_box [[lindex [[$block findBTerm ctrl_clk] getBPins] 0] getBBox]
-  append_buffer $ctrl_port $trunk_master [expr { [$core xMin] + 3 * $dbu }] [$pin_box yMin]
-}
 set ctrl_input [lindex [$ctrl_port getITerms] 0]
-set ctrl_root [output_pin [$ctrl_input getInst]]
+set ctrl_end [net_driver $ctrl_leg]
+set ctrl_root [output_pin $ctrl_end]
 
 # Note the mean arrival difference less the arrival at the ctrl_clk root, at each corner
 proc ctrl_offsets { } {
@@ -518,28 +538,63 @@ proc ctrl_error { } {
   return [expr { max(abs([ctrl_difference slow]), abs([ctrl_difference fast])) }]
 }
 
-# Trim the last two cells and the tree's root buffer to leave the smaller difference over both
-# corners, since delay cells and the buffered core tree scale apart between corners. The root
-# buffer also changes the slew into the tree, which the root arrival misses, so the cells are
-# trimmed again on fresh means.
+# Trim the last two delay cells to leave the smaller difference over both corners, and again on
+# fresh means, because each cell also changes the slew at the next
 proc trim_ctrl { } {
-  ctrl_offsets
-  foreach inst [lrange $::ctrl_cells end-1 end] {
-    trim_cell $inst [dict keys $::env(DELAY_CELLS)] ctrl_error
+  foreach pass {1 2} {
+    ctrl_offsets
+    foreach inst [lrange $::ctrl_cells end-1 end] {
+      trim_cell $inst [dict keys $::env(DELAY_CELLS)] ctrl_error
+    }
+    estimate_parasitics -placement
   }
-  trim_cell [$::ctrl_input getInst] $::env(CTS_BUFFERS) ctrl_error
-  estimate_parasitics -placement
-  ctrl_offsets
-  foreach inst [lrange $::ctrl_cells end-1 end] {
-    trim_cell $inst [dict keys $::env(DELAY_CELLS)] ctrl_error
-  }
-  estimate_parasitics -placement
   ctrl_offsets
   puts [format "cts: %d delay cells at the ctrl_clk root, core_clk minus ctrl_clk %.3f ns at slow, %.3f ns at fast" \
     [llength $::ctrl_cells] [ctrl_difference slow] [ctrl_difference fast]]
 }
 
+# Lengthen the leg out and back from its root where delay cells alone would leave the fast
+# corner off. Delay cells scale by DELAY_CELL_RATIO between the slow and the fast corner and
+# buffered wire by less, so the share of wire in the missing delay sets the fast corner once the
+# slow one is balanced. The core clock's share is larger, because it runs the whole trunk.
 ctrl_offsets
+set ctrl_start [$ctrl_input getInst]
+set start_pin [output_pin $ctrl_start]
+set start_box [$ctrl_start getBBox]
+set end_box [$ctrl_end getBBox]
+set leg_length [expr { (abs([$end_box xMin] - [$start_box xMin]) + abs([$end_box yMin] - [$start_box yMin])) \
+  / double($dbu) }]
+set leg_slow [expr { [arrival $ctrl_root slow] - [arrival $start_pin slow] }]
+set leg_fast [expr { [arrival $ctrl_root fast] - [arrival $start_pin fast] }]
+set missing_slow [ctrl_difference slow]
+set fast_left [expr { [ctrl_difference fast] - $missing_slow / $::env(DELAY_CELL_RATIO) }]
+set extra_slow [expr { $fast_left / ($leg_fast / $leg_slow - 1.0 / $::env(DELAY_CELL_RATIO)) }]
+set extra_slow [expr { min($extra_slow, $missing_slow) }]
+set extra [expr { $extra_slow * $leg_length / $leg_slow }]
+puts [format "cts: ctrl_clk leg %.0f um, %.3f ns at slow and %.3f ns at fast; %.3f ns and %.3f ns missing" \
+  $leg_length $leg_slow $leg_fast $missing_slow [ctrl_difference fast]]
+if { $extra > $::env(TRUNK_SPAN) / 2 } {
+  set start_net [[$ctrl_start findITerm X] getNet]
+  set loads {}
+  foreach iterm [$start_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+      $iterm disconnect
+    }
+  }
+  set x0 [$start_box xMin]
+  set y0 [$start_box yMin]
+  set x1 [expr { $x0 + round($extra / 2 * $dbu) }]
+  set net [clock_leg clock_ctrl $start_net $x0 $y0 $x1 $y0]
+  set net [clock_leg clock_ctrl $net $x1 $y0 $x0 $y0]
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  puts [format "cts: ctrl_clk leg lengthened by %.0f um, %.3f ns and %.3f ns missing" $extra \
+    [ctrl_difference slow] [ctrl_difference fast]]
+}
+
 set ctrl_cells {}
 for { set round 1 } { $round <= $::env(BALANCE_ROUNDS) } { incr round } {
   set chain [delay_chain [ctrl_difference slow]]
