@@ -19,8 +19,19 @@ foreach { layer adjustment } $::env(ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Buffer every data port, so that no flop or gate meets a block pin directly
+# Buffer every data port, so that no flop or gate meets a block pin directly. Each buffer is
+# named after its port, so that an ECO can name the ones it moves.
 buffer_ports -inputs -outputs
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    $inst rename "port_[regsub -all {[^A-Za-z0-9_]} [string map {\] {}} [$bterm getName]] _]"
+  }
+}
 detailed_placement
 check_placement -verbose
 
@@ -85,42 +96,7 @@ write_db $build/5_1_grt.odb
 puts "flow: wrote $build/5_1_grt.odb"
 
 # Route in detail
-set start [clock seconds]
-set route_options [list -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_options
-puts [format "flow: detailed route took %.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]
-
-# Repair what the routed wires still break, and route again
-for { set round 1 } { $round <= $::env(ANTENNA_ROUNDS) } { incr round } {
-  if { ![check_antennas] } {
-    break
-  }
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-  check_placement -verbose
-  detailed_route {*}$route_options
-  puts "flow: antenna round $round done"
-}
-
-# Stop on antennas, router markers or open nets
-set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]
-set markers 0
-if { [file exists $reports/route_drc.rpt] } {
-  set markers [llength [regexp -all -inline {violation type:} [read [set channel [open $reports/route_drc.rpt]]]]]
-  close $channel
-}
-set open_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
-    && [$net getWire] eq "NULL" } {
-    incr open_nets
-  }
-}
-puts "flow: $antenna_nets antenna nets, $markers router markers, $open_nets unrouted nets"
-if { $antenna_nets || $markers || $open_nets } {
-  write_db $build/5_2_route_failed.odb
-  error "routing is not clean (see $reports/route_antennas.txt and $reports/route_drc.rpt)"
-}
-
+source flow/detail.tcl
+route_in_detail route
 write_db $build/5_2_route.odb
 puts "flow: wrote $build/5_2_route.odb"
