@@ -22,7 +22,7 @@ synth:
 	    $(BUILD_DIR)/reports/synth_cells.txt $(MACRO)'
 
 floorplan: synth
-	@$(STAGE) floorplan --after synth --inputs flow/floorplan.tcl $(OPENROAD_SHARED) $(PIN_FILE) $(SDC_FILE) \
+	@$(STAGE) floorplan --after synth --inputs flow/floorplan.tcl flow/pins.tcl $(OPENROAD_SHARED) $(PIN_FILE) $(SDC_FILE) \
 	  --settings $(FLOORPLAN_SETTINGS) --outputs $(BUILD_DIR)/2_1_floorplan.odb -- \
 	  $(OPENROAD_RUN) flow/floorplan.tcl
 	@$(MAKE) --no-print-directory pdn
@@ -33,7 +33,7 @@ pdn:
 	  $(OPENROAD_RUN) flow/pdn.tcl
 
 place: floorplan
-	@$(STAGE) place --after pdn --inputs flow/place.tcl flow/layout_image.py $(OPENROAD_SHARED) $(SDC_FILE) \
+	@$(STAGE) place --after pdn --inputs flow/place.tcl flow/pins.tcl flow/layout_image.py $(OPENROAD_SHARED) $(SDC_FILE) \
 	  --settings $(PLACE_SETTINGS) --outputs $(BUILD_DIR)/3_place.odb -- \
 	  $(OPENROAD_RUN) flow/place.tcl
 
@@ -69,13 +69,13 @@ ci:
 .PHONY: route repair finish gds picture views signoff
 
 route: cts
-	@$(STAGE) route --after cts --inputs flow/route.tcl $(OPENROAD_SHARED) $(SDC_FILE) \
+	@$(STAGE) route --after cts --inputs flow/route.tcl flow/detail.tcl $(OPENROAD_SHARED) $(SDC_FILE) \
 	  --settings $(ROUTE_SETTINGS) --outputs $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_2_route.odb -- \
 	  $(OPENROAD_RUN) flow/route.tcl
 
 # Repair timing on the routed layout, timed in the functional mode as sign-off times it
 repair: route
-	@$(STAGE) repair --after route --inputs flow/repair.tcl $(OPENROAD_SHARED) $(SDC_FILE) $(RCX_RULES) \
+	@$(STAGE) repair --after route --inputs flow/repair.tcl flow/eco.tcl flow/detail.tcl $(OPENROAD_SHARED) $(SDC_FILE) $(RCX_RULES) \
 	  --settings $(REPAIR_SETTINGS) --outputs $(BUILD_DIR)/5_3_repair.odb -- \
 	  env ACQ_MODE=func $(OPENROAD_RUN) flow/repair.tcl
 
@@ -84,37 +84,100 @@ finish: repair
 	  --settings $(FINISH_SETTINGS) --outputs $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def -- \
 	  $(OPENROAD_RUN) flow/finish.tcl
 
+# Stream a build folder's final DEF to GDS
+stream = $(PYTHON_EXE) flow/gds.py --def $(1)/6_final.def --design $(DESIGN) --lyt $(KLAYOUT_TECH) \
+  --map $(KLAYOUT_MAP) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(CELL_GDS) $(MACRO_GDS) \
+  --out $(1)/6_final.gds
+
 gds: finish
 	@$(STAGE) gds --after finish --inputs flow/gds.py $(KLAYOUT_TECH) $(KLAYOUT_MAP) $(CELL_GDS) $(MACRO_GDS) \
-	  --settings $(GDS_SETTINGS) --outputs $(BUILD_DIR)/6_final.gds -- \
-	  $(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/6_final.def --design $(DESIGN) --lyt $(KLAYOUT_TECH) \
-	  --map $(KLAYOUT_MAP) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(CELL_GDS) $(MACRO_GDS) \
-	  --out $(BUILD_DIR)/6_final.gds
+	  --settings $(GDS_SETTINGS) --outputs $(BUILD_DIR)/6_final.gds -- $(call stream,$(BUILD_DIR))
 
-# Picture of the routed metals, copied to runs/ by hand for a run that is recorded
-picture: gds
-	$(PYTHON_EXE) flow/gds_image.py $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/reports/route.png 1200 \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+# Picture of a final layout (density of the cells, macros and pins), copied to runs/ by hand for
+# a run that is recorded
+picture: finish
+	$(PYTHON_EXE) flow/final_image.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/reports/final.png 1200 \
+	  $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
-# Each corner is written in a session of its own, in the functional mode
+# Hand-off views of a build folder after its stage $(2), from the SDC $(3). Each corner is written
+# in a session of its own, in the functional mode, and each mode's SDC in one more.
+define views
+@$(foreach corner,$(VIEW_CORNERS),$(PYTHON) flow/stage.py run --build $(1) views_$(corner) --after $(2) \
+  --inputs flow/views.tcl $(3) $(RCX_RULES) $(1)/6_final.odb --settings $(VIEW_SETTINGS) \
+  --outputs $(1)/views/$(DESIGN)_$(corner).lib $(1)/views/$(DESIGN)_$(corner).spef \
+  $(if $(filter slow,$(corner)),$(addprefix $(1)/views/$(DESIGN),.lef .v)) -- \
+  env BUILD_DIR=$(1) SDC_FILE=$(3) VIEW_CORNER=$(corner) ACQ_MODE=func $(OPENROAD_RUN) flow/views.tcl &&) true
+@$(foreach mode,$(VIEW_MODES),$(PYTHON) flow/stage.py run --build $(1) views_$(mode) --after views_slow \
+  --inputs flow/view_sdc.tcl $(3) $(1)/6_final.odb --settings SLOW_LIBS \
+  --outputs $(1)/views/$(DESIGN)_$(mode).sdc -- \
+  env BUILD_DIR=$(1) SDC_FILE=$(3) SIGNOFF_MODE=$(mode) $(OPENROAD_RUN) flow/view_sdc.tcl &&) true
+endef
+
 views: finish
-	@$(foreach corner,$(VIEW_CORNERS),$(STAGE) views_$(corner) --after finish \
-	  --inputs flow/views.tcl $(SDC_FILE) $(RCX_RULES) --settings $(VIEW_SETTINGS) \
-	  --outputs $(BUILD_DIR)/views/$(DESIGN)_$(corner).lib $(BUILD_DIR)/views/$(DESIGN)_$(corner).spef \
-	  $(if $(filter slow,$(corner)),$(addprefix $(BUILD_DIR)/views/$(DESIGN),.lef .v .sdc)) -- \
-	  env VIEW_CORNER=$(corner) ACQ_MODE=$(VIEW_MODE) $(OPENROAD_RUN) flow/views.tcl &&) true
+	$(call views,$(BUILD_DIR),finish,$(SDC_FILE))
 
-# Build everything from the RTL to the GDS and the views, run the project's own checks, then sign
-# off. A failing own check is reported and the sign-off still runs, so that every miss is seen.
+# ECO revision: the report stream on the south edge, made on the routed base layout. Its pin
+# file and SDC are the base's with the patches of eco/ applied.
+ECO_DIR ?= build/acq_eco
+ECO_STAGE = $(PYTHON) flow/stage.py run --build $(ECO_DIR)
+ECO_PIN_FILE = $(ECO_DIR)/src/flow/pins.cfg
+ECO_SDC_FILE = $(ECO_DIR)/src/constraints/acq.sdc
+
+.PHONY: eco-sources eco eco-gds eco-views eco-budgets eco-cells
+
+eco-sources:
+	@$(ECO_STAGE) sources --inputs eco/pins.patch eco/constraints.patch $(PIN_FILE) $(SDC_FILE) \
+	  --outputs $(ECO_PIN_FILE) $(ECO_SDC_FILE) -- sh -c 'rm -rf $(ECO_DIR)/src && \
+	  mkdir -p $(dir $(ECO_PIN_FILE)) $(dir $(ECO_SDC_FILE)) && cp $(PIN_FILE) $(ECO_PIN_FILE) && \
+	  cp $(SDC_FILE) $(ECO_SDC_FILE) && patch -p1 -d $(ECO_DIR)/src < eco/pins.patch && \
+	  patch -p1 -d $(ECO_DIR)/src < eco/constraints.patch'
+
+eco: finish eco-sources
+	@$(ECO_STAGE) eco --after sources --inputs eco/acq_eco.tcl flow/eco.tcl flow/detail.tcl flow/pins.tcl \
+	  $(OPENROAD_SHARED) $(RCX_RULES) $(BUILD_DIR)/6_final.odb \
+	  --settings $(ECO_SETTINGS) --outputs $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def -- \
+	  env BUILD_DIR=$(ECO_DIR) ECO_BASE=$(BUILD_DIR)/6_final.odb SDC_FILE=$(ECO_SDC_FILE) \
+	  PIN_FILE=$(ECO_PIN_FILE) BASE_PIN_FILE=$(PIN_FILE) ACQ_MODE=func $(OPENROAD_RUN) eco/acq_eco.tcl
+
+# The ECO's own checks: report and AXI budgets at 50% in every corner and mode, and the cells
+# that it touched. ECO_CELL_LIMIT=10 shows the count fail.
+ECO_CELL_LIMIT ?= 600
+
+eco-budgets: eco-sources synth
+	$(PYTHON) flow/eco_budgets.py --sdc $(ECO_SDC_FILE) --netlist $(BUILD_DIR)/1_synth.v --work $(ECO_DIR)/budgets
+
+eco-cells: eco
+	$(OPENROAD) -no_init -no_splash -exit -python flow/eco_cells.py --base $(BUILD_DIR)/6_final.odb \
+	  --eco $(ECO_DIR)/6_final.odb --limit $(ECO_CELL_LIMIT) --report $(ECO_DIR)/reports/eco_cells.txt
+
+eco-views: eco eco-sources
+	$(call views,$(ECO_DIR),eco,$(ECO_SDC_FILE))
+
+eco-gds: eco
+	@$(ECO_STAGE) gds --after eco --inputs flow/gds.py $(KLAYOUT_TECH) $(KLAYOUT_MAP) $(CELL_GDS) $(MACRO_GDS) \
+	  --settings $(GDS_SETTINGS) --outputs $(ECO_DIR)/6_final.gds -- $(call stream,$(ECO_DIR))
+
+# Build both revisions from the RTL to the GDS and the views, run the project's own checks, then
+# sign off both side by side. A failing own check is reported and the sign-off still runs, so
+# that every miss is seen.
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS = check clocks xcheck scan-sim
+SIGNOFF_CHECKS = check clocks xcheck scan-sim eco-budgets eco-cells
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco
 
-signoff: gds views
+signoff: gds views eco-gds eco-views
 	@failed=""; \
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	mkdir -p build/logs; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) > build/logs/signoff_$$config.log 2>&1 & \
+	  eval "pid_$$config=$$!"; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  eval "wait \$$pid_$$config" || failed="$$failed signoff:$$config"; \
+	  echo "signoff: $$config"; tail -n 40 build/logs/signoff_$$config.log; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Project checks on netlists

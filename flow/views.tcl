@@ -54,10 +54,9 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/views_${corner}_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/views_${corner}_electrical.txt
 
-# Write the abstract, the netlist and the constraints once, from the slow session
+# Write the abstract and the netlist once, from the slow session
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog -remove_cells $::env(FILL_CELLS) $views/$design.v
-  write_sdc -no_timestamp $views/$design.sdc
-  puts "flow: wrote $views/$design.lef, $views/$design.v and $views/$design.sdc"
+  puts "flow: wrote $views/$design.lef and $views/$design.v"
 }
