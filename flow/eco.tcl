@@ -143,8 +143,20 @@ proc eco_changes { report } {
   return [list $line [dict keys $touched]]
 }
 
-# Take the wires off the touched nets, route them again globally and then in detail
+# Take the wires off the touched nets and off every net of a macro pin, route them again
+# globally and then in detail. The router cannot read back the jogs that it made to reach the
+# macros' off-grid pins (DRT-1010), so those nets are routed anew too.
 proc eco_route { nets name } {
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
   set unwired 0
   foreach net_name $nets {
     set net [$::block findNet $net_name]

@@ -54,9 +54,10 @@ except = [
   # Pin order: the first AXI pin loses its neighbour on the east edge. Note that this also
   # leaves its shape out of the pins comparison.
   "axi_awaddr[0]",
-  # Placement: cells that the ECO moves or removes are to be listed here from the ECO run
+  # Placement: the report stream's port buffers move beside their new pins
+  "port_rpt_*",
 ]
-reason = "the change order moves the report stream (rpt_data, rpt_valid, rpt_ready) from the east edge to the middle third of the south edge, so those pins get new shapes, a new edge and a new order, and axi_awaddr[0], which followed rpt_ready on the east edge, becomes the first pin of that edge"
+reason = "the change order moves the report stream (rpt_data, rpt_valid, rpt_ready) from the east edge to the middle third of the south edge, so those pins get new shapes, a new edge and a new order, and their port buffers move beside them; axi_awaddr[0], which followed rpt_ready on the east edge, becomes the first pin of that edge"
 
 # A report or AXI delay below 50% must fail the budget check
 [[fault]]
