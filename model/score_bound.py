@@ -42,7 +42,7 @@ def main():
     correction = np.hypot(model.CORRECTION_RE, model.CORRECTION_IM)
     chirp = np.hypot(model.CHIRP_RE, model.CHIRP_IM)
 
-    # bound every root: coherent term per symbol by Cauchy-Schwarz, plus the two roundings
+    # bound each root by Cauchy-Schwarz over each symbol, plus the two roundings
     worst = 0.0
     worst_root = 0
     largest_element = 0.0
