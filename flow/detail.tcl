@@ -7,25 +7,7 @@ proc route_in_detail { name } {
   set drc $::reports/${name}_drc.rpt
   set options [list -output_drc $drc -output_maze $::build/logs/${name}_maze.log \
     -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
-  set log $::build/logs/${name}_route.log
-  for { set attempt 1 } { [catch { tee -file $log [list detailed_route {*}$options] } message] } { incr attempt } {
-    # Route anew the nets whose saved wires the router cannot read back (DRT-1010)
-    set broken {}
-    foreach { line net } [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} [read [set channel [open $log]]]] {
-      lappend broken $net
-    }
-    close $channel
-    if { $attempt > 2 || [llength $broken] == 0 } {
-      error $message
-    }
-    foreach net_name [lsort -unique $broken] {
-      set net [[ord::get_db_block] findNet $net_name]
-      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "flow: $name wires of [llength [lsort -unique $broken]] nets that the router cannot read removed"
-  }
+  detailed_route {*}$options
   puts [format "flow: %s detailed route took %.1f min" $name [expr { ([clock seconds] - $start) / 60.0 }]]
 
   for { set round 1 } { $round <= $::env(ANTENNA_ROUNDS) } { incr round } {

@@ -143,10 +143,16 @@ proc eco_changes { report } {
   return [list $line [dict keys $touched]]
 }
 
-# Take the wires off the touched nets and off every net of a macro pin, route them again
-# globally and then in detail. The router cannot read back the jogs that it made to reach the
-# macros' off-grid pins (DRT-1010), so those nets are routed anew too.
+# Take the wires off the touched nets and off every net of a macro pin or a block pin, route
+# them again globally and then in detail. The router cannot read back the jogs that it made to
+# reach those pins (DRT-1010), and a second detailed route in the same session after such a
+# stop clashed with itself (443,504 markers in the first pass), so those nets are routed anew.
 proc eco_route { nets name } {
+  foreach bterm [$::block getBTerms] {
+    if { [$bterm getNet] ne "NULL" && ![[$bterm getNet] isSpecial] } {
+      lappend nets [[$bterm getNet] getName]
+    }
+  }
   foreach inst [$::block getInsts] {
     if { [[$inst getMaster] isBlock] } {
       foreach iterm [$inst getITerms] {
