@@ -132,12 +132,86 @@ ordered and how they are checked.
 Power
 =====
 
-The supply pins are the TopMetal1 vertical straps (VDD and VSS, 4.0 um wide at an 80 um pitch).
-Inside, Metal1 rails reach them through via stacks, and Metal5 straps run over the macros only,
-where they connect the macros' Metal4 supply pins to TopMetal1. The macro array supply is
-connected to VDD. Signals use Metal2 to Metal5 only, and TopMetal2 is free for the chip over the
-whole block. The block must keep its static IR drop within 2% per rail from its TopMetal1 pins.
-The chip grid's own drop adds to that, so the chip's share must be budgeted separately.
+The supply pins are the TopMetal1 vertical straps, 4.0 um wide and 80 um apart on each net, and
+every strap runs the full height of the block. VSS straps are centred at x = 30.08 + 80k um and
+VDD straps at x = 70.08 + 80k um (k = 0 to 58). Inside, Metal1 rails reach them through via
+stacks, and Metal5 straps run over the macros only, where they connect the macros' Metal4
+supply pins to TopMetal1. The macro array supply is connected to VDD. Signals use Metal2 to
+Metal5 only, and TopMetal2 is free for the chip over the whole block.
+
+TopMetal2 straps over the block
+-------------------------------
+
+You must feed the block from TopMetal2 straps that run east to west across its TopMetal1 pins,
+with a TopVia2 array at every crossing of two straps of the same net. The block's IR-drop figures
+assume the straps below, with VDD and VSS alternating 50 um apart. They are an assumption about
+the chip grid, not part of the block. A chip grid with a larger pitch or narrower straps must be
+analysed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Width
+     - Pitch
+     - Centre lines (block coordinates)
+   * - VSS
+     - 10 um
+     - 100 um
+     - y = 20 + 100k um, k = 0 to 11
+   * - VDD
+     - 10 um
+     - 100 um
+     - y = 70 + 100k um, k = 0 to 11
+
+The block draws about 78.7 mA (94.4 mW at 1.2 V at the typical corner, run signoff-2), so each
+of these straps carries about 6.6 mA of block current. Across the 4,740 um of the block a strap
+has 6.9 ohm (0.0145 ohm per square in the PDK's technology LEF), and it drops about 5.6 mV (0.47%)
+at its middle when it is fed from both ends. The current density stays below 0.7 mA/um, against
+the LEF's 16 mA/um. A TopVia2 array of 2 x 5 cuts fits each crossing (0.22 ohm) and carries
+about 0.11 mA on average. With the block's current spread evenly, a TopMetal1 strap drops
+about 7 uV between crossings 100 um apart, and the block's own drop is set by its lower grid. The
+24 straps take 20% of TopMetal2 over the block.
+
+Static IR drop
+--------------
+
+The 2% limit of the specification applies to the block's own drop, from these crossings to the
+cells. The chip grid's drop up to the crossings, including the drop along the straps above, adds
+to it and must be budgeted in the chip.
+
+Sign-off holds each net at its supply at the crossings of its own straps, 708 points per net, given
+as ``power.sources`` in ``signoff/acq.toml``. ``flow/power_sources.py`` writes those points from
+the power grid database, and you must run it again when the straps of either level move::
+
+   openroad -no_init -no_splash -exit -python flow/power_sources.py --odb build/acq/2_2_pdn.odb
+
+Run ir-1 gave the figures below at the workload's 94.41 mW (typical corner, 1.2 V). It read
+the detailed-routed database ``5_2_route.odb`` of a build from commit 3234a60, in a copy in which
+``global_connect`` had tied the supply pins of the cells added after the power grid, as
+finishing does. The routed repair's cells and the fill cells are therefore missing from it, and
+the figures must be repeated on the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Limit
+     - Worst point (um)
+   * - VDD
+     - 0.731 mV (0.061%)
+     - 2% (24 mV)
+     - ``clkbuf_5_9_1_g_lane[0].u_lane.gated_clk`` at (1293.84, 581.61)
+   * - VSS
+     - 1.39 mV (0.116%)
+     - 2% (24 mV)
+     - ``clkbuf_3_0_0_clock_trunk_15_net`` at (231.12, 706.47)
+
+Nearly all of this drop lies in the Metal1 rails and the via stacks. Held at every TopMetal1
+pin shape instead, the same database drops 0.723 mV on VDD and 1.38 mV on VSS, within 8 uV of
+the figures above. A chip grid at this pitch with another offset is therefore expected to give
+much the same drop, although no such run has been made.
 
 Pins
 ====
