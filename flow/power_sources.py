@@ -36,6 +36,7 @@ def straps(block, name, units):
 
 
 def crossings(block, name, units):
+    # List the TopMetal2 centre lines inside the die
     die = block.getDieArea()
     height = die.yMax() / units
     rows = []
@@ -44,6 +45,7 @@ def crossings(block, name, units):
         rows.append(y)
         y += TOP_PITCH
 
+    # Cross them with every TopMetal1 strap of the net
     points = []
     for left, low, right, high in straps(block, name, units):
         x = round((left + right) / 2, 3)
@@ -91,12 +93,14 @@ def main():
     parser.add_argument("--config", default="signoff/acq_common.toml")
     args = parser.parse_args()
 
+    # Read the power grid
     print(f"power_sources: reading {args.odb}")
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
     units = block.getDbUnitsPerMicron()
 
+    # Rewrite the [power] table in place
     path = Path(args.config)
     path.write_text(replace_table(path.read_text(), table(block, units)))
     print(f"power_sources: wrote [power] in {path}")
