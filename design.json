@@ -79,7 +79,7 @@
       "+test=core_reset+reset_edges",
       "+test=sample_reset+nsss_sample_reset",
       "+test=ctrl_reset",
-      "+test=fifo_full",
+      "+test=fifo_full+abort_held",
       "+test=overrun+nsss_late",
       "+test=axi_traffic",
       "+test=limits"

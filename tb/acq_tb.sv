@@ -20,10 +20,11 @@ module acq_tb;
   localparam int EDGE_REPORT_LIMIT = 4;
   localparam int NSSS_DISTANCE = 960;
   localparam int JOB_CYCLES = 126 * OFFSET_SAMPLES;
-  localparam string TEST_NAMES [16] = '{
+  localparam int ABORT_RELEASE [6] = '{11260, 11261, 11262, 11328, 11500, 16000};
+  localparam string TEST_NAMES [17] = '{
     "workload", "short", "nsss", "nsss_between", "drift", "core_reset", "sample_reset", "ctrl_reset",
     "fifo_full", "overrun", "axi_traffic", "limits", "reset_edges", "nsss_hold", "nsss_sample_reset",
-    "nsss_late"
+    "nsss_late", "abort_held"
   };
 
   // register map
@@ -1696,6 +1697,94 @@ module acq_tb;
     check_interrupts(IRQ_SEARCH_DONE | IRQ_DETECTION | IRQ_ERROR);
   endtask
 
+  // expected word of the short case with the carrier words of lanes 0 and 2 swapped
+  function automatic logic [63:0] swapped_report(input int index);
+    logic [63:0] word;
+    logic [2:0] lane;
+    word = case_reports[index];
+    if (word[63:60] == WORD_LANE) begin
+      lane = word[59:57];
+      word = case_reports[(lane == 3'd0) ? 2 : (lane == 3'd2) ? 0 : index];
+      word[59:57] = lane;
+    end else if (word[63:60] == WORD_DETECT) begin
+      lane = word[59:57];
+      word[59:57] = (lane == 3'd0) ? 3'd2 : (lane == 3'd2) ? 3'd0 : lane;
+    end
+    return word;
+  endfunction
+
+  // START a search after an ABORT that leaves a DETECT word on the full FIFO
+  // The ABORT lets the stopped search's words follow it, so the new search must report its
+  // own five words after them, whenever the FIFO frees a place.
+  task automatic abort_held_search(input int release_delay);
+    logic [31:0] status;
+    logic [63:0] expected;
+    int first;
+    int waited;
+    reset_all();
+    ready_mode = 1;
+    program_case();
+    first = received.size();
+    issue_command(CMD_START, "START of a search to fill the FIFO");
+    drive_start(sample_count);
+    wait_idle();
+    issue_command(CMD_START, "START of a search whose DETECT word will wait");
+    repeat (OFFSET_SAMPLES * window_length + 4000) @(posedge core_clk);
+    read_status(status);
+    check(status[STATUS_SEARCH_BUSY] && rpt_valid === 1'b1 && received.size() == first,
+          $sformatf("second search waits with %0d words at the port", report_count + LANES));
+
+    // swap the carrier words of lanes 0 and 2, so the new detection moves to lane 0
+    write_register(REG_NCO, case_config[13]);
+    write_register(REG_NCO + 16'd8, case_config[11]);
+    issue_command(CMD_ABORT, "ABORT with the DETECT word waiting");
+    expect_read(REG_STATUS, 32'h0, 32'h3, OKAY, "idle after the ABORT");
+    issue_command(CMD_START, "START of a new search after the ABORT");
+
+    // free one FIFO place, then open the port once the new search could have ended
+    repeat (release_delay) @(posedge core_clk);
+    take_one_word();
+    note($sformatf("one FIFO place freed %0d core cycles after the new START", release_delay));
+    repeat (OFFSET_SAMPLES * window_length + 4000) @(posedge core_clk);
+    ready_mode = 0;
+    waited = 0;
+    while (received.size() < first + 3 * report_count && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(received.size() == first + 3 * report_count,
+          $sformatf("release at %0d: %0d words of three searches, expected %0d", release_delay,
+                    received.size() - first, 3 * report_count));
+
+    // compare the words of the two searches before the ABORT and of the new one
+    for (int index = 0; index < 3 * report_count && first + index < received.size(); index++) begin
+      expected = (index < 2 * report_count) ? case_reports[index % report_count]
+                                            : swapped_report(index - 2 * report_count);
+      if (received[first + index] != expected) begin
+        fail($sformatf("release at %0d: word %0d is %s, expected %s", release_delay, index,
+                       describe(received[first + index]), describe(expected)));
+      end
+    end
+    note($sformatf("release at %0d: %0d words compared", release_delay, received.size() - first));
+    check_no_more_reports(first + 3 * report_count);
+    read_status(status);
+    check(!status[STATUS_SEARCH_BUSY] && status[STATUS_LAST_DETECT],
+          $sformatf("release at %0d: idle, and the new search detected a lane", release_delay));
+  endtask
+
+  task automatic test_abort_held();
+    load_case("short");
+    if (report_count != LANES + 1 || case_reports[LANES][59:57] != 3'd2) begin
+      fatal("case short must give four LANE words and a DETECT word on lane 2");
+    end
+    if (sample_count > int'(case_config[0]) + RING_SAMPLES) fatal("case short overwrites its own window in the ring");
+
+    // A first pass that starts at once ends about 64 x 176 cycles after its START. The release
+    // times run from just before that point, where the stopped search ends close to the new
+    // search's peak start, to long after it.
+    foreach (ABORT_RELEASE[index]) abort_held_search(ABORT_RELEASE[index]);
+  endtask
+
   task automatic test_overrun();
     logic [31:0] value;
     logic [15:0] index;
@@ -2286,6 +2375,7 @@ module acq_tb;
       "workload": limit = 9.0e6;
       "nsss", "nsss_between", "drift", "nsss_sample_reset": limit = 3.5e6;
       "short", "limits", "fifo_full", "nsss_hold", "nsss_late": limit = 2.5e6;
+      "abort_held": limit = 5.0e6;
       default: limit = 1.2e6;
     endcase
     deadline_ns = $realtime + limit;
@@ -2366,6 +2456,13 @@ module acq_tb;
   always @(test_go) begin
     if (test_name == "fifo_full") begin
       test_fifo_full();
+      -> test_end;
+    end
+  end
+
+  always @(test_go) begin
+    if (test_name == "abort_held") begin
+      test_abort_held();
       -> test_end;
     end
   end
