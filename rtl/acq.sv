@@ -133,6 +133,7 @@ module acq
   logic [63:0] peak_word;
   logic        peak_ready;
   logic        peak_done;
+  logic        peak_idle;
   logic        detect_valid;
   logic [2:0]  detect_lane;
   logic [15:0] detect_base;
@@ -300,6 +301,7 @@ module acq
     .capture_resampled(capture_resampled),
     .ring_read_data(ring_read_data),
     .peak_done(peak_done),
+    .peak_idle(peak_idle),
     .detect_valid(detect_valid),
     .detect_base(detect_base),
     .nsss_idle(nsss_idle),
@@ -411,6 +413,7 @@ module acq
     .report_word(peak_word),
     .report_ready(peak_ready),
     .done(peak_done),
+    .idle(peak_idle),
     .detect_valid(detect_valid),
     .detect_lane(detect_lane),
     .detect_base(detect_base)

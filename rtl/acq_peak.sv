@@ -20,6 +20,7 @@ module acq_peak
   output logic [63:0] report_word,
   input  logic        report_ready,
   output logic        done,
+  output logic        idle,
   output logic        detect_valid,
   output logic [2:0]  detect_lane,
   output logic [15:0] detect_base
@@ -217,5 +218,6 @@ module acq_peak
   end
 
   assign busy = (state != IDLE) | done;
+  assign idle = state == IDLE;
 
 endmodule

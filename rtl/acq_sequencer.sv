@@ -22,6 +22,7 @@ module acq_sequencer
   input  logic        capture_resampled,
   input  logic [63:0] ring_read_data,
   input  logic        peak_done,
+  input  logic        peak_idle,
   input  logic        detect_valid,
   input  logic [15:0] detect_base,
   input  logic        nsss_idle,
@@ -53,6 +54,7 @@ module acq_sequencer
 
   typedef enum logic [3:0] {
     IDLE,
+    PASS_HOLD,
     PASS_START,
     PASS_LIMIT,
     PASS_WAIT,
@@ -282,6 +284,15 @@ module acq_sequencer
               frame_base <= window_start;
               advance_sum <= 32'h0000_8000;
               pass_count <= '0;
+              state <= peak_idle ? PASS_START : PASS_HOLD;
+            end
+          end
+
+          // An ABORT can leave the stopped search's peak search waiting on the FIFO. Hold the
+          // new search until it ends, because its done would otherwise be taken as the end of
+          // the new search, or the new peak start would reach a busy peak unit and be lost.
+          PASS_HOLD: begin
+            if (peak_idle) begin
               state <= PASS_START;
             end
           end
