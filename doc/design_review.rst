@@ -102,7 +102,9 @@ Bench runs are named by their plusarg (``+test=NAME``).
        ``make place check``
 
 Findings R11 to R14 came from a later review of the plan for resets, NSSS jobs and the related
-clocks. Each bench run named below failed on the RTL of that time and passes after the fix.
+clocks. R15 was found after RTL freeze, while a mutant that the bench did not catch was traced
+(run bench-3). Each bench run named below failed on the RTL of that time and passes after the
+fix.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +159,18 @@ clocks. Each bench run named below failed on the RTL of that time and passes aft
      - sign-off slack in both modes with the added uncertainty (run signoff-1: control-to-core
        hold misses of up to 0.200 ns at the fast corner before the routed repair, none after it
        in the flow's timing)
+   * - R15
+     - ABORT while the peak search holds its DETECT word on a full FIFO, then START of a
+       64-offset search, whose pass runs at once. When the FIFO frees a place 11,261 core
+       cycles after the START, the stopped search's end is taken as the end of the new one,
+       whose words wait for a later START. From 11,262 cycles on, the new peak start meets the
+       busy peak unit and is lost, so a search that START accepted with OKAY never reports.
+     - medium
+     - START still gets OKAY and sets SEARCH_BUSY, but the sequencer holds the new search in
+       a state of its own until the peak unit is idle, and only then prepares the first pass.
+       The specification and *Acq interface* state the wait.
+     - bench ``abort_held`` (one FIFO place freed 11,260 to 16,000 core cycles after the
+       START, and the new search's five words expected after the stopped search's)
 
 The bench runs ``ctrl_reset``, ``fifo_full``, ``axi_traffic`` and ``limits`` cover rules that no
 finding questioned: a control reset alone in mid-traffic, a full report FIFO, AXI accesses that

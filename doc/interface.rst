@@ -536,6 +536,10 @@ Where requests meet
        dropped. A peak search or NSSS scoring already under way is not stopped, so its report
        words and its DETECTION or NSSS_DONE event can still follow the ABORT. SEARCH_DONE is
        not set for an aborted search.
+   * - START after ABORT while the stopped search's peak search is still under way
+     - OKAY, and SEARCH_BUSY is set. The new search waits before its first pass until that peak
+       search has written its last word, which can take as long as ``rpt_ready`` stays low. The
+       new search's words therefore always follow those of the stopped search.
    * - configuration written during a search
      - The register takes the value and reads it back, but the running search keeps the values
        latched at START. START latches CONFIG, FRAMES, WINDOW_START, WINDOW_LENGTH,

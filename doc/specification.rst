@@ -720,6 +720,13 @@ there.
 ABORT returns the sequencer to idle at once. What it does to words and events already on their
 way is given in *Acq interface*, section Where requests meet.
 
+The peak search of the stopped search can still be under way after the ABORT, for example with
+a word waiting on a full FIFO. A START in that time is accepted, but the sequencer holds the new
+search before its first pass until the peak unit is idle. Without the hold, the stopped
+search's end could be taken as the end of the new search, or the new search's peak start could
+reach a busy peak unit and be lost. A sample reset during the hold, or one under way at the
+START, is reported when the first pass begins.
+
 Clock gating
 ============
 

@@ -7,7 +7,8 @@ any input, which is shown below for each, so no test can catch them. The eighth 
 report word only after a START that follows an ABORT meets a held peak search, and there the
 design itself leaves the new search without its words at the right time. It stays uncaught,
 and the fault it showed is described below. The bench and design.json are unchanged. The one
-new file is model/score_bound.py, which proves the bound that mutant 25 needs.
+new file is model/score_bound.py, which proves the bound that mutant 25 needs. The last
+section adds the bench test ``abort_held`` and the RTL fix that closes the fault.
 
 Mutant numbers are those of mutants/mutants.csv. The draw is fixed, so they hold for every run
 of this bench.
@@ -35,7 +36,7 @@ of this bench.
      - changes no output
    * - 93
      - acq_peak.sv:130, ``start`` inverted where IDLE clears ``detected``
-     - not caught, see the last section
+     - not caught, see section Mutant 93 and a START after ABORT
    * - 102
      - acq_lane.sv:89, lane 0 ``input_sample`` never reset
      - changes no output
@@ -249,3 +250,90 @@ The bound for mutant 25 is computed, but the script follows the RTL's arithmetic
 the reference model and does not read the RTL. The trial benches for mutants 93 and 102 are
 not part of the project. The account of the 11,261-cycle case rests on a trace of internal
 signals from one of them.
+
+Bench test abort_held and the fix
+=================================
+
+The test ``abort_held`` runs after ``fifo_full`` in the same bench run
+(``+test=fifo_full+abort_held``). For each release time it resets the block and runs the short
+case twice with ``rpt_ready`` low, so that nine words wait and the second search's DETECT word
+is held in the peak unit. It then swaps the carrier words of lanes 0 and 2, sends ABORT and
+START, frees one FIFO place a set number of core cycles after the START and opens the port
+once the new search has had time to end. It expects the five words of each of the first two
+searches and then the new search's five, with the detection on lane 0. The release times are
+11,260, 11,261, 11,262, 11,328, 11,500 and 16,000 cycles. A sweep from 11,250 to 11,275 cycles
+on the frozen RTL, with a copy of the bench that took the time as a plusarg (not kept), found
+the trial's boundary: 11,260 cycles passes and 11,261 loses the new words.
+
+On the frozen RTL the run fails at every release from 11,261 cycles on, each time with the
+first two searches' ten words and nothing of the new search::
+
+   [  1772.267 us] one FIFO place freed 11260 core cycles after the new START
+   [  2363.795 us] one FIFO place freed 11261 core cycles after the new START
+   [  2531.314 us] BENCH FAIL release at 11261: 10 words of three searches, expected 15
+   [  2548.706 us] BENCH FAIL 10 report words seen, expected 15
+   ...
+   [  5078.781 us] BENCH FAIL release at 16000: 10 words of three searches, expected 15
+   BENCH FAIL 10 checks failed in test fifo_full+abort_held
+
+The fix is in the sequencer. A START that finds the peak unit busy (new output ``idle`` of
+``acq_peak``) now goes from IDLE to a new state PASS_HOLD, and the first pass is prepared only
+once the peak unit is idle. A START that finds it idle goes straight to PASS_START as before.
+The stopped search's ``done`` then always comes while the new search waits, and the new peak
+start always finds the peak unit idle. Finding R15 of the design review records the fault,
+and the specification (section Errors and abort) and *Acq interface* (section Where requests
+meet) state the wait. The reference model has no ABORT and is unchanged.
+
+Mutant 93 still survives. After the fix it changes no output, because a peak start now comes
+at least one pass after the peak unit became idle. The idle edge that ``done`` opens clears
+``detected`` in the mutant, as the start edge does in the design, so both enter every search
+with ``detected`` at 0. This is reasoned from the RTL; the sign-off prover did not decide it.
+
+Runs are named by their output folder. Run frozen is ``--only design,bench`` with the new test
+on the RTL of 3fcd1c8, and run fn is ``--only design,bench,coverage,mutants``, both with
+``-j 4``. Bench time is the sum of the runs' wall-clock times on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Test ``abort_held``
+     - Bench
+     - All modules
+     - Control logic
+     - Lines
+     - Branches
+     - Bench time
+   * - frozen (f7600ee)
+     - 1 of 6 releases pass
+     - 16 of 17
+     - not run
+     - not run
+     - not run
+     - not run
+     - 22.8 s
+   * - fn (2393610)
+     - 6 of 6 releases pass
+     - 17 of 17
+     - 26 of 30
+     - 16 of 20
+     - 98.9%
+     - 98.2%
+     - 17.8 s
+
+Coverage rose slightly (lines 98.899%, branches 98.175%, against 98.897% and 98.158% in fn1),
+and the list of code not reached is the same.
+
+Two further effects of a START after ABORT were seen with the same copy of the bench and are
+not fixed. A stopped search's words that are still to be written take FRAMES, WINDOW_LENGTH and
+THRESHOLD from the new START, because the peak unit reads the latched configuration directly.
+Only FRAMES was tried: with FRAMES set to 1 before the new START, the held DETECT word read
+frames-1 1 instead of 0.
+Its base stays right, because the hold keeps the new pass start from being loaded. STATUS
+LAST_DETECT is set again by the stopped search's DETECT word after the new START has cleared
+it, so after a new search without a detection (window start 0 of the short case) STATUS read
+0x00010100.
+
+Not checked after the fix: gate-level simulation, synthesis, timing and the layout, which were
+not rebuilt. A START or NSSS_START after an ABORT that leaves NSSS scoring under way is not
+tested.
