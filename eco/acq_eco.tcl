@@ -160,7 +160,7 @@ foreach pin $moved_pins {
 }
 puts "eco: $repeaters repeaters on the moved ports' wires"
 
-# Legalize the new and moved cells, and route only the nets that they touch
+# Legalize the new and moved cells, and route again
 eco_legalize
 lassign [eco_changes $reports/eco_changes.txt] line touched
 lappend summary $line

@@ -143,35 +143,19 @@ proc eco_changes { report } {
   return [list $line [dict keys $touched]]
 }
 
-# Take the wires off the touched nets and off every net of a macro pin or a block pin, route
-# them again globally and then in detail. The router cannot read back the jogs that it made to
-# reach those pins (DRT-1010), and a second detailed route in the same session after such a
-# stop clashed with itself (443,504 markers in the first pass), so those nets are routed anew.
+# Route the changed nets again globally, then route every signal net in detail from its guide.
+# A detailed route in a new session routes every net again, and the wires kept on untouched nets
+# then clash with the new ones (569,277 markers in the first pass with only the touched,
+# macro-pin and block-pin nets unwired), so every signal wire is taken off first.
 proc eco_route { nets name } {
-  foreach bterm [$::block getBTerms] {
-    if { [$bterm getNet] ne "NULL" && ![[$bterm getNet] isSpecial] } {
-      lappend nets [[$bterm getNet] getName]
-    }
-  }
-  foreach inst [$::block getInsts] {
-    if { [[$inst getMaster] isBlock] } {
-      foreach iterm [$inst getITerms] {
-        if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
-          lappend nets [[$iterm getNet] getName]
-        }
-      }
-    }
-  }
-  set nets [lsort -unique $nets]
   set unwired 0
-  foreach net_name $nets {
-    set net [$::block findNet $net_name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+  foreach net [$::block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr unwired
     }
   }
-  puts "eco: wires removed from $unwired nets"
+  puts "eco: [llength $nets] nets touched, wires removed from $unwired nets"
   global_route -end_incremental -congestion_report_file $::reports/${name}_congestion.rpt
   route_in_detail $name
   puts [format "eco: routed after %.1f min" [expr { ([clock seconds] - $::eco_start) / 60.0 }]]

@@ -61,7 +61,7 @@ repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 puts [format "repair: timing repair done after %.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]
 
-# Legalize the new and resized cells, and route only the nets that they touch
+# Legalize the new and resized cells, and route again
 eco_legalize
 lassign [eco_changes $reports/repair_changes.txt] line touched
 lappend summary $line
