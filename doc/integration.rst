@@ -181,7 +181,7 @@ cells. The chip grid's drop up to the crossings, including the drop along the st
 to it and must be budgeted in the chip.
 
 Sign-off holds each net at its supply at the crossings of its own straps, 708 points per net, given
-as ``power.sources`` in ``signoff/acq.toml``. ``flow/power_sources.py`` writes those points from
+as ``power.sources`` in ``signoff/acq_common.toml``, which both revisions include. ``flow/power_sources.py`` writes those points from
 the power grid database, and you must run it again when the straps of either level move::
 
    openroad -no_init -no_splash -exit -python flow/power_sources.py --odb build/acq/2_2_pdn.odb
@@ -216,40 +216,131 @@ much the same drop, although no such run has been made.
 Pins
 ====
 
+Every signal pin lies in a gap between two macros of a row, or between the rows on the east and
+west edges. North and south pins use Metal2 and Metal4 in turn and east and west pins Metal3.
+The two revisions differ only in the report stream, which the ECO revision moves to the south
+gap between lane 1 bank 1 and lane 2 bank 1. That gap lies in the middle third of the south
+edge, facing the DSP subsystem.
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
-   * - west
-     - clocks, resets and ``irq`` above the score store, scan ports below it
+     - Base revision
+     - ECO revision
+   * - west, above the score store
+     - clocks, resets and ``irq``
+     - the same
+   * - west, below the score store
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - the same
    * - north, west third
-     - ``bb_i``, ``bb_q``, ``bb_valid`` (in the gap between ring memory 0 and lane 0 bank 0)
-   * - east
-     - AXI4-Lite, report stream
-   * - south, middle third (ECO revision only)
-     - ``rpt_data``, ``rpt_valid``, ``rpt_ready`` (in the gap between lane 1 bank 1 and lane 2
-       bank 1)
+     - ``bb_valid``, ``bb_i``, ``bb_q``
+     - the same
+   * - east, across the band
+     - report stream, then AXI4-Lite
+     - AXI4-Lite, each pin where the base revision has it
+   * - south, middle third
+     - none
+     - ``rpt_data``, ``rpt_valid``, ``rpt_ready``
 
-The pin order is kept in ``flow/pins.cfg``, and *Acq cell-search correlator*, section
-Floorplan, gives the spans and layers. In the ECO revision the report stream moves to the south
-edge and the report and AXI budgets rise to 50%, as listed in *Acq interface*, section ECO
-revision. Everything else will be frozen: the clock tree, flop placement, macros, power grid and
-every other pin. The ECO will be a script on the routed base database, touch at most 600
-standard cells and be proved equivalent to the base netlist.
+The tables below give the order of every pin, from the first macro named towards the second.
+``flow/pin_table.py`` generates them from ``flow/pins.cfg`` and from ``eco/pins.patch`` applied
+to a copy of it. Each group is spread evenly over its span, 5 um clear of each macro.
+
+.. include:: pin_order.rst
+
+ECO revision
+============
+
+The ECO revision is the base revision with the report stream on the south edge and the report
+and AXI4-Lite budgets raised to 50% of their clock. Its function is the same. It is made by
+``eco/acq_eco.tcl`` on the routed base database (``build/acq/6_final.odb``), so the base
+revision's RTL and scripts stay as they are and ``make`` still rebuilds the base database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Base revision
+     - ECO revision
+   * - ``rpt_data``, ``rpt_valid`` (outputs), ``rpt_ready`` (input)
+     - core_clk
+     - 40% (3.48 ns)
+     - 50% (4.35 ns)
+   * - AXI4-Lite inputs and outputs
+     - ctrl_clk
+     - 40% (6.96 ns)
+     - 50% (8.70 ns)
+
+Only the ``-max`` delays change. The ``-min`` delays stay at 0 ns, and ``irq``, the baseband and
+the scan ports keep their budgets. In shift mode the same shares apply to the 50 ns clocks.
+
+The base revision places the report stage above the south gap, so that its flops already sit
+where both pin sets close. The ECO then moves the 66 report pins into the gap, moves each port
+buffer beside its pin (a new tie cell drives the constant ``rpt_data[63]``), and repeats the
+wires between the buffers and the logic with ``sg13g2_buf_8`` cells at most 600 um apart. New
+and moved cells are legalized with every other cell locked, and the stage extracts, times and,
+where timing misses, repairs once more on the extracted layout. Registers, clock cells and
+macros are kept out of that repair. The fill is taken out before the edits and put back after
+them, and every signal net is routed again from its guide (see runs/repair-2.rst for why the
+untouched nets' wires cannot be kept).
+
+What is frozen
+--------------
+
+The ECO keeps the clock trees, the place of every flop, the eleven macros, the power grid
+(TopMetal1 and TopVia1, which carry the grid alone), the outline and every pin other than the
+report stream. It may add, remove, resize or move at most 600 standard cells in all, each
+counted once. Fill and decap cells carry no logic and are not counted. The final netlist must
+be equivalent to the base revision's synthesized netlist.
+
+Checks
+------
+
+``signoff/acq_eco.toml`` signs the ECO revision off. It includes the same locked limits as the
+base revision and ``signoff/acq_common.toml``, which holds the macros, crossings, allowed
+structure, power feed and decks of both revisions. Its ``[frozen]`` table starts from the routed
+base database and keeps logic, clock tree, placement, outline, ports, pins and pin order, and
+the wires of TopMetal1 and TopVia1. The report stream's pins and their port buffers are exempt,
+and so is ``axi_awaddr[0]``, which loses its neighbour ``rpt_ready`` on the east edge.
+
+Sign-off applies the first port entry that matches, and the locked 40% entries come first, so
+it holds the report and AXI delays to at least 40% only. Two scripts of the project check what
+it does not, and each is shown failing by a planted fault in ``signoff/acq_eco.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Checks
+   * - ``make eco-budgets``
+     - ``flow/eco_budgets.py`` reads the ECO's SDC at the slow, typical and fast corner in both
+       modes, each in a session of its own, and fails unless every report and AXI port has a
+       ``-max`` delay of exactly 50% of its clock's period in that mode (fault: the AXI delays
+       at 45%)
+   * - ``make eco-cells``
+     - ``flow/eco_cells.py`` compares ``build/acq/6_final.odb`` with
+       ``build/acq_eco/6_final.odb``, writes every touched cell and every net whose connections
+       changed to ``build/acq_eco/reports/eco_cells.txt``, and fails above 600 touched cells
+       (fault: the placed base database in place of the ECO's)
+
+The sign-off configuration also bounds its own count of added, removed, resized and moved cells
+at 600 as the goal ``eco_cells_touched``.
 
 Rebuilding
 ==========
 
-The block rebuilds from its own checkout with the installed tools. Outputs go to ``build/acq/``.
-The flow reads the SRAM's LEF and Liberty from the kit's ``sg13g2_sram`` folder, because the
-flow platform's slow Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, which stops
-``repair_design``. Each stage keeps a stamp of its inputs and settings, and it is redone only
-when their content changes.
+Both revisions rebuild from their own checkout with the installed tools. The base revision goes
+to ``build/acq/`` and the ECO revision to ``build/acq_eco/``. The flow reads the SRAM's LEF and
+Liberty from the kit's ``sg13g2_sram`` folder, because the flow platform's slow Liberty gives
+A_DOUT a maximum capacitance of 6.4e-14 pF, which stops ``repair_design``. Each stage keeps a
+stamp of its inputs and settings, and it is redone only when their content changes.
 
-``NUM_THREADS`` (default 4) sets the tool threads. It is part of the stamp of placement, and
+``NUM_THREADS`` (default 8) sets the tool threads. It is part of the stamp of placement, and
 every later stage follows that stamp, so a different count rebuilds everything from placement
-on. Use one count for a whole build.
+on. Use one count for a whole build, because results repeat exactly only at the same count.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +353,8 @@ on. Use one count for a whole build.
      - outline, macros, pins and scan flops (``2_1_floorplan.odb``), then the power grid
        (``2_2_pdn.odb``)
    * - ``make place``
-     - placed database ``3_place.odb`` and DEF, slow-corner timing and electrical reports,
-       picture ``reports/place.png``
+     - placed database ``3_place.odb`` and DEF, with the report stage held above the south gap,
+       slow-corner timing and electrical reports, picture ``reports/place.png``
    * - ``make scan``
      - scan chains and the ``scan_en`` tree (``4_1_scan.odb``), chain order
        ``reports/scan_chains.txt``
@@ -275,14 +366,27 @@ on. Use one count for a whole build.
        the core-to-control difference at both corners (``reports/clocks.txt``), failing outside
        their limits
    * - ``make route``
-     - global route with antenna diodes (``5_1_grt.odb``), then detailed route (``5_2_route.odb``)
+     - port buffers named after their ports, global route with repair at both corners and
+       antenna diodes (``5_1_grt.odb``), then detailed route (``5_2_route.odb``)
+   * - ``make repair``
+     - the routed layout extracted and timed at both corners, kept when it passes, else
+       repaired, legalized with every unchanged cell locked and routed again (``5_3_repair.odb``)
    * - ``make finish``
      - fill cells and final checks (``6_final.odb`` and DEF)
    * - ``make gds``
      - ``6_final.gds`` with the kit's cell and SRAM layouts
    * - ``make views``
-     - in ``views/``, Liberty and SPEF at the slow and fast corners in functional mode, and the
-       abstract LEF, netlist and SDC
+     - in ``views/``, Liberty and SPEF at the slow, typical and fast corners, each written in a
+       session of its own with only that corner loaded and without the SDC's driving cells, the
+       abstract LEF and final netlist, and the SDC of each mode (``acq_func.sdc``,
+       ``acq_shift.sdc``)
+   * - ``make eco``
+     - the ECO revision's pin file and SDC in ``build/acq_eco/src/`` (``make eco-sources``), then
+       its database ``build/acq_eco/6_final.odb`` and DEF from the base revision's
+   * - ``make eco-gds``, ``make eco-views``
+     - the ECO revision's GDS and views, as for the base revision
+   * - ``make eco-budgets``, ``make eco-cells``
+     - the ECO's own checks (section ECO revision)
    * - ``make check``
      - ``flow/check_floorplan.py`` on the placed database: utilization (48% to 56%), macro
        orientation, gaps and keep-outs, pin sides, routing layers and scan cells
@@ -290,15 +394,18 @@ on. Use one count for a whole build.
      - four-state reset simulation of the synthesized netlist
    * - ``make scan-sim``
      - shift simulation through every chain of the final netlist
+   * - ``make picture``
+     - ``reports/final.png``, the final layout's cell density, macros and pins
    * - ``make ci``
      - the checks run on every landing (below)
    * - ``make signoff``
-     - everything through GDS and the views, ``make check``, ``make clocks``, ``make xcheck``
-       and ``make scan-sim``, then ``signoff run signoff/acq.toml``
+     - both revisions through GDS and views, ``make check``, ``make clocks``, ``make xcheck``,
+       ``make scan-sim``, ``make eco-budgets`` and ``make eco-cells``, then
+       ``signoff run signoff/acq.toml`` and ``signoff run signoff/acq_eco.toml`` side by side
 
 Each target runs the stages before it when they are out of date. To see the floorplan check
-fail, point ``CHECK_SETTINGS`` at a deliberately wrong copy of ``flow/flow.mk``. The ECO revision
-is not written yet.
+fail, point ``CHECK_SETTINGS`` at a deliberately wrong copy of ``flow/flow.mk``, and to see the
+cell count fail, give ``ECO_CELL_LIMIT=10``.
 
 Checks on every landing
 -----------------------

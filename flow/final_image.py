@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 """Final layout picture"""
 
-import re
 import sys
-from pathlib import Path
 
 import klayout.db as kdb
 import klayout.lay as klay
+
+from layout_image import read_layout
 
 # Cell density in bins of BIN um, in five shades from light to dark
 BIN = 20.0
@@ -19,21 +19,9 @@ PHYSICAL = ("sg13g2_fill_", "sg13g2_decap_")
 
 def main(def_file, image, width, *lefs):
     # Read the final DEF with the kit's LEF views
-    options = kdb.LoadLayoutOptions()
-    options.lefdef_config.lef_files = list(lefs)
-    options.lefdef_config.read_lef_with_def = False
-    placed = kdb.Layout()
-    placed.read(def_file, options)
-    top = placed.top_cell()
+    placed, top, sizes = read_layout(def_file, lefs)
     die = top.bbox()
     dbu = placed.dbu
-
-    # Take each master's size from its LEF, because the cells read from LEF carry no outline
-    sizes = {}
-    for lef in lefs:
-        for name, width_um, height_um in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
-                                                    Path(lef).read_text(), re.S):
-            sizes[name] = kdb.Box(0, 0, round(float(width_um) / dbu), round(float(height_um) / dbu))
 
     # Add up the standard-cell area in each bin, and keep the macros' outlines
     step = round(BIN / dbu)

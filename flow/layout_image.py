@@ -17,14 +17,13 @@ KINDS = [
 ]
 
 
-def main(def_file, image, width, *lefs):
-    # Read the placed DEF with the kit's LEF views
+def read_layout(def_file, lefs):
+    """Return a DEF read with the kit's LEF views, its top cell and each master's outline"""
     options = kdb.LoadLayoutOptions()
     options.lefdef_config.lef_files = list(lefs)
     options.lefdef_config.read_lef_with_def = False
     placed = kdb.Layout()
     placed.read(def_file, options)
-    top = placed.top_cell()
 
     # Take each master's size from its LEF, because the cells read from LEF carry no outline
     sizes = {}
@@ -32,6 +31,12 @@ def main(def_file, image, width, *lefs):
         for name, width_um, height_um in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
                                                     Path(lef).read_text(), re.S):
             sizes[name] = kdb.Box(0, 0, round(float(width_um) / placed.dbu), round(float(height_um) / placed.dbu))
+    return placed, placed.top_cell(), sizes
+
+
+def main(def_file, image, width, *lefs):
+    # Read the placed DEF with the kit's LEF views
+    placed, top, sizes = read_layout(def_file, lefs)
 
     # Redraw every instance as a box on the layer of its kind
     picture = kdb.Layout()
