@@ -947,7 +947,9 @@ TopMetal1 where they cross. Metal5 straps across the rows were tried first, but 
 via stacks of the rails near them (PDN-0179), so Metal5 is kept to the macros. The power grid
 script stops on any supply pin or strap that does not reach the block's pins. Signals are
 routed on Metal2 to Metal5, and TopMetal2 is left to the chip. Static IR drop must stay within
-2% per rail, which has not been analysed yet.
+2% per rail. Sign-off computes it with the supplies held where the chip's TopMetal2 straps are
+assumed to cross the TopMetal1 straps (10 um wide, 100 um apart on each net, VDD and VSS 50 um
+apart). *Acq integration notes*, section Power, gives those straps and the measured drop.
 
 Clocking and timing margins
 ===========================

@@ -6,7 +6,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 (slow_1p08V_125C, 5% derates, 3% setup uncertainty) with ideal clocks until the clock tree is
 built. Area is the standard-cell area after placement. Hold before the clock tree is not
 meaningful for the macros, whose clock is made early by design in the tree. The testbench's
-runs against mutants are recorded in bench-2.rst.
+runs against mutants are recorded in bench-2.rst and bench-3.rst.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +151,56 @@ runs against mutants are recorded in bench-2.rst.
      - 0 (main rules)
      - 1.397 (routed, fill aside)
      - signoff-2.rst
+   * - trial-1
+     - 3234a60, stopped after detailed route
+     - detailed route
+     - -1.316 (flow's extraction)
+     - -2.319
+     - -0.028 fast
+     - 0
+     - 0 router markers
+     - not kept
+     - repair-2.rst, eco-1.rst
+   * - cts-6 to cts-8
+     - working copies and 5148c78
+     - clock trees
+     - +0.060 (cts-8)
+     - 0.000
+     - +0.042 fast (cts-8)
+     - not routed
+     - not routed
+     - not kept
+     - cts-6.rst
+   * - repair-2
+     - 8d81047 to 706c1c2, on trial-1
+     - routed repair (not finished)
+     - -1.316 before
+     - -2.319 before
+     - -0.028 before
+     - 0
+     - 569,277 markers in the first pass
+     - not kept
+     - repair-2.rst
+   * - eco-1
+     - 5ac5a3e to 706c1c2, on trial-1
+     - ECO edits (route not finished)
+     - -1.720 (placement parasitics, ECO SDC)
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - not kept
+     - eco-1.rst
+   * - ir-1
+     - 3234a60, on trial-1
+     - power and IR only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not kept
+     - ir-1.rst
 
 RTL freeze
 ----------
@@ -158,4 +208,5 @@ RTL freeze
 The RTL was frozen at commit 7b8b89a, which run signoff-1 built and signed off in full, with
 the coverage check passing (at least 90% of lines and branches). CI runs the coverage check on
 every landing. The changes after the freeze are listed in the README with their reasons (review
-findings R11 to R13 in the design review). Run signoff-2 builds them.
+findings R11 to R13 and R15 in the design review). Run signoff-2 builds the first three, and
+run signoff-3 all of them.
