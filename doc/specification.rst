@@ -1040,7 +1040,7 @@ The leaf trees differ in size and depth. Each early tree is delayed ahead of its
 buffer until its mean arrival is within 0.04 ns of the latest tree, which also gives a gate's
 enable more time. The control tree is brought to the core tree, because the two are timed as
 one clock divided by two, and their mean arrivals must differ by at most 0.05 ns at each
-corner. Delay cells scale by about 2.2 from the slow to the fast corner, and buffered wire by
+corner. Delay cells scale by about 2.3 from the slow to the fast corner, and buffered wire by
 about 1.5. The core clock reaches most registers through the whole trunk and its delay cells,
 so a control path made mostly of delay cells runs late against it at the slow corner and early
 at the fast one. Before signoff-3 the control clock had only delay cells at its root and the

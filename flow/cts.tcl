@@ -556,7 +556,9 @@ proc trim_ctrl { } {
 # Lengthen the leg out and back from its root where delay cells alone would leave the fast
 # corner off. Delay cells scale by DELAY_CELL_RATIO between the slow and the fast corner and
 # buffered wire by less, so the share of wire in the missing delay sets the fast corner once the
-# slow one is balanced. The core clock's share is larger, because it runs the whole trunk.
+# slow one is balanced. The core clock's share is larger, because it runs the whole trunk. The
+# ratio is that of whole chains at the control root (2.31 on signoff-3), a little above that of
+# single delay cells inside the trees.
 ctrl_offsets
 set ctrl_start [$ctrl_input getInst]
 set start_pin [output_pin $ctrl_start]

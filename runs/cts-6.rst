@@ -91,6 +91,53 @@ cells' ratio of 2.2 (``DELAY_CELL_RATIO``):
    cts: 3 delay cells at the ctrl_clk root, core_clk minus ctrl_clk -0.043 ns at slow, 0.041 ns at fast
 
 Before timing repair the spread between the corners was 0.063 ns, and repair widened it to
-0.084 ns, because it resizes registers of both trees. Both corners are inside the limit, with 7
-and 9 ps to spare. ``make clocks`` on the routed run signoff-3 gives the figures that the
-README quotes.
+0.084 ns, because it resizes registers of both trees. Both corners were inside the limit, with 7
+and 9 ps to spare.
+
+signoff-3 and the ratio of the chains
+=====================================
+
+signoff-3 (fca2cba) carries the fix for finding R15, so its netlist and trees differ from
+cts-8's. Its control clock missed the limit at the fast corner:
+
+::
+
+   cts: ctrl_clk leg lengthened by 513 um, 1.612 ns and 0.752 ns missing
+   cts: 4 delay cells at the ctrl_clk root, core_clk minus ctrl_clk 0.074 ns at slow, 0.087 ns at fast
+   cts: 4 delay cells at the ctrl_clk root, core_clk minus ctrl_clk 0.045 ns at slow, 0.077 ns at fast
+
+The four delay cells gave 1.538 ns at the slow corner and 0.665 ns at the fast one, a ratio of
+2.31, where the leg's length had assumed 2.2 from single cells inside the trees. The chain at the
+control root is driven from the port and ends at a strong buffer, so its slew and load differ
+from a tree's. Three runs of ``flow/cts.tcl`` on signoff-3's own scan database checked the
+cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change on signoff-3's scan database
+     - Before repair, slow and fast (ns)
+     - After repair, slow and fast (ns)
+   * - signoff-3
+     - ``DELAY_CELL_RATIO`` 2.2, leg lengthened by 513 um
+     - +0.074, +0.087
+     - +0.045, +0.077
+   * - cts-9
+     - a finer trim (one more small cell where it helps, among ``sg13g2_buf_1``, ``_2``,
+       ``_4`` and ``sg13g2_dlygate4sd1_1``), ratio 2.2
+     - -0.053, +0.033
+     - -0.059, +0.033
+   * - cts-10
+     - ``DELAY_CELL_RATIO`` 2.3, leg lengthened by 900 um
+     - +0.009, +0.018
+     - -0.023, +0.007
+   * - cts-11
+     - cts-10 with the finer trim of cts-9
+     - +0.009, +0.018
+     - -0.023, +0.007
+
+The finer trim only moves both corners together, so it cannot close a spread of 0.09 ns, and
+it changed nothing once the spread was right. The flow now uses the ratio of 2.3 (commit after
+signoff-3), and the finer trim was not kept. cts-10 was not routed; the next full run carries
+the change.
