@@ -133,9 +133,10 @@ ROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ROUTE_END_IT
                  REPAIR_DONT_USE \
                  DONT_USE_CELLS SLOW_LIBS FAST_LIBS NUM_THREADS RC_TCL SDC_FILE
 
-# Routed timing repair. The setup margin covers the spread between the flow's extraction and
-# sign-off's, which left one endpoint 6 ps short after a repair to zero.
-REPAIR_SETUP_MARGIN ?= 0.03
+# Routed timing repair. The setup margin covers the new detailed route after the repair, which
+# left one endpoint 16 ps short after a repair to zero (signoff-2) and 19 ps short after a
+# repair to 0.03 ns (signoff-3).
+REPAIR_SETUP_MARGIN ?= 0.1
 REPAIR_HOLD_MARGIN ?= 0.06
 REPAIR_SETTINGS = REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_DONT_USE ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
                   ROUTE_LAYER_ADJUSTMENT ROUTE_END_ITERATION \
