@@ -142,7 +142,12 @@ foreach pin $moved_pins {
     repeat_leg $logic [list [$buffer findITerm A]] [$from_box xMin] [$from_box yMin] $pin_x $pin_y
     continue
   }
-  set buffer [[lindex [$port_net getITerms] 0] getInst]
+  # Take the input's buffer, not an antenna diode on its net. A diode stays where it is.
+  foreach iterm [$port_net getITerms] {
+    if { [[$iterm getInst] findITerm X] ne "NULL" } {
+      set buffer [$iterm getInst]
+    }
+  }
   set logic [[$buffer findITerm X] getNet]
   set loads {}
   set sum_x 0
