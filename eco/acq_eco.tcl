@@ -37,16 +37,26 @@ set ::clock_tree_built 1
 read_constraints
 set summary [report_corners base]
 
-# Keep every register and clock cell as it is
+# Keep every register's master by barring every register master from the repairs, and keep
+# the clock cells as they are. A dont_touch on the registers themselves stopped repair_design
+# at the first buffer it wanted in front of a D pin (RSZ-3006).
+set register_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master isSequential] } {
+      lappend register_masters [$master getName]
+    }
+  }
+}
+set_dont_use $register_masters
 set frozen {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master isSequential] || [string match clock_* [$inst getName]] || [$master isBlock] } {
+  if { [string match clock_* [$inst getName]] } {
     $inst setDoNotTouch 1
     lappend frozen $inst
   }
 }
-puts "eco: [llength $frozen] registers, clock cells and macros kept as they are"
+puts "eco: [llength $register_masters] register masters barred, [llength $frozen] clock cells kept as they are"
 eco_begin
 
 # Move the pins of every group that the base pin file does not have
