@@ -3,11 +3,11 @@ Acq integration notes
 =======================
 
 The block ``acq`` is built as one hard macro in IHP SG13G2, in a base revision and an ECO
-revision that differ only in the report stream pins and two port budgets. The base revision is
-built to GDS and its views, and its last sign-off run (signoff-2) misses setup by 0.0056 ns on
-one core-to-control path. The ECO revision is not built yet, and neither revision is signed
-off. The block sits between the radio front end (north) and the DSP
-subsystem (south). Its ports, registers and report words are given in *Acq interface*, and its
+revision that differ only in the report stream pins and two port budgets. The block sits between
+the radio front end (north) and the DSP subsystem (south). Run signoff-3 built the base revision
+to GDS and its views, and it misses sign-off on one setup endpoint by 0.014 ns. The ECO
+revision was made on that base as far as its first round, and neither revision is signed off.
+Its ports, registers and report words are given in *Acq interface*, and its
 function, floorplan and margins in *Acq cell-search correlator*.
 
 Clocks
@@ -181,16 +181,18 @@ cells. The chip grid's drop up to the crossings, including the drop along the st
 to it and must be budgeted in the chip.
 
 Sign-off holds each net at its supply at the crossings of its own straps, 708 points per net, given
-as ``power.sources`` in ``signoff/acq_common.toml``, which both revisions include. ``flow/power_sources.py`` writes those points from
-the power grid database, and you must run it again when the straps of either level move::
+as ``power.sources`` in ``signoff/acq_common.toml``, which both revisions include.
+``flow/power_sources.py`` writes those points from the power grid database, and you must run it
+again when the straps of either level move::
 
    openroad -no_init -no_splash -exit -python flow/power_sources.py --odb build/acq/2_2_pdn.odb
 
 Run ir-1 gave the figures below at the workload's 94.41 mW (typical corner, 1.2 V). It read
 the detailed-routed database ``5_2_route.odb`` of a build from commit 3234a60, in a copy in which
 ``global_connect`` had tied the supply pins of the cells added after the power grid, as
-finishing does. The routed repair's cells and the fill cells are therefore missing from it, and
-the figures must be repeated on the final database.
+finishing does. The routed repair's cells and the fill cells are therefore missing from it.
+Run signoff-3 repeated the analysis on its final database at the same feed and gave 0.829 mV
+(0.07%) on VDD and 1.06 mV (0.09%) on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +331,18 @@ it does not, and each is shown failing by a planted fault in ``signoff/acq_eco.t
 The sign-off configuration also bounds its own count of added, removed, resized and moved cells
 at 600 as the goal ``eco_cells_touched``.
 
+What the ECO touched
+--------------------
+
+On the base of run signoff-3 the ECO's first round touched 87 standard cells and 153 nets. It
+added 21 ``sg13g2_buf_8`` repeaters (``eco_repeater_*``) and the tie cell
+``eco_tie_rpt_data_63``, and moved the 64 ``sg13g2_buf_2`` and one ``sg13g2_buf_8`` port buffers
+of the report stream (``port_rpt_*``). The nets are those of the report ports, of the moved
+buffers and of the repeaters. The second round, which repairs what the first leaves, has not
+run to the end yet, so the final count and lists are not available. ``make eco-cells`` writes
+them to ``build/acq_eco/reports/eco_cells.txt``, and ``eco/acq_eco.tcl`` its own list of
+changes to ``build/acq_eco/reports/eco_changes.txt``.
+
 Rebuilding
 ==========
 
@@ -430,9 +444,10 @@ and ``FIGURE pass_end_ns``.
 Sign-off
 ========
 
-The block is not signed off, and its routing is in progress. It is signed off by the installed
-``signoff`` command, configured in ``signoff/acq.toml``, which includes the limits of the
-specification in ``signoff/acq.limits.toml`` and judges the final database. ``make signoff``
-runs the project's own checks first. Only a run
-whose last line is ``SIGNOFF PASS`` signs a revision off. The ECO revision will get its own
-configuration with the same limits.
+Neither revision is signed off yet. The installed ``signoff`` command signs each off, the base
+revision with ``signoff/acq.toml`` and the ECO revision with ``signoff/acq_eco.toml``. Both
+include the limits of the specification in ``signoff/acq.limits.toml`` and the shared part in
+``signoff/acq_common.toml``. ``make signoff`` builds both revisions, runs the project's own
+checks and then both sign-off runs side by side. Only a run whose last line is
+``SIGNOFF PASS`` signs a revision off, and ``signoff/pending`` lists what is still missed, each
+row with its figure and cause.

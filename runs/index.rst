@@ -201,6 +201,26 @@ runs against mutants are recorded in bench-2.rst and bench-3.rst.
      - not run
      - not kept
      - ir-1.rst
+   * - cts-9 to cts-11
+     - 22c3120 and working copies, on signoff-3's scan database
+     - clock trees
+     - +0.003 (cts-10)
+     - 0.000
+     - +0.048 fast (cts-10)
+     - not routed
+     - not routed
+     - not kept
+     - cts-6.rst
+   * - signoff-3
+     - fca2cba, clean checkout; ECO with 0a7f848
+     - base: GDS, views and sign-off; ECO: first round
+     - -0.014 (sign-off), one endpoint
+     - -0.014
+     - hold passes (sign-off)
+     - 0
+     - 0 (main rules)
+     - see signoff-3.rst
+     - signoff-3.rst
 
 RTL freeze
 ----------
