@@ -62,8 +62,12 @@ path of frozen flops, within 600 cells.
 
 The edits touched 132 cells (66 repeaters added, 66 port buffers moved) and 197 nets. On the
 routed layout (``5_2_route.odb``) the same edits gave 67 cells added (a tie cell of its own for
-the constant ``rpt_data[63]``) and 65 moved, 198 nets, but the route after them did not
-complete (see repair-2.rst), so eco-1 has no routed timing.
+the constant ``rpt_data[63]``) and 65 moved, 198 nets. The incremental route after them did not
+complete (see repair-2.rst). With every signal net routed again (commit fca2cba, four threads,
+55 minutes) the first round timed at -1.128 ns worst and -45.9 ns total at the slow corner:
+trial-1's own unrepaired path from ``u_ring.read_bank`` to ``acknowledge_data[5]``, and the
+ready paths at -0.856 ns. The second round, which was to repair them, stopped on RSZ-3006 (see
+signoff-3.rst).
 
 Decision
 ========
