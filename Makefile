@@ -158,15 +158,18 @@ eco-gds: eco
 	  --settings $(GDS_SETTINGS) --outputs $(ECO_DIR)/6_final.gds -- $(call stream,$(ECO_DIR))
 
 # Build both revisions from the RTL to the GDS and the views, run the project's own checks, then
-# sign off both side by side. A failing own check is reported and the sign-off still runs, so
-# that every miss is seen.
+# sign off both side by side. A failing own check, or an ECO stage that stops, is reported and
+# the sign-off of both still runs, so that every miss is seen; the ECO's own checks are then
+# reported as not run.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = check clocks xcheck scan-sim eco-budgets eco-cells
 SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco
 
-signoff: gds views eco-gds eco-views
+signoff: gds views
 	@failed=""; \
+	$(MAKE) --no-print-directory eco-gds eco-views || failed=" eco"; \
 	for target in $(SIGNOFF_CHECKS); do \
+	  case "$$target:$$failed" in eco-cells:*" eco"*) failed="$$failed $$target(not run: no ECO layout)"; continue;; esac; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	mkdir -p build/logs; \

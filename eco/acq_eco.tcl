@@ -182,15 +182,16 @@ lappend summary $line
 eco_route $touched eco
 lappend summary $::route_summary
 
-# Time the new layout, and repair what it misses with a second round of the same kind
+# Time the new layout, and repair what it misses (a setup or hold miss, or a slew or load
+# limit broken) with a second round of the same kind. Slack that is positive but under the
+# repair margin does not start one, since each round routes every signal net again.
 extract_corners first
 read_constraints
 lappend summary {*}[report_corners first]
 set misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 foreach corner $flow_corners {
   set scene [sta::find_scene $corner]
-  if { 1e9 * [sta::worst_slack_scene $scene max] < $::env(REPAIR_SETUP_MARGIN) \
-    || [sta::worst_slack_scene $scene min] < 0 } {
+  if { [sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0 } {
     incr misses
   }
 }
