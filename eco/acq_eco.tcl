@@ -70,6 +70,76 @@ dict for { key entries } [read_pin_groups $::env(PIN_FILE)] {
 }
 puts "eco: [llength $moved_pins] pins moved"
 
+# The change order keeps every cell that it does not move where it is, and sign-off's [frozen]
+# placement compares each cell's origin with the base. A cell that a repair resized may only
+# stay if its new master fits at its old origin: one that would overlap a kept cell or leave its
+# row gets its old master back (in signoff-4 a buf_1 taken to buf_2 was shifted one site by the
+# legalizer and broke the frozen placement). Every resized cell is then locked with the
+# unchanged ones, so that the legalizer moves only added cells and the moved port buffers.
+proc keep_resized_in_place { } {
+  set resized {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $::eco_cells $name] } {
+      lassign [dict get $::eco_cells $name] old_master location orient
+      if { $old_master ne [[$inst getMaster] getName] && $location eq [$inst getLocation] \
+        && $orient eq [$inst getOrient] } {
+        lappend resized $inst
+      }
+    }
+  }
+  set reverted {}
+  set kept {}
+  foreach inst $resized {
+    set box [$inst getBBox]
+    set fits 0
+    foreach row [$::block getRows] {
+      set row_box [$row getBBox]
+      if { [$box yMin] >= [$row_box yMin] && [$box yMax] <= [$row_box yMax] \
+        && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] } {
+        set fits 1
+      }
+    }
+    foreach other [$::block getInsts] {
+      if { !$fits } {
+        break
+      }
+      if { $other eq $inst || ![dict exists $::eco_cells [$other getName]] \
+        || ![$other isPlaced] } {
+        continue
+      }
+      set other_box [$other getBBox]
+      if { [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+        set fits 0
+      }
+    }
+    if { $fits } {
+      lappend kept $inst
+      continue
+    }
+    set name [$inst getName]
+    set old_master [[ord::get_db] findMaster [lindex [dict get $::eco_cells $name] 0]]
+    puts "eco: $name keeps [$old_master getName], since [[$inst getMaster] getName] does not fit at its place"
+    $inst swapMaster $old_master
+    lappend reverted $name
+  }
+  foreach inst $kept {
+    $inst setPlacementStatus LOCKED
+  }
+  puts "eco: [llength $kept] resized cells kept at their place, [llength $reverted] given their old master back"
+  return $kept
+}
+
+# Legalize the added and moved cells with every kept cell locked
+proc legalize_in_place { } {
+  set kept [keep_resized_in_place]
+  eco_legalize
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Return the instance that drives a net
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
@@ -176,7 +246,7 @@ foreach pin $moved_pins {
 puts "eco: $repeaters repeaters on the moved ports' wires"
 
 # Legalize the new and moved cells, and route again
-eco_legalize
+legalize_in_place
 lassign [eco_changes $reports/eco_changes.txt] line touched
 lappend summary $line
 eco_route $touched eco
@@ -200,7 +270,7 @@ if { $misses } {
   repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
-  eco_legalize
+  legalize_in_place
   lassign [eco_changes $reports/eco_changes_second.txt] line touched
   lappend summary "second round: $line"
   eco_route $touched eco_second
