@@ -4,9 +4,9 @@ Acq integration notes
 
 The block ``acq`` is built as one hard macro in IHP SG13G2, in a base revision and an ECO
 revision that differ only in the report stream pins and two port budgets. The block sits between
-the radio front end (north) and the DSP subsystem (south). Run signoff-3 built the base revision
-to GDS and its views, and it misses sign-off on one setup endpoint by 0.014 ns. The ECO
-revision was made on that base as far as its first round, and neither revision is signed off.
+the radio front end (north) and the DSP subsystem (south). Run signoff-4 built the base revision
+to GDS and its views from a clean checkout and signed it off (SIGNOFF PASS). Run eco-2 made the ECO revision on that base database by script (commit e2b3f01) and signed it
+off too; release 1.0, which needs both from one clean run of one commit, has not been made.
 Its ports, registers and report words are given in *Acq interface*, and its
 function, floorplan and margins in *Acq cell-search correlator*.
 
@@ -192,7 +192,8 @@ the detailed-routed database ``5_2_route.odb`` of a build from commit 3234a60, i
 ``global_connect`` had tied the supply pins of the cells added after the power grid, as
 finishing does. The routed repair's cells and the fill cells are therefore missing from it.
 Run signoff-3 repeated the analysis on its final database at the same feed and gave 0.829 mV
-(0.07%) on VDD and 1.06 mV (0.09%) on VSS.
+(0.07%) on VDD and 1.06 mV (0.09%) on VSS, and the signed-off base of run signoff-4 gave
+1.09 mV (0.091%) on VDD and 1.05 mV (0.088%) on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -283,9 +284,12 @@ The base revision places the report stage above the south gap, so that its flops
 where both pin sets close. The ECO then moves the 66 report pins into the gap, moves each port
 buffer beside its pin (a new tie cell drives the constant ``rpt_data[63]``), and repeats the
 wires between the buffers and the logic with ``sg13g2_buf_8`` cells at most 600 um apart. New
-and moved cells are legalized with every other cell locked, and the stage extracts, times and,
-where timing misses, repairs once more on the extracted layout. Registers, clock cells and
-macros are kept out of that repair. The fill is taken out before the edits and put back after
+and moved cells are legalized with every other cell locked, and the stage extracts and times
+the result. Where setup or hold misses, or a slew or load limit is broken, it repairs once more
+on the extracted layout. Registers, clock cells and macros are kept out of that repair. A cell
+that the repair resizes keeps its origin: if the new master does not fit there, the cell gets
+its old master back, and every resized cell is locked during legalization, so that only added
+cells and the moved port buffers take new places. The fill is taken out before the edits and put back after
 them, and every signal net is routed again from its guide (see runs/repair-2.rst for why the
 untouched nets' wires cannot be kept).
 
@@ -334,14 +338,38 @@ at 600 as the goal ``eco_cells_touched``.
 What the ECO touched
 --------------------
 
-On the base of run signoff-3 the ECO's first round touched 87 standard cells and 153 nets. It
-added 21 ``sg13g2_buf_8`` repeaters (``eco_repeater_*``) and the tie cell
-``eco_tie_rpt_data_63``, and moved the 64 ``sg13g2_buf_2`` and one ``sg13g2_buf_8`` port buffers
-of the report stream (``port_rpt_*``). The nets are those of the report ports, of the moved
-buffers and of the repeaters. The second round, which repairs what the first leaves, has not
-run to the end yet, so the final count and lists are not available. ``make eco-cells`` writes
-them to ``build/acq_eco/reports/eco_cells.txt``, and ``eco/acq_eco.tcl`` its own list of
-changes to ``build/acq_eco/reports/eco_changes.txt``.
+On the base of run signoff-4, run eco-2 touched 129 standard cells, each counted once, and
+changed the connections of 98 nets (``make eco-cells``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Which
+   * - added
+     - 56
+     - 21 ``sg13g2_buf_8`` repeaters on the report wires (``eco_repeater_1`` to ``_21``), the
+       tie cell ``eco_tie_rpt_data_63`` for the constant ``rpt_data[63]``, 20 buffers and 2
+       ``sg13g2_dlygate4sd3_1`` hold cells of the second round's repair, and 12
+       ``sg13g2_antennanp`` diodes of the router's antenna repair
+   * - moved
+     - 65
+     - the report stream's port buffers (``port_rpt_*``: 64 ``sg13g2_buf_2`` and one
+       ``sg13g2_buf_8``), beside their new pins
+   * - resized
+     - 8
+     - seven buffers and one ``sg13g2_mux2_2``, each at its base origin
+   * - removed
+     - 0
+     -
+
+The second round started on one load of 0.32 pF against 0.30 pF after the first round's new
+route, and repaired that load and the setup paths under its 0.1 ns margin. The report and AXI
+wires, the moved buffers, the repeaters and the nets of the repaired cells are the changed
+nets. ``make eco-cells`` writes every cell and net to ``build/acq_eco/reports/eco_cells.txt``,
+and ``eco/acq_eco.tcl`` its own lists of changes to ``build/acq_eco/reports/eco_changes.txt``
+and ``eco_changes_second.txt``.
 
 Rebuilding
 ==========
@@ -444,7 +472,9 @@ and ``FIGURE pass_end_ns``.
 Sign-off
 ========
 
-Neither revision is signed off yet. The installed ``signoff`` command signs each off, the base
+The base revision is signed off by run signoff-4 (commit 8ba9a4f, SIGNOFF PASS from one clean
+``make signoff``). Run eco-2 signed the ECO revision off
+(commit e2b3f01, the ECO stage alone on signoff-4's base database, SIGNOFF PASS). The installed ``signoff`` command signs each off, the base
 revision with ``signoff/acq.toml`` and the ECO revision with ``signoff/acq_eco.toml``. Both
 include the limits of the specification in ``signoff/acq.limits.toml`` and the shared part in
 ``signoff/acq_common.toml``. ``make signoff`` builds both revisions, runs the project's own

@@ -845,8 +845,8 @@ middle third of the south edge and is kept for the report pins of the ECO revisi
 freezes every flop, so the report stage must already sit where both pin sets close: the east
 pins at 40% of the core clock in the base revision, and the south gap at 50% after the ECO. The
 placement script holds the 64 report output flops in four rows just above that gap during
-global placement, and the FIFO settles around them. In the final layout of run signoff-3 the
-output flops sit at x = 2,727 to 2,979 um and y = 215 to 242 um, and the 504 FIFO entry flops at
+global placement, and the FIFO settles around them. In the final layouts of runs signoff-3 and
+signoff-4 the output flops sit at x = 2,727 to 2,979 um and y = 215 to 242 um, and the 504 FIFO entry flops at
 x = 2,640 to 3,291 um and y = 227 to 404 um. The base revision's report wires therefore run
 about 1.8 mm east, on a path whose 40% budget leaves 0.87 ns more than the ECO's 50%. Run
 eco-1 showed why the stage cannot stay at the east end, where the placer had put it: there

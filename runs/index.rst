@@ -221,6 +221,26 @@ runs against mutants are recorded in bench-2.rst and bench-3.rst.
      - 0 (main rules)
      - see signoff-3.rst
      - signoff-3.rst
+   * - signoff-4
+     - 8ba9a4f, clean checkout
+     - both revisions: GDS, views and sign-off; base SIGNOFF PASS, ECO fails frozen placement
+     - +0.019 (sign-off)
+     - 0.000
+     - +0.054 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 1.397
+     - signoff-4.rst
+   * - eco-2
+     - e2b3f01, on signoff-4's base database
+     - ECO revision: GDS, views and sign-off
+     - +0.094 (sign-off)
+     - 0.000
+     - +0.051 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 1.398
+     - signoff-4.rst
 
 RTL freeze
 ----------

@@ -10,54 +10,50 @@ clock domains and full scan. It is delivered in two revisions: the base revision
 report stream on the east edge, and an ECO revision made by script on the routed base layout,
 with the report stream in the middle third of the south edge and 50% report and AXI budgets.
 
-Neither revision is signed off yet. Run signoff-3 built the base revision from a clean checkout
-of fca2cba to GDS and its views (runs/signoff-3.rst). Its sign-off passes every check but two:
-setup misses by 0.014 ns on one of 20,906 endpoints (a lane 0 correlator path), and the record
-row was not written. DRC, LVS, routing, antennas, electrical, clocks, gate-level simulation,
-equivalence, power (94.2 mW) and IR drop at the assumed chip feed (0.07% VDD, 0.09% VSS) pass.
-The project's own `make clocks` misses its 0.05 ns core-to-control limit at the fast corner
-(0.077 ns). The ECO script then ran on that base, after a fix to it (0a7f848). Its first round
-moved the report pins and closed the report paths at 50% with 0.091 ns to spare, touching 87
-cells. Its second round stopped on a script fault, fixed since (ed422aa) but not run again, so
-the ECO revision has no final database or sign-off yet.
+The base revision is signed off: run signoff-4, a clean `make signoff SIGNOFF_ARGS=--record` of
+commit 8ba9a4f, gives SIGNOFF PASS for signoff/acq.toml with setup +0.019 ns and hold +0.054 ns,
+and the project's own checks (check, clocks, xcheck, scan-sim) pass in the same run
+(runs/signoff-4.rst). The ECO revision of that run failed one item of its frozen check (a
+resized buffer shifted by one site); with the fix, run eco-2 made the ECO revision again on
+signoff-4's base database by script and signed it off (SIGNOFF PASS for signoff/acq_eco.toml,
+setup +0.094 ns at the 50% report budget, 117 touched cells by sign-off's count). Both revisions
+are therefore signed off, but not yet from one clean run of one commit, which release 1.0 needs;
+release 1.0 has not been made. runs/final_eco.png shows the ECO revision's layout, with the
+report pins in the south gap.
 
-The changes after fca2cba that reach the layout still need a full run: a measured delay-cell
-ratio for the control clock's leg (checked on signoff-3's own scan database, run cts-10), a
-0.1 ns setup margin for the routed repair and the ECO fixes. The next
-`make signoff SIGNOFF_ARGS=--record` is meant to be the closing run. Release 1.0 has not been
-made.
-
-![Final layout of the base revision, run signoff-3: cell density in shades of green, macros grey, signal pins red](runs/final.png)
+![Final layout of the base revision, run signoff-4: cell density in shades of green, macros grey, signal pins red](runs/final.png)
 
 ## Targets and measured results
 
-Figures are from run signoff-3 (commit fca2cba, base revision; ECO revision with 0a7f848)
+Base revision figures are from run signoff-4 (commit 8ba9a4f, the clean closing run), and ECO
+revision figures from run eco-2 (commit e2b3f01, the ECO stage on signoff-4's base database),
 unless the row names another run. "Sign-off" means `signoff run` on that run's database.
 
 | Target | Specification | Base revision | ECO revision | Run, commit |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.696 ns) at slow_1p08V_125C, 5% OCV, 3% setup uncertainty | setup -0.014 ns on 1 of 20,906 endpoints (sign-off), open | first round: report paths +0.091 ns at 50% (flow's extraction); the base's lane 0 path -0.025 ns; not signed off | signoff-3, fca2cba |
-| Hold | 50 ps, every corner; 0.15 ns more between core_clk and ctrl_clk (R14) | +0.058 ns (sign-off), both modes, every corner | first round: +0.183 ns slow, +0.059 ns fast (flow's extraction) | signoff-3, fca2cba |
-| Control clock balance | own limit: core_clk and ctrl_clk mean arrivals within 0.05 ns at each corner | +0.049 ns slow, +0.077 ns fast (make clocks), missed; -0.023 and +0.007 ns with the ratio fix (cts-10, clock trees only) | the base's trees, frozen | signoff-3, fca2cba; cts-10, 22c3120 |
-| Sample clock | 7.68 MHz, asynchronous | crossings PASS, bounded by set_max_delay 8.696 ns | the same | signoff-3, fca2cba |
-| Modes | func, and shift at 20 MHz | sdc, constrained, exceptions, corners PASS | not signed off | signoff-3, fca2cba |
-| Report stream budget | 40% base, 50% ECO (4.35 ns) | 40%, sdc PASS | 50% in every corner and mode (make eco-budgets); sign-off holds it to 40% only | signoff-3 |
-| AXI4-Lite budget | 40% base, 50% ECO (8.70 ns) | 40%, sdc PASS | 50% (make eco-budgets) | signoff-3 |
-| ECO size | at most 600 standard cells added, resized or moved | | 87 after the first round (22 added, 65 moved); the final count awaits the second round | signoff-3, 0a7f848 |
-| Throughput | one pass at most 422,400 cycles | 422,400 cycles (bench_pass_cycles) | the same netlist | signoff-3, fca2cba |
-| Function | testbench from the specification | bench 17 of 17, gatesim 24 of 24; coverage 98.9% of lines, 98.2% of branches | equivalent to the base netlist (not run: no final database) | signoff-3, fca2cba |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 16 of 20 caught; seven survivors shown to change no output, mutant 93 argued unobservable after R15 | | bench-3, 2393610 |
-| Cells | about 31,000 placed (estimate); locked plan 62,000 | 67,938 at synthesis without buffers and ties, 82,710 placed; size PASS | | signoff-3, fca2cba |
-| Outline | 4:1, 52% at RTL freeze; die at most 5,650,000 um2 | die 4,740 x 1,189.26 um (5,637,092 um2), 52% placed | the same | signoff-3, fca2cba |
-| Pins | samples north west third; AXI east; report east (base) or south middle third (ECO) | all pins on their edges (make check) | report stream in the gap between lane 1 and lane 2 bank 1 | signoff-3 |
-| Full scan | every flop on a chain, eight chains | 9,773 scan flops; make scan-sim passes on the final netlist | the base's chains, frozen | signoff-3, fca2cba |
-| Macro clock lead | at least 0.8 ns slow, 0.35 ns fast (R8) | 1.262 to 1.429 ns slow, 0.476 to 0.696 ns fast | frozen | signoff-3, fca2cba |
-| Electrical | Liberty's limits at every corner, a buffer at each port | electrical PASS, 19 of 19 | one fanout of 9 against 8 after the first round, left to the second | signoff-3, fca2cba |
-| Clock slew | 150 ps at the typical corner | clocks PASS, 22 of 22 | not signed off | signoff-3, fca2cba |
-| DRC and LVS | no marker, every pin on its net | DRC PASS (main rules), LVS PASS | first round routed with 0 router markers; not signed off | signoff-3, fca2cba |
-| Power | on the sustained workload | 94.2 mW | | signoff-3, fca2cba |
-| Static IR drop | 2% per rail, fed where the chip's TopMetal2 straps cross the TopMetal1 pins | 0.07% VDD (0.83 mV), 0.09% VSS (1.06 mV) | not run | signoff-3, fca2cba |
-| Frozen (ECO) | clock trees, flops, macros, grid, outline, other pins kept | | by construction only: unchanged cells locked, clock cells untouched; not signed off | signoff-3, 0a7f848 |
+| Sign-off | SIGNOFF PASS, func and shift, every corner | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (frozen 10 of 10) | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| Core clock | 115 MHz (8.696 ns) at slow_1p08V_125C, 5% OCV, 3% setup uncertainty | setup +0.019 ns (sign-off), met | setup +0.094 ns (sign-off) | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| Hold | 50 ps, every corner; 0.15 ns more between core_clk and ctrl_clk (R14) | +0.054 ns (sign-off), both modes, every corner | +0.051 ns (sign-off) | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| Control clock balance | own limit: core_clk and ctrl_clk mean arrivals within 0.05 ns at each corner | -0.022 ns slow, +0.005 ns fast (make clocks), met | the base's trees, frozen (frozen clock_tree PASS) | signoff-4, 8ba9a4f |
+| Sample clock | 7.68 MHz, asynchronous | crossings PASS, bounded by set_max_delay 8.696 ns | crossings PASS | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| Modes | func, and shift at 20 MHz | sdc, constrained, exceptions, corners PASS | sdc, constrained, exceptions, corners PASS | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| Report stream budget | 40% base, 50% ECO (4.35 ns) | 40%, sdc PASS | 50% in every corner and mode (make eco-budgets PASS); worst report path +0.082 (ready path) and +1.275 (outputs) ns at slow (flow's extraction); sign-off holds it to 40% only | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| AXI4-Lite budget | 40% base, 50% ECO (8.70 ns) | 40%, sdc PASS | 50% (make eco-budgets PASS) | signoff-4, 8ba9a4f |
+| ECO size | at most 600 standard cells added, resized or moved | | 129 by make eco-cells (56 added, 12 of them antenna diodes; 8 resized; 65 moved), 117 by sign-off's eco_cells_touched (44 added, 8 resized, 65 moved); both PASS | eco-2, e2b3f01 |
+| Throughput | one pass at most 422,400 cycles | 422,400 cycles (bench_pass_cycles) | the same netlist | signoff-4, 8ba9a4f |
+| Function | testbench from the specification | bench 17 of 17, gatesim 24 of 24; coverage 98.9% of lines, 98.2% of branches | equivalent to the base netlist (equiv PASS); bench 17 of 17, gatesim 24 of 24 | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 16 of 20 caught (mutants PASS); seven survivors shown to change no output, mutant 93 argued unobservable after R15 | the same bench | signoff-4, 8ba9a4f; bench-3, 2393610 |
+| Cells | about 31,000 placed (estimate); locked plan 62,000 | 67,938 at synthesis without buffers and ties, 82,742 placed; size PASS | 82,798 placed | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| Outline | 4:1, 52% at RTL freeze; die at most 5,650,000 um2 | die 4,740 x 1,189.26 um (5,637,092 um2), 52% placed, 55.4% after routing; goals PASS | the same outline | signoff-4, 8ba9a4f |
+| Pins | samples north west third; AXI east; report east (base) or south middle third (ECO) | all pins on their edges (make check) | report stream in the gap between lane 1 and lane 2 bank 1 | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| Full scan | every flop on a chain, eight chains | 9,773 scan flops; make scan-sim passes on the final netlist | the base's chains, frozen | signoff-4, 8ba9a4f |
+| Macro clock lead | at least 0.8 ns slow, 0.35 ns fast (R8) | 1.261 to 1.428 ns slow, 0.476 to 0.696 ns fast | frozen | signoff-4, 8ba9a4f |
+| Electrical | Liberty's limits at every corner, a buffer at each port | electrical PASS, 19 of 19 | electrical PASS, 19 of 19 | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| Clock slew | 150 ps at the typical corner | 145.6 ps, clocks PASS (22 of 22) | 146.1 ps, clocks PASS (22 of 22) | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| DRC and LVS | no marker, every pin on its net | DRC PASS (main rules, 0 markers), LVS PASS | DRC PASS (main rules, 0 markers), LVS PASS | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| Power | on the sustained workload | 94.25 mW | 94.26 mW | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| Static IR drop | 2% per rail, fed where the chip's TopMetal2 straps cross the TopMetal1 pins | 0.091% VDD (1.09 mV), 0.088% VSS (1.05 mV) | 0.090% VDD (1.08 mV), 0.088% VSS (1.05 mV) | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| Frozen (ECO) | clock trees, flops, macros, grid, outline, other pins kept | | frozen PASS, 10 of 10: logic, clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 unchanged but for the listed report stream | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
 
 Figures from the reference model (`python3 model/word_lengths.py`) are in
 doc/specification.rst: the fixed-point path is within 0.25 dB of floating point at the true
@@ -95,8 +91,8 @@ runs the flow through placement
 unconnected supply), `make check` (utilization, keep-outs, pin sides, macro orientation, routing
 layers, scan cells), `signoff run --early` on the placed database and
 `signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants,faults`. `.ci/run`
-installs what it needs and calls it. On a clean clone with an empty HOME it took 17 minutes at
-four threads (run ci-4 on fca2cba: placement 6.0, check 0.1, early sign-off 0.7, function 9.3).
+installs what it needs and calls it. On a clean clone with an empty HOME it took 15 minutes at
+four threads (run ci-7 on 8ba9a4f: placement 4.6, check 0.1, early sign-off 0.9, function 9.1).
 
 ## Building
 
@@ -122,7 +118,7 @@ four threads (run ci-4 on fca2cba: placement 6.0, check 0.1, early sign-off 0.7,
 | `make scan-sim` | shift simulation through every chain of the final netlist |
 | `make ci` | the checks of every landing |
 | `make picture` | a picture of the final layout: cell density, macros and pins |
-| `make signoff` | both revisions and their views, the own checks above, then `signoff run` for signoff/acq.toml and signoff/acq_eco.toml side by side; a failing own check is reported and the sign-off still runs |
+| `make signoff` | both revisions and their views, the own checks above, then `signoff run` for signoff/acq.toml and signoff/acq_eco.toml side by side; a failing own check or a stopped ECO stage is reported and both sign-offs still run |
 
 Each stage keeps a stamp with a hash of its inputs and runs again only when their content
 changes. `NUM_THREADS` (default 8) is pinned so that runs repeat exactly.
@@ -145,27 +141,35 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
 
 ## Open items
 
-- The base revision is not signed off. signoff-3 misses setup by 0.014 ns on one endpoint
-  after the new detailed route of its routed repair, and `make clocks` misses its own 0.05 ns
-  limit at the fast corner (0.077 ns). Both fixes are committed (a 0.1 ns routed setup margin
-  and the measured delay-cell ratio) and wait for the next full run. signoff/pending lists both.
-- runs/signoff.csv has no row yet: `make signoff` stopped at the ECO stage in signoff-3, before
-  its `signoff run --record`.
-- The routed repair and the ECO route every signal net again (about 30 minutes each at eight
-  threads). Three tries to keep the untouched nets' wires failed in the detailed router
+- Release 1.0 has not been made. It needs one clean `make signoff SIGNOFF_ARGS=--record` of one
+  commit that signs off both revisions, then `signoff run --release` for both. In signoff-4 the
+  ECO revision failed one item of its frozen check: the second round had resized one buffer,
+  which did not fit at its origin and was shifted by one site. The ECO script now keeps a resized cell at its origin or gives it its old master back (e2b3f01), and run eco-2 signed the ECO revision off with it, from the ECO stage alone on signoff-4's base. The next full run of one commit is to be the release run.
+  `signoff run signoff/acq.toml --release` passed on signoff-4's base (31 checks, the record
+  compared). signoff/pending lists the release.
+- The base revision closes with little margin: +0.019 ns of setup on a core-to-control path
+  (`core_acknowledge` to `axi_rdata[1]`). In signoff-4 the detailed route took setup from
+  -0.039 ns (global route) to -0.959 ns: fourteen nets, most of them the `u_ring.captured0`
+  outputs and one clock gate's enable, came out at up to 0.43 pF against the 0.30 pF limit
+  after the global route had estimated them inside it. The routed repair closes them, but the
+  cause of the difference has not been found.
+- The routed repair and the ECO route every signal net again (about 20 minutes a detailed route
+  at eight threads). Three tries to keep the untouched nets' wires failed in the detailed router
   (runs/repair-2.rst), so only legalization and global routing are incremental.
 - The ECO leaves the antenna diode of `rpt_ready`'s net where the base revision put it, so that
   net keeps a stub of about 1.3 mm towards the old pin (0.19 pF at the port, included in timing).
-- Release 1.0 (both revisions signed off from one clean run, `signoff run --release`) has not
-  been made.
+- `make eco-cells` counts 129 touched cells in eco-2, and sign-off's own goal
+  `eco_cells_touched` 117. The two count differently (the project's count includes the
+  12 antenna diodes); both are far below 600.
 - Two faults in a START after ABORT remain, found with a trial testbench and not fixed: the
   stopped search's unwritten words take the new START's FRAMES, WINDOW_LENGTH and THRESHOLD,
   and the stopped search's DETECT word sets STATUS LAST_DETECT again after the new START cleared
   it. Each needs its own failing test under the freeze (runs/bench-3.rst).
 - IR drop is computed with the supplies ideal at the assumed TopMetal2 crossings; the chip's
   own straps and TopVia2 arrays are not in it (doc/integration.rst, section Power).
-- The DRC ran the main rules only. The extra rules, which a release of this size also leaves
-  out, ran on signoff-1 and found only minimum-area markers from a flow fault fixed since.
+- The DRC ran the main rules only. Sign-off leaves the kit's extra rules out for a release of
+  over 10,000 cells; they ran on signoff-1 and found only minimum-area markers from a flow fault
+  fixed since.
 - The first synthesis gave about twice the customer's cell estimate (see runs/place-1.rst).
   The locked limits plan 62,000 cells, twice the specification's estimate of about 31,000.
 - Eight mutants survive the bench (four in each draw). runs/bench-2.rst and runs/bench-3.rst
