@@ -307,3 +307,15 @@ signoff-4's base, in its own output folder, passed with the record compared:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS acq: 31 passed; not applicable: frozen, rebuilt, levels
 
+``signoff run signoff/acq_eco.toml --release`` on eco-2's database, also in its own output
+folder, passed too:
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS acq_eco: 32 passed; not applicable: rebuilt, levels
+
+Both release runs judge what release 1.0 asks of each revision, but the two databases come from
+two runs (signoff-4 and eco-2), not from one clean run of one commit, so they are not release
+1.0.
+

@@ -145,8 +145,9 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   commit that signs off both revisions, then `signoff run --release` for both. In signoff-4 the
   ECO revision failed one item of its frozen check: the second round had resized one buffer,
   which did not fit at its origin and was shifted by one site. The ECO script now keeps a resized cell at its origin or gives it its old master back (e2b3f01), and run eco-2 signed the ECO revision off with it, from the ECO stage alone on signoff-4's base. The next full run of one commit is to be the release run.
-  `signoff run signoff/acq.toml --release` passed on signoff-4's base (31 checks, the record
-  compared). signoff/pending lists the release.
+  `signoff run --release` passed on signoff-4's base (31 checks) and on eco-2's ECO database
+  (32 checks), each with its record compared, but from two runs, not one. signoff/pending lists
+  the release.
 - The base revision closes with little margin: +0.019 ns of setup on a core-to-control path
   (`core_acknowledge` to `axi_rdata[1]`). In signoff-4 the detailed route took setup from
   -0.039 ns (global route) to -0.959 ns: fourteen nets, most of them the `u_ring.captured0`
