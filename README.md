@@ -152,8 +152,12 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   (`core_acknowledge` to `axi_rdata[1]`). In signoff-4 the detailed route took setup from
   -0.039 ns (global route) to -0.959 ns: fourteen nets, most of them the `u_ring.captured0`
   outputs and one clock gate's enable, came out at up to 0.43 pF against the 0.30 pF limit
-  after the global route had estimated them inside it. The routed repair closes them, but the
-  cause of the difference has not been found.
+  after the global route had estimated them inside it. The routed repair closes them. Study
+  rc-1 (runs/rc-1.rst, `flow/net_layers.tcl` on signoff-4's routed database) found the cause:
+  those nets go round the NSSS score memory on about 1.3 mm of Metal5, and the platform's layer
+  RC gives Metal5 less than half the capacitance per um that the extraction gives there. A
+  correlated Metal5 layer RC and a placement that keeps those loads north of the memory are not
+  made, since the release builds the base revision's flow as it stands.
 - The routed repair and the ECO route every signal net again (about 20 minutes a detailed route
   at eight threads). Three tries to keep the untouched nets' wires failed in the detailed router
   (runs/repair-2.rst), so only legalization and global routing are incremental.
