@@ -8,7 +8,8 @@ built. Area is the standard-cell area after placement. Hold before the clock tre
 meaningful for the macros, whose clock is made early by design in the tree. The testbench's
 runs against mutants are recorded in bench-2.rst and bench-3.rst. rc-1.rst is a study of
 signoff-4's detailed-routed database, not a run of the flow: it finds why the detailed route
-loads some nets far beyond the global route's estimate.
+loads some nets far beyond the global route's estimate. antenna-1.rst runs a stricter form of
+the kit's antenna deck on the GDS of signoff-4 and eco-2.
 
 .. list-table::
    :header-rows: 1

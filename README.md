@@ -172,6 +172,11 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   it. Each needs its own failing test under the freeze (runs/bench-3.rst).
 - IR drop is computed with the supplies ideal at the assumed TopMetal2 crossings; the chip's
   own straps and TopVia2 arrays are not in it (doc/integration.rst, section Power).
+- A stricter form of the kit's antenna deck, which counts a diode only once it is joined at
+  the layer being judged, finds eight nets of the base revision and nine of the ECO revision
+  over the ratio of 200, all but one of them macro inputs, up to 231.3 (runs/antenna-1.rst, on
+  the signoff-4 and eco-2 GDS). Sign-off's antenna check passes them. Diodes beside the macro
+  inputs before the global route are not made.
 - The DRC ran the main rules only. Sign-off leaves the kit's extra rules out for a release of
   over 10,000 cells; they ran on signoff-1 and found only minimum-area markers from a flow fault
   fixed since.
