@@ -4,9 +4,10 @@ Acq integration notes
 
 The block ``acq`` is built as one hard macro in IHP SG13G2, in a base revision and an ECO
 revision that differ only in the report stream pins and two port budgets. The block sits between
-the radio front end (north) and the DSP subsystem (south). Run signoff-4 built the base revision
-to GDS and its views from a clean checkout and signed it off (SIGNOFF PASS). Run eco-2 made the ECO revision on that base database by script (commit e2b3f01) and signed it
-off too; release 1.0, which needs both from one clean run of one commit, has not been made.
+the radio front end (north) and the DSP subsystem (south). Release 1.0 is commit 01bacc3: run
+release-1, one clean ``make signoff`` of that commit, built the base revision to GDS and its
+views, made the ECO revision on that base database by script, and signed both off (SIGNOFF
+PASS for each, and ``signoff run --release`` PASS for each).
 Its ports, registers and report words are given in *Acq interface*, and its
 function, floorplan and margins in *Acq cell-search correlator*.
 
@@ -192,8 +193,8 @@ the detailed-routed database ``5_2_route.odb`` of a build from commit 3234a60, i
 ``global_connect`` had tied the supply pins of the cells added after the power grid, as
 finishing does. The routed repair's cells and the fill cells are therefore missing from it.
 Run signoff-3 repeated the analysis on its final database at the same feed and gave 0.829 mV
-(0.07%) on VDD and 1.06 mV (0.09%) on VSS, and the signed-off base of run signoff-4 gave
-1.09 mV (0.091%) on VDD and 1.05 mV (0.088%) on VSS.
+(0.07%) on VDD and 1.06 mV (0.09%) on VSS, and the signed-off base of release 1.0 (run
+release-1) gave 1.09 mV (0.091%) on VDD and 1.05 mV (0.088%) on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +339,7 @@ at 600 as the goal ``eco_cells_touched``.
 What the ECO touched
 --------------------
 
-On the base of run signoff-4, run eco-2 touched 129 standard cells, each counted once, and
+In release 1.0 (run release-1) the ECO touched 129 standard cells, each counted once, and
 changed the connections of 98 nets (``make eco-cells``):
 
 .. list-table::
@@ -472,12 +473,14 @@ and ``FIGURE pass_end_ns``.
 Sign-off
 ========
 
-The base revision is signed off by run signoff-4 (commit 8ba9a4f, SIGNOFF PASS from one clean
-``make signoff``). Run eco-2 signed the ECO revision off
-(commit e2b3f01, the ECO stage alone on signoff-4's base database, SIGNOFF PASS). The installed ``signoff`` command signs each off, the base
+Both revisions are signed off by run release-1 (commit 01bacc3, release 1.0: SIGNOFF PASS for
+each from one clean ``make signoff``, then ``signoff run --release`` PASS for each). The
+installed ``signoff`` command signs each off, the base
 revision with ``signoff/acq.toml`` and the ECO revision with ``signoff/acq_eco.toml``. Both
 include the limits of the specification in ``signoff/acq.limits.toml`` and the shared part in
 ``signoff/acq_common.toml``. ``make signoff`` builds both revisions, runs the project's own
 checks and then both sign-off runs side by side. Only a run whose last line is
-``SIGNOFF PASS`` signs a revision off, and ``signoff/pending`` lists what is still missed, each
-row with its figure and cause.
+``SIGNOFF PASS`` signs a revision off. ``signoff/pending`` lists what is still missed, each
+row with its figure and cause. Nothing is missed at release 1.0: the release commit still
+carried one row of the project's own, saying that the release run had not been made, and that
+row was removed after run release-1.

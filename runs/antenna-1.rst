@@ -17,7 +17,8 @@ is already joined at the layer being judged.
    klayout -b -r strict.drc -rd input=6_final.gds -rd topcell=acq -rd report=X.lyrdb -rd threads=4
 
 It read signoff-4's base GDS and eco-2's ECO GDS (28 minutes each at four threads). Both
-runs ended normally.
+runs ended normally. The GDS of release-1 (release 1.0) have the same records as these two,
+date stamps aside, so the result holds for release 1.0.
 
 Result
 ======

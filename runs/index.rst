@@ -244,6 +244,17 @@ the kit's antenna deck on the GDS of signoff-4 and eco-2.
      - 0 (main rules)
      - 1.398
      - signoff-4.rst
+   * - release-1
+     - 01bacc3, clean checkout (release 1.0)
+     - both revisions: GDS, views and sign-off; SIGNOFF PASS for both, then ``--release``
+       PASS for both
+     - base +0.019, ECO +0.094 (sign-off)
+     - 0.000
+     - base +0.054, ECO +0.051 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 1.397 (base), 1.398 (ECO)
+     - release-1.rst
 
 RTL freeze
 ----------

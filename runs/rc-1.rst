@@ -9,6 +9,7 @@ them inside (runs/signoff-4.rst). rc-1 reads signoff-4's detailed-routed databas
 net its routed length on each layer, the wire capacitance that the platform's layer RC gives
 for those lengths (the figure that the global route's repair works with), and the wire
 capacitance that the extraction rules give at the slow corner (x1.12). It ran at four threads.
+release-1 (release 1.0) rebuilt this database byte for byte.
 
 ::
 

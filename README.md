@@ -10,50 +10,50 @@ clock domains and full scan. It is delivered in two revisions: the base revision
 report stream on the east edge, and an ECO revision made by script on the routed base layout,
 with the report stream in the middle third of the south edge and 50% report and AXI budgets.
 
-The base revision is signed off: run signoff-4, a clean `make signoff SIGNOFF_ARGS=--record` of
-commit 8ba9a4f, gives SIGNOFF PASS for signoff/acq.toml with setup +0.019 ns and hold +0.054 ns,
-and the project's own checks (check, clocks, xcheck, scan-sim) pass in the same run
-(runs/signoff-4.rst). The ECO revision of that run failed one item of its frozen check (a
-resized buffer shifted by one site); with the fix, run eco-2 made the ECO revision again on
-signoff-4's base database by script and signed it off (SIGNOFF PASS for signoff/acq_eco.toml,
-setup +0.094 ns at the 50% report budget, 117 touched cells by sign-off's count). Both revisions
-are therefore signed off, but not yet from one clean run of one commit, which release 1.0 needs;
-release 1.0 has not been made. runs/final_eco.png shows the ECO revision's layout, with the
-report pins in the south gap.
+Release 1.0 is commit 01bacc3. Run release-1, a clean `make signoff SIGNOFF_ARGS=--record` of
+that commit, built both revisions from the RTL and gave SIGNOFF PASS for signoff/acq.toml (base
+revision: setup +0.019 ns, hold +0.054 ns) and for signoff/acq_eco.toml (ECO revision: setup
++0.094 ns at the 50% report budget, hold +0.051 ns, 117 touched cells by sign-off's count), in
+func and shift at every corner. The project's own checks (check, clocks, xcheck, scan-sim,
+eco-budgets, eco-cells) passed in the same run, and `signoff run --release` passed for both
+configurations on its databases (runs/release-1.rst). Both revisions are signed off; the open
+items below are weaknesses outside sign-off's verdict. runs/final_eco.png shows the ECO
+revision's layout, with the report pins in the south gap.
 
-![Final layout of the base revision, run signoff-4: cell density in shades of green, macros grey, signal pins red](runs/final.png)
+![Final layout of the base revision, run release-1: cell density in shades of green, macros grey, signal pins red](runs/final.png)
 
 ## Targets and measured results
 
-Base revision figures are from run signoff-4 (commit 8ba9a4f, the clean closing run), and ECO
-revision figures from run eco-2 (commit e2b3f01, the ECO stage on signoff-4's base database),
-unless the row names another run. "Sign-off" means `signoff run` on that run's database.
+Figures are from run release-1 (commit 01bacc3, release 1.0), which built both revisions in
+one clean run, unless the row names another run. "Sign-off" means `signoff run` on that run's
+database. release-1 repeated every figure of the earlier runs signoff-4 (base revision, commit
+8ba9a4f) and eco-2 (ECO revision, commit e2b3f01) exactly.
 
 | Target | Specification | Base revision | ECO revision | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, func and shift, every corner | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (frozen 10 of 10) | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| Core clock | 115 MHz (8.696 ns) at slow_1p08V_125C, 5% OCV, 3% setup uncertainty | setup +0.019 ns (sign-off), met | setup +0.094 ns (sign-off) | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| Hold | 50 ps, every corner; 0.15 ns more between core_clk and ctrl_clk (R14) | +0.054 ns (sign-off), both modes, every corner | +0.051 ns (sign-off) | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| Control clock balance | own limit: core_clk and ctrl_clk mean arrivals within 0.05 ns at each corner | -0.022 ns slow, +0.005 ns fast (make clocks), met | the base's trees, frozen (frozen clock_tree PASS) | signoff-4, 8ba9a4f |
-| Sample clock | 7.68 MHz, asynchronous | crossings PASS, bounded by set_max_delay 8.696 ns | crossings PASS | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| Modes | func, and shift at 20 MHz | sdc, constrained, exceptions, corners PASS | sdc, constrained, exceptions, corners PASS | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| Report stream budget | 40% base, 50% ECO (4.35 ns) | 40%, sdc PASS | 50% in every corner and mode (make eco-budgets PASS); worst report path +0.082 (ready path) and +1.275 (outputs) ns at slow (flow's extraction); sign-off holds it to 40% only | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| AXI4-Lite budget | 40% base, 50% ECO (8.70 ns) | 40%, sdc PASS | 50% (make eco-budgets PASS) | signoff-4, 8ba9a4f |
-| ECO size | at most 600 standard cells added, resized or moved | | 129 by make eco-cells (56 added, 12 of them antenna diodes; 8 resized; 65 moved), 117 by sign-off's eco_cells_touched (44 added, 8 resized, 65 moved); both PASS | eco-2, e2b3f01 |
-| Throughput | one pass at most 422,400 cycles | 422,400 cycles (bench_pass_cycles) | the same netlist | signoff-4, 8ba9a4f |
-| Function | testbench from the specification | bench 17 of 17, gatesim 24 of 24; coverage 98.9% of lines, 98.2% of branches | equivalent to the base netlist (equiv PASS); bench 17 of 17, gatesim 24 of 24 | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 16 of 20 caught (mutants PASS); seven survivors shown to change no output, mutant 93 argued unobservable after R15 | the same bench | signoff-4, 8ba9a4f; bench-3, 2393610 |
-| Cells | about 31,000 placed (estimate); locked plan 62,000 | 67,938 at synthesis without buffers and ties, 82,742 placed; size PASS | 82,798 placed | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| Outline | 4:1, 52% at RTL freeze; die at most 5,650,000 um2 | die 4,740 x 1,189.26 um (5,637,092 um2), 52% placed, 55.4% after routing; goals PASS | the same outline | signoff-4, 8ba9a4f |
-| Pins | samples north west third; AXI east; report east (base) or south middle third (ECO) | all pins on their edges (make check) | report stream in the gap between lane 1 and lane 2 bank 1 | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| Full scan | every flop on a chain, eight chains | 9,773 scan flops; make scan-sim passes on the final netlist | the base's chains, frozen | signoff-4, 8ba9a4f |
-| Macro clock lead | at least 0.8 ns slow, 0.35 ns fast (R8) | 1.261 to 1.428 ns slow, 0.476 to 0.696 ns fast | frozen | signoff-4, 8ba9a4f |
-| Electrical | Liberty's limits at every corner, a buffer at each port | electrical PASS, 19 of 19 | electrical PASS, 19 of 19 | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| Clock slew | 150 ps at the typical corner | 145.6 ps, clocks PASS (22 of 22) | 146.1 ps, clocks PASS (22 of 22) | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| DRC and LVS | no marker, every pin on its net | DRC PASS (main rules, 0 markers), LVS PASS | DRC PASS (main rules, 0 markers), LVS PASS | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| Power | on the sustained workload | 94.25 mW | 94.26 mW | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| Static IR drop | 2% per rail, fed where the chip's TopMetal2 straps cross the TopMetal1 pins | 0.091% VDD (1.09 mV), 0.088% VSS (1.05 mV) | 0.090% VDD (1.08 mV), 0.088% VSS (1.05 mV) | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
-| Frozen (ECO) | clock trees, flops, macros, grid, outline, other pins kept | | frozen PASS, 10 of 10: logic, clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 unchanged but for the listed report stream | signoff-4, 8ba9a4f; eco-2, e2b3f01 |
+| Sign-off | SIGNOFF PASS, func and shift, every corner | SIGNOFF PASS, 30 checks; `--release` PASS, 31 checks | SIGNOFF PASS, 31 checks (frozen 10 of 10); `--release` PASS, 32 checks | release-1, 01bacc3 |
+| Core clock | 115 MHz (8.696 ns) at slow_1p08V_125C, 5% OCV, 3% setup uncertainty | setup +0.019 ns (sign-off), met | setup +0.094 ns (sign-off) | release-1, 01bacc3 |
+| Hold | 50 ps, every corner; 0.15 ns more between core_clk and ctrl_clk (R14) | +0.054 ns (sign-off), both modes, every corner | +0.051 ns (sign-off) | release-1, 01bacc3 |
+| Control clock balance | own limit: core_clk and ctrl_clk mean arrivals within 0.05 ns at each corner | -0.022 ns slow, +0.005 ns fast (make clocks), met | the base's trees, frozen (frozen clock_tree PASS) | release-1, 01bacc3 |
+| Sample clock | 7.68 MHz, asynchronous | crossings PASS, bounded by set_max_delay 8.696 ns | crossings PASS | release-1, 01bacc3 |
+| Modes | func, and shift at 20 MHz | sdc, constrained, exceptions, corners PASS | sdc, constrained, exceptions, corners PASS | release-1, 01bacc3 |
+| Report stream budget | 40% base, 50% ECO (4.35 ns) | 40%, sdc PASS | 50% in every corner and mode (make eco-budgets PASS); worst report path +0.082 (ready path) and +1.275 (outputs) ns at slow (flow's extraction); sign-off holds it to 40% only | release-1, 01bacc3 |
+| AXI4-Lite budget | 40% base, 50% ECO (8.70 ns) | 40%, sdc PASS | 50% (make eco-budgets PASS) | release-1, 01bacc3 |
+| ECO size | at most 600 standard cells added, resized or moved | | 129 by make eco-cells (56 added, 12 of them antenna diodes; 8 resized; 65 moved), 117 by sign-off's eco_cells_touched (44 added, 8 resized, 65 moved); both PASS | release-1, 01bacc3 |
+| Throughput | one pass at most 422,400 cycles | 422,400 cycles (bench_pass_cycles) | the same netlist | release-1, 01bacc3 |
+| Function | testbench from the specification | bench 17 of 17, gatesim 24 of 24; coverage 98.9% of lines, 98.2% of branches | equivalent to the base netlist (equiv PASS); bench 17 of 17, gatesim 24 of 24 | release-1, 01bacc3 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 16 of 20 caught (mutants PASS); seven survivors shown to change no output, mutant 93 argued unobservable after R15 | the same bench | release-1, 01bacc3; bench-3, 2393610 |
+| Cells | about 31,000 placed (estimate); locked plan 62,000 | 67,938 at synthesis without buffers, 82,742 placed; size PASS | 82,798 placed | release-1, 01bacc3 |
+| Outline | 4:1, 52% at RTL freeze; die at most 5,650,000 um2 | die 4,740 x 1,189.26 um (5,637,092 um2), 52% placed, 55.4% after routing; goals PASS | the same outline | release-1, 01bacc3 |
+| Pins | samples north west third; AXI east; report east (base) or south middle third (ECO) | all pins on their edges (make check) | report stream in the gap between lane 1 and lane 2 bank 1 | release-1, 01bacc3 |
+| Full scan | every flop on a chain, eight chains | 9,773 scan flops; make scan-sim passes on the final netlist | the base's chains, frozen | release-1, 01bacc3 |
+| Macro clock lead | at least 0.8 ns slow, 0.35 ns fast (R8) | 1.261 to 1.428 ns slow, 0.476 to 0.696 ns fast | frozen | release-1, 01bacc3 |
+| Electrical | Liberty's limits at every corner, a buffer at each port | electrical PASS, 19 of 19 | electrical PASS, 19 of 19 | release-1, 01bacc3 |
+| Clock slew | 150 ps at the typical corner | 145.6 ps, clocks PASS (22 of 22) | 146.1 ps, clocks PASS (22 of 22) | release-1, 01bacc3 |
+| DRC and LVS | no marker, every pin on its net | DRC PASS (main rules, 0 markers), LVS PASS | DRC PASS (main rules, 0 markers), LVS PASS | release-1, 01bacc3 |
+| Power | on the sustained workload | 94.25 mW | 94.26 mW | release-1, 01bacc3 |
+| Static IR drop | 2% per rail, fed where the chip's TopMetal2 straps cross the TopMetal1 pins | 0.091% VDD (1.09 mV), 0.088% VSS (1.05 mV) | 0.090% VDD (1.08 mV), 0.088% VSS (1.05 mV) | release-1, 01bacc3 |
+| Frozen (ECO) | clock trees, flops, macros, grid, outline, other pins kept | | frozen PASS, 10 of 10: logic, clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 unchanged but for the listed report stream | release-1, 01bacc3 |
 
 Figures from the reference model (`python3 model/word_lengths.py`) are in
 doc/specification.rst: the fixed-point path is within 0.25 dB of floating point at the true
@@ -141,19 +141,13 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
 
 ## Open items
 
-- Release 1.0 has not been made. It needs one clean `make signoff SIGNOFF_ARGS=--record` of one
-  commit that signs off both revisions, then `signoff run --release` for both. In signoff-4 the
-  ECO revision failed one item of its frozen check: the second round had resized one buffer,
-  which did not fit at its origin and was shifted by one site. The ECO script now keeps a resized cell at its origin or gives it its old master back (e2b3f01), and run eco-2 signed the ECO revision off with it, from the ECO stage alone on signoff-4's base. The next full run of one commit is to be the release run.
-  `signoff run --release` passed on signoff-4's base (31 checks) and on eco-2's ECO database
-  (32 checks), each with its record compared, but from two runs, not one. signoff/pending lists
-  the release.
 - The base revision closes with little margin: +0.019 ns of setup on a core-to-control path
-  (`core_acknowledge` to `axi_rdata[1]`). In signoff-4 the detailed route took setup from
+  (`core_acknowledge` to `axi_rdata[1]`). In release-1 the detailed route took setup from
   -0.039 ns (global route) to -0.959 ns: fourteen nets, most of them the `u_ring.captured0`
   outputs and one clock gate's enable, came out at up to 0.43 pF against the 0.30 pF limit
   after the global route had estimated them inside it. The routed repair closes them. Study
-  rc-1 (runs/rc-1.rst, `flow/net_layers.tcl` on signoff-4's routed database) found the cause:
+  rc-1 (runs/rc-1.rst, `flow/net_layers.tcl` on signoff-4's routed database, which release-1
+  rebuilt byte for byte) found the cause:
   those nets go round the NSSS score memory on about 1.3 mm of Metal5, and the platform's layer
   RC gives Metal5 less than half the capacitance per um that the extraction gives there. A
   correlated Metal5 layer RC and a placement that keeps those loads north of the memory are not
@@ -163,7 +157,7 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   (runs/repair-2.rst), so only legalization and global routing are incremental.
 - The ECO leaves the antenna diode of `rpt_ready`'s net where the base revision put it, so that
   net keeps a stub of about 1.3 mm towards the old pin (0.19 pF at the port, included in timing).
-- `make eco-cells` counts 129 touched cells in eco-2, and sign-off's own goal
+- `make eco-cells` counts 129 touched cells in release-1, and sign-off's own goal
   `eco_cells_touched` 117. The two count differently (the project's count includes the
   12 antenna diodes); both are far below 600.
 - Two faults in a START after ABORT remain, found with a trial testbench and not fixed: the
@@ -175,7 +169,8 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
 - A stricter form of the kit's antenna deck, which counts a diode only once it is joined at
   the layer being judged, finds eight nets of the base revision and nine of the ECO revision
   over the ratio of 200, all but one of them macro inputs, up to 231.3 (runs/antenna-1.rst, on
-  the signoff-4 and eco-2 GDS). Sign-off's antenna check passes them. Diodes beside the macro
+  the signoff-4 and eco-2 GDS, which differ from release-1's only in their date stamps).
+  Sign-off's antenna check passes them. Diodes beside the macro
   inputs before the global route are not made.
 - The DRC ran the main rules only. Sign-off leaves the kit's extra rules out for a release of
   over 10,000 cells; they ran on signoff-1 and found only minimum-area markers from a flow fault
