@@ -38,8 +38,8 @@ compared (below).
 The same results as signoff-4 and eco-2
 =======================================
 
-Every flow figure below, every own check's figure and every sign-off figure but the RTL
-simulation's run time equal those of signoff-4 (base revision, commit 8ba9a4f) and eco-2 (ECO
+Every flow figure below, every own check's figure (run times aside) and every sign-off figure
+in report.json but the RTL simulation's run time equal those of signoff-4 (base revision, commit 8ba9a4f) and eco-2 (ECO
 revision, commit e2b3f01 on signoff-4's base): the base flow has not changed since 8ba9a4f,
 and the ECO script not since e2b3f01. release-1 is the first run that makes both from one
 commit in one run.
