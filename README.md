@@ -91,10 +91,10 @@ runs the flow through placement
 unconnected supply), `make check` (utilization, keep-outs, pin sides, macro orientation, routing
 layers, scan cells), `signoff run --early` on the placed database and
 `signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants,faults`. `.ci/run`
-installs what it needs and calls it. On a clean clone with an empty HOME its stages took 14 minutes at
-eight threads (run ci-10 on ef4f575: placement 6.3, check 0.1, early sign-off 1.2, function
-6.8) and 18 minutes at four (run ci-9 on 5156a67: placement 5.4, check 0.1, early sign-off 1.1,
-function 11.6).
+installs what it needs and calls it. On a clean clone with an empty HOME its stages took
+14 minutes at eight threads (run ci-10 on ef4f575: placement 6.3, check 0.1, early sign-off
+1.2, function 6.8) and 18 minutes at four (run ci-9 on 5156a67: placement 5.4, check 0.1,
+early sign-off 1.1, function 11.6).
 
 ## Building
 
