@@ -196,3 +196,18 @@ xcheck: synth
 scan-sim: finish
 	$(PYTHON) tests/scan_shift.py --odb $(BUILD_DIR)/6_final.odb --chains $(BUILD_DIR)/reports/scan_chains.txt \
 	  --build $(VERIFY_DIR)/scan $(SCAN_SIM_ARGS)
+
+# Release 1.1: the START-after-ABORT fixes as a functional ECO on each revision's routed 1.0
+# database. rtl/ and tb/ stay as released in 1.0; the patches of eco/abort/ are applied to a copy.
+R11_DIR ?= build/r11
+R11_SRC = $(R11_DIR)/src
+R11_PATCHES = eco/abort/bench.patch
+
+.PHONY: r11-sources
+
+r11-sources:
+	@$(PYTHON) flow/stage.py run --build $(R11_DIR) sources --inputs $(R11_PATCHES) $(DESIGN_JSON) $(RTL_FILES) \
+	  tb/acq_tb.sv --outputs $(R11_SRC)/design.json -- sh -c 'rm -rf $(R11_SRC) && mkdir -p $(R11_SRC) && \
+	  cp -r rtl tb $(DESIGN_JSON) $(R11_SRC)/ && \
+	  for patch in $(R11_PATCHES); do patch -s -p1 -d $(R11_SRC) < $$patch || exit 1; done && \
+	  sed -i -e "s|\"rtl/|\"$(R11_SRC)/rtl/|" -e "s|\"tb/|\"$(R11_SRC)/tb/|" $(R11_SRC)/design.json'

@@ -14,6 +14,9 @@ STEPS = [
                         "--out", "build/ci/early"]),
     ("function", ["signoff", "run", "signoff/acq.toml", "--only", "lock,design,bench,coverage,mutants,faults",
                   "-j", THREADS, "--out", "build/ci/function"]),
+    ("release 1.1 sources", ["make", "--no-print-directory", "r11-sources"]),
+    ("release 1.1 function", ["signoff", "run", "signoff/acq_r11.toml", "--only", "design,bench",
+                              "-j", THREADS, "--out", "build/ci/function_r11"]),
 ]
 
 passed = 0

@@ -10,7 +10,12 @@ Config words 23 to 31 are case-specific:
   26  highest accepted write_index field of an ERROR word
   27  cell identity of the generated signal, or 0xFFFFFFFF without NSSS
   28  subframe-5 start of the NPSS that pass 0 should find, or 0xFFFFFFFF without NPSS
-  29 to 31  0
+  29 to 31  0, except in the two cases below
+
+Case abort_config holds the words of its own search, then those of a second search of the same
+samples with FRAMES - 1, THRESHOLD and WINDOW_LENGTH from words 29, 30 and 31. Case abort_nsss
+holds the words of its search (NSSS_AUTO off), then those of NSSS jobs from its NSSS_BASE, then
+those of jobs with NSSS_BASE, NSSS_FWORD and NSSS_SHIFT from words 29, 30 and 31.
 
 Words 23 and 24 are 0xFFFFFFFF in every case without a partly masked ERROR word. The
 write_index of a pass overrun depends on how the sample and core clocks line up, so the
@@ -373,7 +378,7 @@ def case_nsss_saturate(root):
     write_case(root, "nsss_saturate", samples, config, result, count, 1, 2, extra)
 
 
-def case_nsss_auto(root):
+def nsss_auto_signal():
     t0 = 400
     npss = t0 + 41
     cell = 188
@@ -381,6 +386,11 @@ def case_nsss_auto(root):
     samples = signals.quantize(signals.baseband(count, float(npss), cell, frame_number=13,
                                                 carrier=signals.carrier_of(546), snr_db=3.0,
                                                 seed=121))
+    return t0, npss, cell, count, samples
+
+
+def case_nsss_auto(root):
+    t0, npss, cell, count, samples = nsss_auto_signal()
     config = make_config(window_start=t0, window_length=64, nsss_auto=1)
     config["power_shift"] = power_shift_for(samples, t0 + np.arange(64), NCO_WORDS)
     config["nsss_shift"] = nsss_shift_for(samples, npss, 546)
@@ -403,6 +413,59 @@ def case_nsss_auto(root):
     write_case(root, "nsss_auto", samples, config, result, prefill, pace, 1, extra)
 
 
+def case_abort_config(root):
+    t0 = 500
+    npss = t0 + 37
+    frames_m1 = 1
+    threshold = 0x60
+    length = 80
+    count = whole_words(t0 + frames_m1 * model.FRAME_SAMPLES + length + model.LAST_SAMPLE)
+    samples = signals.quantize(signals.baseband(count, float(npss), 97, frame_number=2,
+                                                carrier=signals.carrier_of(273), snr_db=3.0,
+                                                seed=11))
+    config = make_config(window_start=t0, window_length=64)
+    config["power_shift"] = power_shift_for(samples, t0 + np.arange(64), NCO_WORDS)
+    first = model.search(samples, config)
+    describe(first)
+    assert first["detected"] == 2 and first["base"] == npss
+
+    # search the same samples again with other FRAMES, THRESHOLD and WINDOW_LENGTH
+    later = dict(config, frames_m1=frames_m1, threshold=threshold, window_length=length)
+    second = model.search(samples, later)
+    describe(second)
+    assert second["detected"] is not None and second["base"] == npss + frames_m1 * model.FRAME_SAMPLES
+    assert len(first["reports"]) == len(second["reports"]) == model.LANES + 1
+    assert timeline(later, count, count, 1)["overrun"] is None
+    extra = [NONE, NONE, 0, 0, NONE, npss, frames_m1, threshold, length]
+    result = {"reports": first["reports"] + second["reports"]}
+    write_case(root, "abort_config", samples, config, result, count, 1, 1, extra)
+
+
+def case_abort_nsss(root):
+    t0, npss, cell, count, samples = nsss_auto_signal()
+    fword = NCO_WORDS[3]
+    config = make_config(window_start=t0, window_length=64, nsss_base=npss, nsss_fword=fword)
+    config["power_shift"] = power_shift_for(samples, t0 + np.arange(64), NCO_WORDS)
+    config["nsss_shift"] = nsss_shift_for(samples, npss, fword)
+    search = model.search(samples, config)
+    describe(search)
+    assert search["detected"] == 3 and search["base"] == npss
+    job = model.nsss_search(samples, config)
+    assert (job["reports"][1] >> 48) & 0x7FF == model.hypothesis_of(cell, 14)
+
+    # jobs from an earlier base with their own carrier word and a larger shift
+    other = dict(config, nsss_base=npss - 160, nsss_fword=0, nsss_shift=config["nsss_shift"] + 4)
+    other_job = model.nsss_search(samples, other)
+    for word in other_job["reports"]:
+        print("  other job: candidate %d best h %d score %d"
+              % ((word >> 59) & 1, (word >> 48) & 0x7FF, word & 0xFFFF))
+    extra = [NONE, NONE, 0, 0, cell, npss, other["nsss_base"], other["nsss_fword"],
+             other["nsss_shift"]]
+    result = {"reports": search["reports"] + job["reports"] + other_job["reports"],
+              "scores": job["store"]}
+    write_case(root, "abort_nsss", samples, config, result, count, 1, 2, extra)
+
+
 def main():
     here = os.path.dirname(os.path.abspath(__file__))
     root = sys.argv[1] if len(sys.argv) > 1 else os.path.join(here, "..", "tests", "cases")
@@ -422,6 +485,8 @@ def main():
     case_medium(root)
     case_nsss_saturate(root)
     case_nsss_auto(root)
+    case_abort_config(root)
+    case_abort_nsss(root)
     print("gen_cases: done")
 
 

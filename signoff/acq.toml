@@ -1,5 +1,6 @@
 # The macros, crossings, allowed structure and decks of both revisions are in acq_common.toml
 include = ["signoff/acq.limits.toml", "signoff/acq_common.toml"]
+design = "design.json"
 
 # The build folder and stage that are judged; a working run can name others
 [vars]

@@ -3,6 +3,7 @@
 # The ECO revision is held to the base revision's limits, and shares its macros, crossings,
 # allowed structure and decks
 include = ["signoff/acq.limits.toml", "signoff/acq_common.toml"]
+design = "design.json"
 
 # The ECO changes no logic, so its final netlist is proved equal to the base revision's
 # synthesized netlist

@@ -90,7 +90,9 @@ runs the flow through placement
 (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an
 unconnected supply), `make check` (utilization, keep-outs, pin sides, macro orientation, routing
 layers, scan cells), `signoff run --early` on the placed database and
-`signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants,faults`. `.ci/run`
+`signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants,faults`, then
+`make r11-sources` and `signoff run signoff/acq_r11.toml --only design,bench` on release
+1.1's RTL and bench. `.ci/run`
 installs what it needs and calls it. On a clean clone with an empty HOME its stages took
 14 minutes at eight threads (run ci-10 on ef4f575: placement 6.3, check 0.1, early sign-off
 1.2, function 6.8) and 18 minutes at four (run ci-9 on 5156a67: placement 5.4, check 0.1,
@@ -162,10 +164,11 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
 - `make eco-cells` counts 129 touched cells in release-1, and sign-off's own goal
   `eco_cells_touched` 117. The two count differently (the project's count includes the
   12 antenna diodes); both are far below 600.
-- Two faults in a START after ABORT remain, found with a trial testbench and not fixed: the
-  stopped search's unwritten words take the new START's FRAMES, WINDOW_LENGTH and THRESHOLD,
-  and the stopped search's DETECT word sets STATUS LAST_DETECT again after the new START cleared
-  it. Each needs its own failing test under the freeze (runs/bench-3.rst).
+- Release 1.1 is under way: the faults of a START or NSSS_START after an ABORT (the two listed
+  for release 1.0 in runs/bench-3.rst, and one in NSSS scoring) are to be fixed by a functional
+  ECO on each revision's routed 1.0 database. The bench tests for them are the patch
+  eco/abort/bench.patch, which `make r11-sources` applies to a copy of rtl/ and tb/. They fail
+  on the 1.0 RTL (runs/bench-4.rst) and stand in signoff/pending until the RTL fix lands.
 - IR drop is computed with the supplies ideal at the assumed TopMetal2 crossings; the chip's
   own straps and TopVia2 arrays are not in it (doc/integration.rst, section Power).
 - A stricter form of the kit's antenna deck, which counts a diode only once it is joined at
