@@ -201,7 +201,7 @@ scan-sim: finish
 # database. rtl/ and tb/ stay as released in 1.0; the patches of eco/abort/ are applied to a copy.
 R11_DIR ?= build/r11
 R11_SRC = $(R11_DIR)/src
-R11_PATCHES = eco/abort/bench.patch
+R11_PATCHES = eco/abort/bench.patch eco/abort/rtl.patch
 
 .PHONY: r11-sources
 

@@ -103,8 +103,9 @@ Bench runs are named by their plusarg (``+test=NAME``).
 
 Findings R11 to R14 came from a later review of the plan for resets, NSSS jobs and the related
 clocks. R15 was found after RTL freeze, while a mutant that the bench did not catch was traced
-(run bench-3). Each bench run named below failed on the RTL of that time and passes after the
-fix.
+(run bench-3), and R16 and R17 by the bench tests of release 1.1 (run bench-4), which are fixed
+by a functional ECO. Each bench run named below failed on the RTL of that time and passes after
+the fix.
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +172,28 @@ fix.
        The specification and *Acq interface* state the wait.
      - bench ``abort_held`` (one FIFO place freed 11,260 to 16,000 core cycles after the
        START, and the new search's five words expected after the stopped search's)
+   * - R16
+     - After R15, a START that follows an ABORT waits for the stopped peak search, and that
+       search's remaining words take the new START's FRAMES, WINDOW_LENGTH and THRESHOLD. Its
+       DETECT word sets LAST_DETECT again after the START cleared it. With the ABORT just after
+       the last pass, the restarted lanes finish the stopped peak search ahead of the new one.
+     - medium
+     - The START ends the stopped peak search in the cycle after it is accepted. The peak unit
+       returns to idle, its words not yet in the FIFO are dropped, no detection is raised, and
+       LAST_DETECT is cleared in that same cycle. The sequencer's hold then lasts one cycle.
+     - bench ``abort_config``, ``abort_status`` (a FIFO place freed around the START's own
+       cycles), ``abort_late_pass``, and ``abort_held``, which now expects the held DETECT
+       word to be dropped
+   * - R17
+     - ABORT while the last root of an NSSS candidate is scored or still in the lanes, then
+       NSSS_START or START. The stopped job's NSSS word follows with the new command's start
+       position and NSSS_SHIFT, and the new shift picks the wrong best hypothesis.
+     - medium
+     - A START or NSSS_START sets a discard flag in the NSSS correlator, which also opens its
+       clock gate. A word waiting for the FIFO is dropped at once, and the next word is dropped
+       unless a root that ends no candidate comes first. The flag is the one added register.
+     - bench ``abort_nsss_start`` and ``abort_nsss_search`` (ABORT 170 and 100 cycles before
+       the last root ends)
 
 The bench runs ``ctrl_reset``, ``fifo_full``, ``axi_traffic`` and ``limits`` cover rules that no
 finding questioned: a control reset alone in mid-traffic, a full report FIFO, AXI accesses that

@@ -534,12 +534,16 @@ Where requests meet
    * - ABORT during a search or job
      - OKAY. The sequencer stops at once and an ERROR word still waiting for the FIFO is
        dropped. A peak search or NSSS scoring already under way is not stopped, so its report
-       words and its DETECTION or NSSS_DONE event can still follow the ABORT. SEARCH_DONE is
-       not set for an aborted search.
-   * - START after ABORT while the stopped search's peak search is still under way
-     - OKAY, and SEARCH_BUSY is set. The new search waits before its first pass until that peak
-       search has written its last word, which can take as long as ``rpt_ready`` stays low. The
-       new search's words therefore always follow those of the stopped search.
+       words and its DETECTION or NSSS_DONE event can still follow the ABORT, up to the next
+       START or NSSS_START. SEARCH_DONE is not set for an aborted search.
+   * - START after ABORT while the stopped peak search or NSSS scoring is still under way
+     - OKAY, and SEARCH_BUSY is set. In the next cycle the stopped work ends: its words that are
+       not yet in the FIFO are dropped with their DETECTION and NSSS_DONE events, and
+       LAST_DETECT stays clear. The words already in the FIFO come first, then those of the new
+       search. A DETECT word that the FIFO takes in that cycle comes without its DETECTION event.
+   * - NSSS_START after ABORT while the stopped NSSS scoring is still under way
+     - OKAY. The stopped NSSS scoring ends as for START. A stopped peak search goes on, and its
+       words follow with the configuration of its own START.
    * - configuration written during a search
      - The register takes the value and reads it back, but the running search keeps the values
        latched at START. START latches CONFIG, FRAMES, WINDOW_START, WINDOW_LENGTH,

@@ -720,12 +720,21 @@ there.
 ABORT returns the sequencer to idle at once. What it does to words and events already on their
 way is given in *Acq interface*, section Where requests meet.
 
-The peak search of the stopped search can still be under way after the ABORT, for example with
-a word waiting on a full FIFO. A START in that time is accepted, but the sequencer holds the new
-search before its first pass until the peak unit is idle. Without the hold, the stopped
-search's end could be taken as the end of the new search, or the new search's peak start could
-reach a busy peak unit and be lost. A sample reset during the hold, or one under way at the
-START, is reported when the first pass begins.
+The peak search or NSSS scoring of the stopped search or job can still be under way after the
+ABORT, for example with a word waiting on a full FIFO, and its words can follow the ABORT. The
+next START ends both in the cycle after it is accepted, and NSSS_START ends the NSSS scoring.
+Their words that are not yet in the report FIFO are then dropped, they raise no DETECTION or
+NSSS_DONE event from then on, and STATUS LAST_DETECT stays as the START cleared it. Words already
+in the FIFO are delivered first, and the new search or job runs at once with its own
+configuration. Otherwise the stopped work's last words would take FRAMES, WINDOW_LENGTH,
+THRESHOLD, NSSS_SHIFT and the start position of the new command, and its DETECT word would set
+LAST_DETECT again. A DETECT word that the FIFO takes in that same cycle is delivered without its
+DETECTION event.
+
+Samples of a stopped pass or job that were still in the lanes when their clocks stopped leave
+them once a new search or job runs the lane clocks again. The peak unit ignores their results,
+and the NSSS unit drops the word of a candidate that they end. A sample reset under way at the
+START is reported when the first pass begins.
 
 Clock gating
 ============

@@ -12,10 +12,10 @@ STEPS = [
     ("floorplan targets", ["make", "--no-print-directory", "check", f"NUM_THREADS={THREADS}"]),
     ("early sign-off", ["signoff", "run", "signoff/acq.toml", "--early", "build/acq/3_place.odb",
                         "--out", "build/ci/early"]),
-    ("function", ["signoff", "run", "signoff/acq.toml", "--only", "lock,design,bench,coverage,mutants,faults",
-                  "-j", THREADS, "--out", "build/ci/function"]),
+    ("release 1.0 faults", ["signoff", "run", "signoff/acq.toml", "--only", "lock,design,faults",
+                            "-j", THREADS, "--out", "build/ci/function"]),
     ("release 1.1 sources", ["make", "--no-print-directory", "r11-sources"]),
-    ("release 1.1 function", ["signoff", "run", "signoff/acq_r11.toml", "--only", "design,bench",
+    ("release 1.1 function", ["signoff", "run", "signoff/acq_r11.toml", "--only", "design,bench,coverage,mutants",
                               "-j", THREADS, "--out", "build/ci/function_r11"]),
 ]
 

@@ -86,10 +86,79 @@ the word takes the sequencer's current start, and its last root scaled by the ne
 NSSS_SHIFT (8 for 12), which then wins with the wrong hypothesis and score. The new job's and
 search's own words and the score store after them are right.
 
+The fix
+=======
+
+The fix is eco/abort/rtl.patch. Of the behaviours that a driver can rely on, dropping what the
+stopped work has not yet written needs the fewest gates. It changes the next state of seven
+registers and adds one, and it also ends a peak search that waits for lane results that the
+stopped pass never delivers. Keeping each stopped word's own configuration would need copies of
+FRAMES, WINDOW_LENGTH, THRESHOLD, NSSS_SHIFT and the job's start in the peak and NSSS units, 50
+registers, and the logic behind them would change too.
+
+- The peak unit gets a ``flush`` input, the core control's ``start_command`` register, one
+  cycle after the START is accepted. It returns the unit to idle, drops the report valid and
+  the detection and gives ``done``, which closes the unit's clock gate. LAST_DETECT is now
+  cleared by ``start_command`` as well, so a DETECT word that the FIFO takes in the cycle
+  between can no longer set it again. The sequencer's hold state is kept and now lasts one
+  cycle.
+- The NSSS correlator gets ``flush`` from ``start_command`` or ``nsss_start_command``. It sets
+  the new register ``discard`` and opens the unit's clock gate. A word waiting for the FIFO is
+  dropped at once, and the next word is dropped unless a root that ends no candidate comes
+  first. A stopped root that was still in the lanes ends before the new work's first root,
+  because one root takes 176 cycles to stream and 140 to score.
+
+Run fn-r11 is ``signoff run signoff/acq_r11.toml --only design,bench,coverage,mutants -j 4``
+on the 1.1 RTL and bench. Bench time is the sum of the runs' wall-clock times, one after the
+other, on a machine with a load of 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - All modules
+     - Control logic
+     - Lines
+     - Branches
+     - Bench time
+   * - fn1 (4dd3dfe, release 1.0)
+     - 17 of 17
+     - 26 of 30
+     - 16 of 20
+     - 98.9%
+     - 98.2%
+     - 21.5 s
+   * - bench-r10 (tests on the 1.0 RTL)
+     - 13 of 17 (four runs fail)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - fn-r11 (release 1.1)
+     - 17 of 17
+     - 26 of 30
+     - 16 of 20
+     - 98.906%
+     - 98.188%
+     - 36.0 s
+
+The survivors are the eight of release 1.0 (0, 8, 18, 25, 92, 93, 102 and 105), with the same
+changes. The branch figure leaves out the wait branch of the sequencer's hold state, which the
+flush makes unreachable, through a ``[[coverage.exclude]]`` with that reason; counted in, it is
+98.014% (run fn-t11, the same RTL and bench with no exclusion, not kept). In ``abort_status`` the release at 10 cycles lands on
+the flush's own edge: the held DETECT word then enters the FIFO and is delivered without its
+DETECTION event, as the specification states. Mutant 93 still survives, and the argument of
+bench-3 that it changes no output still holds, since the flush also leaves ``done`` for one idle
+edge at which the mutant clears ``detected``.
+
 Not run
 =======
 
 The NSSS word waiting on a full FIFO at the START or NSSS_START is not tested; the tests cover
 scoring under way and a root still in the lanes. ``abort_late_pass`` uses a new search over the
-same window only. Gate-level simulation, coverage and mutants were not run on the 1.0 RTL with
-these tests.
+same window only, so a stopped pass's late lane results that write into a bank beyond the new
+window are not checked. An NSSS_START after an ABORT that leaves a peak search running, whose
+words then follow with their own configuration, is reasoned from the RTL and not tested.
+Gate-level simulation of the 1.1 netlists runs only in sign-off of the 1.1 layouts.

@@ -70,6 +70,7 @@ a reason from a report, a review or a failing test, and is listed here.
 | 88202fe | passes and NSSS jobs end at once on overwritten or split samples | review findings R12 and R13, bench `nsss_sample_reset` and `nsss_late` failed |
 | 8c4af71, 4b641b8 | held peak search waits for capture after a sample reset | a mutant that `nsss_sample_reset` exposed |
 | 2393610 | a START after ABORT waits until the stopped search's peak search has ended | review finding R15, found while answering mutant 93; bench `abort_held` failed |
+| release 1.1 (eco/abort/rtl.patch) | a START ends the stopped peak search, whose unwritten words are dropped, and clears LAST_DETECT after it; a START or NSSS_START drops the stopped NSSS job's unwritten word | review findings R16 and R17; bench `abort_config`, `abort_status`, `abort_late_pass`, `abort_nsss_start`, `abort_nsss_search` and the 1.1 form of `abort_held` failed on the 1.0 RTL (runs/bench-4.rst) |
 
 ## What you need
 
@@ -90,9 +91,10 @@ runs the flow through placement
 (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an
 unconnected supply), `make check` (utilization, keep-outs, pin sides, macro orientation, routing
 layers, scan cells), `signoff run --early` on the placed database and
-`signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants,faults`, then
-`make r11-sources` and `signoff run signoff/acq_r11.toml --only design,bench` on release
-1.1's RTL and bench. `.ci/run`
+`signoff run signoff/acq.toml --only lock,design,faults`, then
+`make r11-sources` and `signoff run signoff/acq_r11.toml --only design,bench,coverage,mutants` on
+release 1.1's RTL and bench. The 1.0 RTL and bench are frozen, so CI runs only the lock, design
+and fault checks of signoff/acq.toml; release-1 gives their bench, coverage and mutant figures. `.ci/run`
 installs what it needs and calls it. On a clean clone with an empty HOME its stages took
 14 minutes at eight threads (run ci-10 on ef4f575: placement 6.3, check 0.1, early sign-off
 1.2, function 6.8) and 18 minutes at four (run ci-9 on 5156a67: placement 5.4, check 0.1,
@@ -164,11 +166,12 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
 - `make eco-cells` counts 129 touched cells in release-1, and sign-off's own goal
   `eco_cells_touched` 117. The two count differently (the project's count includes the
   12 antenna diodes); both are far below 600.
-- Release 1.1 is under way: the faults of a START or NSSS_START after an ABORT (the two listed
-  for release 1.0 in runs/bench-3.rst, and one in NSSS scoring) are to be fixed by a functional
-  ECO on each revision's routed 1.0 database. The bench tests for them are the patch
-  eco/abort/bench.patch, which `make r11-sources` applies to a copy of rtl/ and tb/. They fail
-  on the 1.0 RTL (runs/bench-4.rst) and stand in signoff/pending until the RTL fix lands.
+- Release 1.1 is under way. Its RTL and bench are rtl/ and tb/ with the patches of eco/abort/,
+  which `make r11-sources` applies to a copy in build/r11/src. They fix the faults of a START
+  or NSSS_START after an ABORT (findings R16 and R17 of the design review, runs/bench-4.rst):
+  bench 17 of 17, coverage 98.906% of lines and 98.188% of branches, mutants 26 of 30 and 16 of
+  20 (run fn-r11). The functional ECO that puts the fix into each revision's routed 1.0
+  database is not yet made, so neither revision's 1.1 layout exists or is signed off.
 - IR drop is computed with the supplies ideal at the assumed TopMetal2 crossings; the chip's
   own straps and TopVia2 arrays are not in it (doc/integration.rst, section Power).
 - A stricter form of the kit's antenna deck, which counts a diode only once it is joined at
