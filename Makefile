@@ -113,7 +113,7 @@ define views
   env BUILD_DIR=$(1) SDC_FILE=$(3) SIGNOFF_MODE=$(mode) $(OPENROAD_RUN) flow/view_sdc.tcl &&) true
 endef
 
-views: finish
+base-views: finish
 	$(call views,$(BUILD_DIR),finish,$(SDC_FILE))
 
 # ECO revision: the report stream on the south edge, made on the routed base layout. Its pin
@@ -157,27 +157,27 @@ eco-gds: eco
 	@$(ECO_STAGE) gds --after eco --inputs flow/gds.py $(KLAYOUT_TECH) $(KLAYOUT_MAP) $(CELL_GDS) $(MACRO_GDS) \
 	  --settings $(GDS_SETTINGS) --outputs $(ECO_DIR)/6_final.gds -- $(call stream,$(ECO_DIR))
 
-# Build both revisions from the RTL to the GDS and the views, run the project's own checks, then
-# sign off both side by side. A failing own check, or an ECO stage that stops, is reported and
-# the sign-off of both still runs, so that every miss is seen; the ECO's own checks are then
-# reported as not run.
+# Release 1.0: both revisions from the RTL to the GDS and the views, the project's own checks, then
+# the sign-off of both side by side, as in run release-1. A failing own check, or an ECO stage
+# that stops, is reported and the sign-off of both still runs, so that every miss is seen; the
+# ECO's own checks are then reported as not run.
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS = check clocks xcheck scan-sim eco-budgets eco-cells
-SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco
+R10_CHECKS = check clocks xcheck scan-sim eco-budgets eco-cells
+R10_CONFIGS = $(DESIGN) $(DESIGN)_eco
 
-signoff: gds views
+signoff-r10: gds base-views
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-gds eco-views || failed=" eco"; \
-	for target in $(SIGNOFF_CHECKS); do \
+	for target in $(R10_CHECKS); do \
 	  case "$$target:$$failed" in eco-cells:*" eco"*) failed="$$failed $$target(not run: no ECO layout)"; continue;; esac; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	mkdir -p build/logs; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(R10_CONFIGS); do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) > build/logs/signoff_$$config.log 2>&1 & \
 	  eval "pid_$$config=$$!"; \
 	done; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(R10_CONFIGS); do \
 	  eval "wait \$$pid_$$config" || failed="$$failed signoff:$$config"; \
 	  echo "signoff: $$config"; tail -n 40 build/logs/signoff_$$config.log; \
 	done; \
@@ -202,8 +202,13 @@ scan-sim: finish
 R11_DIR ?= build/r11
 R11_SRC = $(R11_DIR)/src
 R11_PATCHES = eco/abort/bench.patch eco/abort/rtl.patch
+R11_RTL_FILES = $(addprefix $(R11_SRC)/,$(RTL_FILES))
+R11_BASE_DIR ?= build/acq_r11
+R11_ECO_DIR ?= build/acq_eco_r11
 
-.PHONY: r11-sources
+
+.PHONY: r11-sources r11-synth r11-patch r11-eco-patch r11 r11-eco r11-gds r11-eco-gds r11-views \
+        r11-eco-views r11-cells r11-scan-sim r11-xcheck r11-both
 
 r11-sources:
 	@$(PYTHON) flow/stage.py run --build $(R11_DIR) sources --inputs $(R11_PATCHES) $(DESIGN_JSON) $(RTL_FILES) \
@@ -211,3 +216,101 @@ r11-sources:
 	  cp -r rtl tb $(DESIGN_JSON) $(R11_SRC)/ && \
 	  for patch in $(R11_PATCHES); do patch -s -p1 -d $(R11_SRC) < $$patch || exit 1; done && \
 	  sed -i -e "s|\"rtl/|\"$(R11_SRC)/rtl/|" -e "s|\"tb/|\"$(R11_SRC)/tb/|" $(R11_SRC)/design.json'
+
+r11-synth: r11-sources
+	@$(MAKE) --no-print-directory synth BUILD_DIR=$(R11_DIR) RTL_FILES="$(R11_RTL_FILES)"
+
+# Patch a revision's routed 1.0 database $(2) in the build folder $(1), with the options $(3):
+# the changed registers' cones of the corrected netlist, cut where a signal equals one that the
+# database has, the dead gates swept and the new cells legalized with every other cell locked.
+# The patched netlist must then equal the corrected one.
+define r11_patch
+@$(PYTHON) flow/stage.py run --build $(1) patch --inputs flow/patch_netlist.py flow/patch_database.py \
+  $(BUILD_DIR)/1_synth.v $(R11_DIR)/1_synth.v $(BUILD_DIR)/reports/scan_chains.txt $(2) \
+  --settings SLOW_LIBS FILL_CELLS ANTENNA_DIODE TIE_HIGH TIE_LOW \
+  --outputs $(1)/6_1_patched.odb $(1)/reports/scan_chains.txt -- sh -c '\
+  mkdir -p $(1)/patch $(1)/reports && \
+  $(R11_PYTHON_DB) --database $(2) --netlist $(1)/patch/database.v && \
+  $(PYTHON) flow/patch_netlist.py make --old $(BUILD_DIR)/1_synth.v --new $(R11_DIR)/1_synth.v \
+    --database $(1)/patch/database.v --database-exclude "port scan_out\[\d+\]" --out $(1)/patch/patch.json \
+    --work $(1)/patch/make && \
+  $(R11_PYTHON_DB) --database $(2) --patch $(1)/patch/patch.json --out $(1)/6_1_patched.odb \
+    --netlist $(1)/patch/patched.v --routes $(1)/reports/r11_nets.txt --summary $(1)/reports/r11_patch.json \
+    --chains $(BUILD_DIR)/reports/scan_chains.txt --chains-out $(1)/reports/scan_chains.txt $(3) && \
+  $(PYTHON) flow/patch_netlist.py compare --gold $(R11_DIR)/1_synth.v --gate $(1)/patch/patched.v \
+    --tie scan_en=0 test_mode=0 --exclude "port scan_out\[\d+\]" --gate-only ".*/SC[DE]" --held-at SCE=0 \
+    --expect-equal --work $(1)/patch/compare'
+endef
+R11_PYTHON_DB = $(OPENROAD) -no_init -no_splash -exit -threads $(R11_THREADS) -python flow/patch_database.py
+
+r11-patch: finish synth r11-synth
+	$(call r11_patch,$(R11_BASE_DIR),$(BUILD_DIR)/6_final.odb)
+
+r11-eco-patch: eco synth r11-synth
+	$(call r11_patch,$(R11_ECO_DIR),$(ECO_DIR)/6_final.odb,--move-diode rpt_ready)
+
+# Route the patched nets of the build folder $(1) with every other wire held, fill, and time the
+# paths through them against the margin, with the SDC $(2)
+define r11_route
+@$(PYTHON) flow/stage.py run --build $(1) r11 --after patch --inputs eco/abort/acq_r11.tcl flow/eco.tcl \
+  flow/eco_route.tcl flow/hold_nets.py flow/nets_over_cells.py flow/load.tcl $(2) --settings $(R11_SETTINGS) R11_THREADS \
+  --outputs $(1)/6_final.odb $(1)/6_final.def -- \
+  env BUILD_DIR=$(1) SDC_FILE=$(2) ACQ_MODE=func $(OPENROAD) -no_init -no_splash -exit -threads $(R11_THREADS) \
+  eco/abort/acq_r11.tcl
+endef
+
+r11: r11-patch
+	$(call r11_route,$(R11_BASE_DIR),$(SDC_FILE))
+
+r11-eco: r11-eco-patch eco-sources
+	$(call r11_route,$(R11_ECO_DIR),$(ECO_SDC_FILE))
+
+r11-gds: r11
+	@$(PYTHON) flow/stage.py run --build $(R11_BASE_DIR) gds --after r11 --inputs flow/gds.py $(KLAYOUT_TECH) \
+	  $(KLAYOUT_MAP) $(CELL_GDS) $(MACRO_GDS) --settings $(GDS_SETTINGS) --outputs $(R11_BASE_DIR)/6_final.gds -- \
+	  $(call stream,$(R11_BASE_DIR))
+
+r11-eco-gds: r11-eco
+	@$(PYTHON) flow/stage.py run --build $(R11_ECO_DIR) gds --after r11 --inputs flow/gds.py $(KLAYOUT_TECH) \
+	  $(KLAYOUT_MAP) $(CELL_GDS) $(MACRO_GDS) --settings $(GDS_SETTINGS) --outputs $(R11_ECO_DIR)/6_final.gds -- \
+	  $(call stream,$(R11_ECO_DIR))
+
+r11-views: r11
+	$(call views,$(R11_BASE_DIR),r11,$(SDC_FILE))
+
+r11-eco-views: r11-eco eco-sources
+	$(call views,$(R11_ECO_DIR),r11,$(ECO_SDC_FILE))
+
+# The functional ECO's own count of touched cells and rerouted nets for each revision against
+# its 1.0 database. Only nets whose connections changed, that touch a touched cell, or that the
+# stage routed again because they cross a new cell may be rerouted. R11_CELL_LIMIT=10 shows the
+# count fail.
+R11_CELL_LIMIT ?= 120
+
+r11-cells: r11 r11-eco
+	$(OPENROAD) -no_init -no_splash -exit -python flow/eco_cells.py --base $(BUILD_DIR)/6_final.odb \
+	  --eco $(R11_BASE_DIR)/6_final.odb --base-def $(BUILD_DIR)/6_final.def --eco-def $(R11_BASE_DIR)/6_final.def \
+	  --allowed $(R11_BASE_DIR)/reports/r11_crossing_nets.txt --limit $(R11_CELL_LIMIT) \
+	  --report $(R11_BASE_DIR)/reports/r11_cells.txt
+	$(OPENROAD) -no_init -no_splash -exit -python flow/eco_cells.py --base $(ECO_DIR)/6_final.odb \
+	  --eco $(R11_ECO_DIR)/6_final.odb --base-def $(ECO_DIR)/6_final.def --eco-def $(R11_ECO_DIR)/6_final.def \
+	  --allowed $(R11_ECO_DIR)/reports/r11_crossing_nets.txt --limit $(R11_CELL_LIMIT) \
+	  --report $(R11_ECO_DIR)/reports/r11_cells.txt
+
+r11-scan-sim: r11 r11-eco
+	$(PYTHON) tests/scan_shift.py --odb $(R11_BASE_DIR)/6_final.odb --chains $(R11_BASE_DIR)/reports/scan_chains.txt \
+	  --build $(VERIFY_DIR)/scan_r11 $(SCAN_SIM_ARGS)
+	$(PYTHON) tests/scan_shift.py --odb $(R11_ECO_DIR)/6_final.odb --chains $(R11_ECO_DIR)/reports/scan_chains.txt \
+	  --build $(VERIFY_DIR)/scan_eco_r11 $(SCAN_SIM_ARGS)
+
+r11-xcheck: r11-synth
+	$(PYTHON) tests/xcheck.py --netlist $(R11_DIR)/1_synth.v --build $(VERIFY_DIR)/xcheck_r11 $(XCHECK_ARGS)
+
+# The views of the current release, 1.1, of both revisions
+views: r11-views r11-eco-views
+
+# Release 1.1: both revisions' 1.0 layouts, their 1.1 by the functional ECO, the own checks of
+# both releases and the sign-off of both 1.1 revisions (flow/release.sh). Each part's time since
+# the start goes to build/logs/release_times.txt.
+signoff:
+	@sh flow/release.sh

@@ -48,21 +48,38 @@ corner, with 5% OCV, a setup uncertainty of 3% of the period and a hold uncertai
 Insertion delay
 ---------------
 
-The clock trees inside the block delay the clocks on their way to the registers. Run cts-5
-gives these mean arrivals at the registers.
+The clock trees inside the block delay the clocks on their way to the registers. Sign-off gives
+these mean arrivals at the registers on the routed and extracted layout of run release-1
+(release 1.0). Release 1.1 keeps both revisions' trees, and adds one register to a leaf of the
+core clock's tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Slow corner
-     - Fast corner
+     - Base revision, slow corner
+     - Base revision, fast corner
+     - ECO revision, slow corner
+     - ECO revision, fast corner
    * - core_clk
-     - about 4.9 ns
-     - about 2.6 ns
+     - 4.06 ns
+     - 1.82 ns
+     - 4.06 ns
+     - 1.82 ns
    * - ctrl_clk
-     - within 0.05 ns of core_clk
-     - within 0.05 ns of core_clk
+     - 3.96 ns
+     - 1.77 ns
+     - 3.96 ns
+     - 1.77 ns
+   * - smp_clk
+     - 0.67 ns
+     - 0.29 ns
+     - 0.66 ns
+     - 0.29 ns
+
+``make clocks`` reads the trees right after they are built, with estimated wires, and gives
+later arrivals (core_clk 4.55 ns slow and 2.49 ns fast in release-1). Its figures hold the core
+and control trees within 0.05 ns of each other there.
 
 The port budgets in *Acq interface* are counted from this mean arrival, not from the clock pins.
 When you build the chip clock tree, give ``core_clk`` and ``ctrl_clk`` this latency as the pin
@@ -101,7 +118,8 @@ and forces every clock gate on. Capture cycles run with ``test_mode`` high and `
 In shift mode the reset ports must be held high. The SRAM macros have no scan or BIST access
 from outside the block, because their BIST inputs are tied off.
 
-Every flop is a scan flop (9,716 in run place-6), and the flops are stitched into eight chains
+Every flop is a scan flop (9,773 in run release-1, in both revisions; release 1.1 adds the
+flop ``u_nsss.discard`` to chain 3, 9,774 in all), and the flops are stitched into eight chains
 after placement, one clock domain a chain. Each chain is shifted by the clock of its domain.
 Both ends of every chain sit near the scan pins on the west edge.
 
@@ -115,17 +133,17 @@ Both ends of every chain sit near the scan pins on the west edge.
    * - 0 to 5
      - 0 to 5
      - core_clk
-     - 1,537 or 1,538 each
+     - 1,547 each, and 1,548 in chain 5 (release 1.0); chain 3 has 1,548 in release 1.1
    * - 6
      - 6
      - ctrl_clk
-     - 358
+     - 356
    * - 7
      - 7
      - smp_clk
      - 134
 
-A full load therefore takes 1,538 shift cycles. The scan stage writes the order of every chain
+A full load therefore takes 1,548 shift cycles. The scan stage writes the order of every chain
 to ``reports/scan_chains.txt`` (chain, position from ``scan_in``, flop), which you need for
 pattern generation. *Acq cell-search correlator*, section Scan, describes how the chains are
 ordered and how they are checked.
@@ -372,6 +390,105 @@ nets. ``make eco-cells`` writes every cell and net to ``build/acq_eco/reports/ec
 and ``eco/acq_eco.tcl`` its own lists of changes to ``build/acq_eco/reports/eco_changes.txt``
 and ``eco_changes_second.txt``.
 
+Release 1.1
+===========
+
+Release 1.1 fixes a START or NSSS_START that follows an ABORT (findings R16 and R17 of the
+design review): the new command now drops what the stopped search or job has not yet written,
+as *Acq interface*, section Where requests meet, states. Both revisions with chip integration
+are changed by a functional ECO on their routed 1.0 databases, not by a new layout, so ports,
+pins, outline, power grid, clock trees and the place of every other cell stay as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Take
+     - Views
+     - Sign-off
+   * - base
+     - ``build/acq_r11/6_final.gds`` (and ``6_final.odb``)
+     - ``build/acq_r11/views/``
+     - ``signoff/acq_r11.toml``
+   * - ECO
+     - ``build/acq_eco_r11/6_final.gds`` (and ``6_final.odb``)
+     - ``build/acq_eco_r11/views/``
+     - ``signoff/acq_eco_r11.toml``
+
+The release 1.0 RTL and bench stay in ``rtl/`` and ``tb/``, and ``make`` still rebuilds both
+revisions' 1.0 databases from them (``build/acq/``, ``build/acq_eco/``). Release 1.1's RTL and
+bench are that tree with ``eco/abort/rtl.patch`` and ``eco/abort/bench.patch`` applied, which
+``make r11-sources`` copies to ``build/r11/src/``, and ``make r11-synth`` synthesizes them with
+the release flow's settings.
+
+How the ECO is made
+-------------------
+
+``flow/patch_netlist.py`` compares the 1.0 and 1.1 netlists register by register, with the
+registers, ports and macro pins matched by name as leaves. Equal structure is taken as equal,
+and every other register input is proved equal by ABC or shown different by simulation; a proof
+that does not finish fails the stage. It then takes the new netlist's cone of each changed
+register, cut wherever a signal equals one that the routed database already carries. An added
+register becomes the scan flop of its master. ``flow/patch_database.py`` applies the patch to a
+revision's ``6_final.odb``: it creates the cells, reconnects the changed pins, sweeps the gates
+that drive nothing then, clocks the added flop from the clock net of the nearest register of
+its tree and stitches it into that register's scan chain, and legalizes the new cells with
+every other cell locked. The patched netlist must equal the 1.1 netlist, with ``scan_en`` and
+``test_mode`` at 0, before the stage writes ``6_1_patched.odb``.
+
+New cells that drive more than 200 um get an ``sg13g2_buf_8`` beside them, and a reused signal
+that would pass 8 loads gives its new loads a buffer of their own.
+``eco/abort/acq_r11.tcl`` then routes only the nets whose pins changed, and the nets whose
+Metal1 or Metal2 crosses a new or moved cell, whose wires would cover the cell's pins. Every
+other net is written as a special net with its exact wiring into the DEF of a scratch session,
+which routes the changed nets on Metal2 and Metal3 (Metal2 to Metal5 if that fails) and repairs
+their antennas. Their wires are copied back into the patched database (``flow/eco_route.tcl``,
+``flow/hold_nets.py``). Fill goes back in, and the layout is extracted and timed. The stage fails
+unless every path through a changed or rerouted net keeps 0.1 ns of setup at the slow corner.
+In the ECO revision the stage also moves the antenna diode of ``rpt_ready`` from the old east
+pin's side to its port buffer, which takes the 1.3 mm stub off that net.
+
+What changes between 1.0 and 1.1
+--------------------------------
+
+The ECO adds the logic that the fix needs and one register, ``u_nsss.discard``, in scan chain 3
+on the NSSS correlator's gated clock. It changes the next-state logic of eight registers and the
+enable of the NSSS correlator's clock gate. Figures are from trial eco-r11-3 on the databases of
+run release-1 (runs/eco-r11.rst); the release run of 1.1 is still to be made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Base revision
+     - ECO revision
+   * - cells added
+     - 80: 64 logic cells, 12 ``sg13g2_buf_8`` on the new long nets, 2 buffers that keep
+       reused signals within 8 loads, the scan flop and one antenna diode of the route
+     - 80, the same kinds
+   * - cells removed
+     - 27 gates of the old cones
+     - 27, the same
+   * - cells moved or resized
+     - none
+     - the antenna diode of ``rpt_ready``
+   * - nets routed again
+     - 234: those whose pins changed and the 79 whose Metal1 or Metal2 crosses a new cell;
+       every other wire is kept
+     - 236, the ``rpt_ready`` net and 80 crossing nets among them
+   * - layers
+     - new wires on Metal2 and Metal3; the wires taken off had run on Metal1 to Metal5;
+       TopMetal1 and TopVia1 unchanged
+     - the same
+   * - ports, pins, outline, grid, clock trees
+     - unchanged, but for the added flop on a clock leaf
+     - unchanged, the same
+   * - setup in the flow's extraction, slow corner
+     - +0.010 ns (1.0: +0.011 ns); paths through changed or rerouted nets +0.190 ns
+     - +0.187 ns; paths through changed or rerouted nets +0.231 ns
+
+The scan chain order of release 1.1 is ``reports/scan_chains.txt`` in each 1.1 build folder.
+
 Rebuilding
 ==========
 
@@ -418,7 +535,7 @@ on. Use one count for a whole build, because results repeat exactly only at the 
      - fill cells and final checks (``6_final.odb`` and DEF)
    * - ``make gds``
      - ``6_final.gds`` with the kit's cell and SRAM layouts
-   * - ``make views``
+   * - ``make base-views``
      - in ``views/``, Liberty and SPEF at the slow, typical and fast corners, each written in a
        session of its own with only that corner loaded and without the SDC's driving cells, the
        abstract LEF and final netlist, and the SDC of each mode (``acq_func.sdc``,
@@ -441,10 +558,28 @@ on. Use one count for a whole build, because results repeat exactly only at the 
      - ``reports/final.png``, the final layout's cell density, macros and pins
    * - ``make ci``
      - the checks run on every landing (below)
+   * - ``make r11-sources``, ``make r11-synth``
+     - release 1.1's RTL and bench in ``build/r11/src/``, and its netlist ``build/r11/1_synth.v``
+   * - ``make r11-patch``, ``make r11-eco-patch``
+     - the functional ECO's patch on each revision's 1.0 database (``6_1_patched.odb`` in
+       ``build/acq_r11/`` and ``build/acq_eco_r11/``), checked equal to the 1.1 netlist
+   * - ``make r11``, ``make r11-eco``
+     - the patched nets routed with every other wire held, fill and timing (``6_final.odb``)
+   * - ``make r11-gds``, ``make r11-eco-gds``, ``make views``
+     - release 1.1's GDS of each revision, and the views of both revisions' 1.1, as above
+   * - ``make r11-cells``, ``make r11-scan-sim``, ``make r11-xcheck``
+     - the functional ECO's own checks: touched cells (at most 120) and rerouted nets against
+       each 1.0 database, the shift simulation of both 1.1 netlists with their new chain order,
+       and the reset simulation of the 1.1 netlist
    * - ``make signoff``
-     - both revisions through GDS and views, ``make check``, ``make clocks``, ``make xcheck``,
-       ``make scan-sim``, ``make eco-budgets`` and ``make eco-cells``, then
-       ``signoff run signoff/acq.toml`` and ``signoff run signoff/acq_eco.toml`` side by side
+     - release 1.1 in one run (``flow/release.sh``): both revisions' 1.0 layouts, their 1.1,
+       the views, the own checks of both releases (``check``, ``clocks``, ``xcheck``,
+       ``r11-xcheck``, ``eco-budgets``, ``eco-cells``, ``r11-cells``, ``r11-scan-sim``), and
+       ``signoff run`` for ``signoff/acq_r11.toml`` and ``signoff/acq_eco_r11.toml``, with the
+       time of each part in ``build/logs/release_times.txt``
+   * - ``make signoff-r10``
+     - release 1.0 as run release-1 made it: both revisions through GDS and views, its own
+       checks, then ``signoff run`` for ``signoff/acq.toml`` and ``signoff/acq_eco.toml``
 
 Each target runs the stages before it when they are out of date. To see the floorplan check
 fail, point ``CHECK_SETTINGS`` at a deliberately wrong copy of ``flow/flow.mk``, and to see the
@@ -459,10 +594,13 @@ fails:
 #. ``make place``
 #. ``make check``
 #. ``signoff run signoff/acq.toml --early build/acq/3_place.odb``
-#. ``signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants,faults`` (locked
-   limits, design checks, the testbench, its coverage and mutants, and the planted faults)
+#. ``signoff run signoff/acq.toml --only lock,design,faults`` (locked limits, design checks and
+   the planted floorplan fault; the 1.0 RTL and bench are frozen)
+#. ``make r11-sources``
+#. ``signoff run signoff/acq_r11.toml --only design,bench,coverage,mutants`` (release 1.1's
+   testbench, its coverage and mutants)
 
-The testbench is ``tb/acq_tb.sv``, and each run is chosen with a plusarg (``+test=workload``,
+The testbench is ``tb/acq_tb.sv`` (release 1.1's is that file with ``eco/abort/bench.patch``), and each run is chosen with a plusarg (``+test=workload``,
 ``short``, ``nsss``, ``nsss_between``, ``drift``, ``core_reset``, ``sample_reset``,
 ``ctrl_reset``, ``fifo_full``, ``overrun``, ``axi_traffic``, ``limits``). It reads its cases
 from ``tests/cases/``, which ``model/gen_cases.py`` writes. ``ctrl_clk`` toggles on every rise
@@ -484,3 +622,11 @@ checks and then both sign-off runs side by side. Only a run whose last line is
 row with its figure and cause. Nothing is missed at release 1.0: the release commit still
 carried one row of the project's own, saying that the release run had not been made, and that
 row was removed after run release-1.
+
+Release 1.1 is signed off by ``signoff/acq_r11.toml`` and ``signoff/acq_eco_r11.toml``, which
+include the same locked limits and shared part, prove the final netlist equal to the 1.1 netlist
+and to the 1.1 RTL, and hold the 1.0 database of their revision in a ``[frozen]`` table. Their
+planted faults show the ECO's own checks fail: the touched-cell and rerouted-net count on a
+layout routed again everywhere, and the patch's equivalence check on the unpatched netlist. The
+release run of 1.1 has not been made, so release 1.1 is not signed off; runs/eco-r11.rst gives
+what its trials reached.

@@ -45,6 +45,28 @@ def read_connections(block):
     return nets
 
 
+def read_routes(path):
+    routes = {}
+    name = None
+    in_nets = False
+    with open(path) as lines:
+        for line in lines:
+            line = line.strip()
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            if line.startswith("- "):
+                name = line.split()[1]
+                routes[name] = []
+            elif name is not None and line.startswith(("+ ROUTED", "NEW ")):
+                routes[name].append(line)
+    return routes
+
+
 def microns(value, dbu):
     return f"{value / dbu:.2f}"
 
@@ -55,6 +77,9 @@ def main():
     parser.add_argument("--eco", default="build/acq_eco/6_final.odb")
     parser.add_argument("--limit", type=int, default=600)
     parser.add_argument("--report", default="build/acq_eco/reports/eco_cells.txt")
+    parser.add_argument("--base-def", help="also compare the wiring of every signal net")
+    parser.add_argument("--eco-def")
+    parser.add_argument("--allowed", help="nets that the ECO routes again on purpose, one a line")
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
 
@@ -119,6 +144,31 @@ def main():
             lost = " ".join(f"-{pin}" for pin in sorted(before - after))
             nets.append((name, "reconnected", f"{gained} {lost}".strip()))
 
+    # Compare the wiring of every signal net, where both DEFs are given
+    rerouted = []
+    stray = []
+    if args.base_def:
+        for path in (args.base_def, args.eco_def):
+            if not path or not Path(path).is_file():
+                sys.exit(f"eco_cells: FAIL  DEF {path} is missing")
+        print("eco_cells: comparing the wiring of every signal net")
+        base_routes = read_routes(args.base_def)
+        eco_routes = read_routes(args.eco_def)
+        if not base_routes or not eco_routes:
+            sys.exit("eco_cells: FAIL  a DEF has no NETS section")
+        changed_pins = {name for name, _, _ in nets}
+        allowed = set(Path(args.allowed).read_text().split()) if args.allowed else set()
+        touching = set()
+        for name, pins in eco_nets.items():
+            if any(pin.split("/")[0] in touched for pin in pins):
+                touching.add(name)
+        for name in sorted(eco_routes):
+            if name not in eco_nets or eco_routes[name] == base_routes.get(name):
+                continue
+            rerouted.append(name)
+            if name not in changed_pins and name not in touching and name not in allowed:
+                stray.append(name)
+
     # Write the report
     report = Path(args.report)
     report.parent.mkdir(parents=True, exist_ok=True)
@@ -133,6 +183,13 @@ def main():
         out.write(f"\nTouched signal nets (connections changed): {len(nets)}\n\n")
         for name, change, detail in nets:
             out.write(f"{change:<12} {name:<60} {detail}\n")
+        if args.base_def:
+            out.write(f"\nRerouted signal nets: {len(rerouted)}, of which {len(stray)} neither changed "
+                      "their connections, nor touch a touched cell, nor are listed as routed again on "
+                      "purpose\n\n")
+            for name in rerouted:
+                kind = "stray" if name in stray else "listed" if name in allowed else "rerouted"
+                out.write(f"{kind:<12} {name}\n")
         out.write(f"\ntouched {len(touched)} (added {counts['added']}, removed {counts['removed']}, "
                   f"resized {counts['resized']}, moved {counts['moved']}), limit {args.limit}\n")
     print(f"eco_cells: wrote {report}")
@@ -142,6 +199,13 @@ def main():
         print(f"eco_cells: {kind:<8} {count}")
     print(f"eco_cells: nets with changed connections {len(nets)}")
     verdict = "PASS" if len(touched) <= args.limit else "FAIL"
+    if args.base_def:
+        listed = sum(name in allowed for name in rerouted)
+        print(f"eco_cells: nets rerouted {len(rerouted)}, {listed} of them listed as routed again on purpose, "
+              f"{len(stray)} with unchanged connections, no touched cell and not listed")
+        if stray:
+            verdict = "FAIL"
+            print(f"eco_cells: first stray rerouted nets: {' '.join(stray[:10])}")
     print(f"eco_cells: {verdict}  {len(touched)} standard cells touched, each once, limit {args.limit}")
     sys.exit(0 if verdict == "PASS" else 1)
 

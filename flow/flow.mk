@@ -169,3 +169,16 @@ VIEW_CORNERS ?= slow typical fast
 VIEW_MODES ?= func shift
 VIEW_SETTINGS = DESIGN RCX_RULES RC_SCALE_SLOW RC_SCALE_TYPICAL RC_SCALE_FAST SLOW_LIBS TYPICAL_LIBS FAST_LIBS \
                 FILL_CELLS
+
+# Release 1.1 ECO: the changed nets are routed with every other wire held, first on the layer
+# ranges below in turn, each with up to ECO_ROUTE_ROUNDS tries that release the held nets the
+# router names. The paths through the changed nets keep R11_SETUP_MARGIN of setup at the slow
+# corner, against the spread between the flow's extraction and sign-off's.
+ECO_ROUTE_LAYERS ?= Metal2-Metal3 Metal2-Metal5
+ECO_ROUTE_ROUNDS ?= 3
+ECO_ROUTE_END_ITERATION ?= 20
+R11_SETUP_MARGIN ?= 0.1
+R11_THREADS ?= 4
+R11_SETTINGS = ECO_ROUTE_LAYERS ECO_ROUTE_ROUNDS ECO_ROUTE_END_ITERATION R11_SETUP_MARGIN ROUTE_LAYER_ADJUSTMENT \
+               ROUTE_CONGESTION_ITERATIONS ANTENNA_DIODE ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS \
+               MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES RC_SCALE_SLOW RC_SCALE_FAST SLOW_LIBS FAST_LIBS RC_TCL

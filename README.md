@@ -20,6 +20,16 @@ configurations on its databases (runs/release-1.rst). Both revisions are signed 
 items below are weaknesses outside sign-off's verdict. runs/final_eco.png shows the ECO
 revision's layout, with the report pins in the south gap.
 
+Release 1.1 fixes a START or NSSS_START that follows an ABORT (findings R16 and R17 of
+doc/design_review.rst) by a functional ECO on each revision's routed 1.0 database, so that both
+revisions keep their ports, pins, outline, grid, clock trees and placement. Its RTL and bench are
+rtl/ and tb/ with the patches of eco/abort/, and they pass (run fn-r11). The ECO stages were
+tried on release-1's own databases (runs/eco-r11.rst): the third trial, eco-r11-3, routed
+only 234 and 236 nets, every other wire kept, with 0 router markers and 0 antenna nets. The
+release run of 1.1, one clean `make signoff SIGNOFF_ARGS=--record` that builds release 1.0 of
+both revisions and their 1.1, has not been made, so release 1.1 is not signed off and release
+1.0 remains the signed-off release.
+
 ![Final layout of the base revision, run release-1: cell density in shades of green, macros grey, signal pins red](runs/final.png)
 
 ## Targets and measured results
@@ -55,6 +65,20 @@ database. release-1 repeated every figure of the earlier runs signoff-4 (base re
 | Static IR drop | 2% per rail, fed where the chip's TopMetal2 straps cross the TopMetal1 pins | 0.091% VDD (1.09 mV), 0.088% VSS (1.05 mV) | 0.090% VDD (1.08 mV), 0.088% VSS (1.05 mV) | release-1, 01bacc3 |
 | Frozen (ECO) | clock trees, flops, macros, grid, outline, other pins kept | | frozen PASS, 10 of 10: logic, clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 unchanged but for the listed report stream | release-1, 01bacc3 |
 
+Release 1.1 has no release run yet. These figures are from the trial eco-r11-3 (the ECO stages of
+the working tree after commit f3ad104, on copies of release-1's 1.0 databases) and from run
+fn-r11 (commit f3ad104) for the function.
+
+| Target | Specification | Base revision 1.1 | ECO revision 1.1 | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | see runs/eco-r11.rst | see runs/eco-r11.rst | eco-r11-3 |
+| Core clock | 8.696 ns, paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | +0.010 ns worst (1.0: +0.011), +0.190 ns through changed nets (flow's extraction) | +0.187 ns worst, +0.231 ns through changed nets | eco-r11-3 |
+| Hold | 50 ps, every corner | +0.055 ns fast (flow's extraction) | +0.060 ns fast | eco-r11-3 |
+| ECO size | a goal from the trial (120 cells) | 107 touched by make r11-cells (80 added, 27 removed), 234 nets routed again | 108 (80 added, 27 removed, 1 diode moved), 236 nets | eco-r11-3 |
+| Function | testbench from the specification | bench 17 of 17, coverage 98.906% of lines and 98.188% of branches (the unreachable hold wait left out) | the same RTL | fn-r11 |
+| Mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20, the eight survivors of 1.0 | the same | fn-r11 |
+| Full scan | every flop on a chain | 9,774 flops, the new one in chain 3; scan-sim passes | the same | eco-r11-3 |
+
 Figures from the reference model (`python3 model/word_lengths.py`) are in
 doc/specification.rst: the fixed-point path is within 0.25 dB of floating point at the true
 offset.
@@ -70,7 +94,7 @@ a reason from a report, a review or a failing test, and is listed here.
 | 88202fe | passes and NSSS jobs end at once on overwritten or split samples | review findings R12 and R13, bench `nsss_sample_reset` and `nsss_late` failed |
 | 8c4af71, 4b641b8 | held peak search waits for capture after a sample reset | a mutant that `nsss_sample_reset` exposed |
 | 2393610 | a START after ABORT waits until the stopped search's peak search has ended | review finding R15, found while answering mutant 93; bench `abort_held` failed |
-| release 1.1 (eco/abort/rtl.patch) | a START ends the stopped peak search, whose unwritten words are dropped, and clears LAST_DETECT after it; a START or NSSS_START drops the stopped NSSS job's unwritten word | review findings R16 and R17; bench `abort_config`, `abort_status`, `abort_late_pass`, `abort_nsss_start`, `abort_nsss_search` and the 1.1 form of `abort_held` failed on the 1.0 RTL (runs/bench-4.rst) |
+| f3ad104 (eco/abort/rtl.patch, release 1.1) | a START ends the stopped peak search, whose unwritten words are dropped, and clears LAST_DETECT after it; a START or NSSS_START drops the stopped NSSS job's unwritten word | review findings R16 and R17; bench `abort_config`, `abort_status`, `abort_late_pass`, `abort_nsss_start`, `abort_nsss_search` and the 1.1 form of `abort_held` failed on the 1.0 RTL (runs/bench-4.rst) |
 
 ## What you need
 
@@ -96,9 +120,8 @@ layers, scan cells), `signoff run --early` on the placed database and
 release 1.1's RTL and bench. The 1.0 RTL and bench are frozen, so CI runs only the lock, design
 and fault checks of signoff/acq.toml; release-1 gives their bench, coverage and mutant figures. `.ci/run`
 installs what it needs and calls it. On a clean clone with an empty HOME its stages took
-14 minutes at eight threads (run ci-10 on ef4f575: placement 6.3, check 0.1, early sign-off
-1.2, function 6.8) and 18 minutes at four (run ci-9 on 5156a67: placement 5.4, check 0.1,
-early sign-off 1.1, function 11.6).
+14 minutes at eight threads (run ci-12 on f3ad104: placement 6.2, check 0.1, early sign-off
+1.0, 1.0 faults 0.2, 1.1 sources 0.0, 1.1 function 6.9).
 
 ## Building
 
@@ -113,7 +136,7 @@ early sign-off 1.1, function 11.6).
 | `make repair` | the routed layout kept when it passes at both corners, else repaired, legalized with unchanged cells locked and routed again (5_3_repair.odb) |
 | `make finish` | fill and final checks (6_final.odb) |
 | `make gds` | 6_final.gds streamed with KLayout |
-| `make views` | Liberty and SPEF at the slow, typical and fast corners, each alone; LEF, netlist, and the SDC of each mode |
+| `make base-views` | the base revision's 1.0 views: Liberty and SPEF at the slow, typical and fast corners, each alone; LEF, netlist, and the SDC of each mode |
 | `make eco` | the ECO revision in build/acq_eco/, from the base revision's 6_final.odb and the patches in eco/ |
 | `make eco-gds`, `make eco-views` | the ECO revision's GDS and views |
 | `make eco-budgets` | the ECO's report and AXI delays at 50% in every corner and mode |
@@ -124,7 +147,13 @@ early sign-off 1.1, function 11.6).
 | `make scan-sim` | shift simulation through every chain of the final netlist |
 | `make ci` | the checks of every landing |
 | `make picture` | a picture of the final layout: cell density, macros and pins |
-| `make signoff` | both revisions and their views, the own checks above, then `signoff run` for signoff/acq.toml and signoff/acq_eco.toml side by side; a failing own check or a stopped ECO stage is reported and both sign-offs still run |
+| `make signoff-r10` | release 1.0 as run release-1 made it: both revisions and their views, the own checks above, then `signoff run` for signoff/acq.toml and signoff/acq_eco.toml side by side |
+| `make r11-sources`, `make r11-synth` | release 1.1's RTL and bench (rtl/ and tb/ with the patches of eco/abort/) in build/r11/src, and its synthesized netlist build/r11/1_synth.v |
+| `make r11-patch`, `make r11-eco-patch` | the functional ECO's patch, computed from the two netlists, on the base and ECO revision's routed 1.0 database (build/acq_r11/ and build/acq_eco_r11/ 6_1_patched.odb), checked equal to the corrected netlist |
+| `make r11`, `make r11-eco` | the patched nets routed with every other wire held, fill, and the paths through them timed against a 0.1 ns setup margin (6_final.odb) |
+| `make r11-gds`, `make r11-eco-gds`, `make views` | release 1.1's GDS, and the views of both revisions' 1.1 |
+| `make r11-cells`, `make r11-scan-sim`, `make r11-xcheck` | the functional ECO's touched cells and rerouted nets against each 1.0 database, the shift simulation of both 1.1 netlists, the reset simulation of the corrected netlist |
+| `make signoff` | release 1.1 in one run (flow/release.sh): both revisions' 1.0 layouts, their 1.1 by the functional ECO, the views, the own checks of both releases, and `signoff run` for signoff/acq_r11.toml and signoff/acq_eco_r11.toml; each part's time goes to build/logs/release_times.txt |
 
 Each stage keeps a stamp with a hash of its inputs and runs again only when their content
 changes. `NUM_THREADS` (default 8) is pinned so that runs repeat exactly.
@@ -140,8 +169,8 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
 | tests/cases/ | bench stimulus and expected results, generated by model/gen_cases.py |
 | constraints/ | acq.sdc for the func and shift modes and the flow |
 | flow/ | Yosys and OpenROAD scripts by stage, the pin order (pins.cfg), settings (flow.mk) |
-| eco/ | the ECO revision's script and its patches to the pin order and the SDC |
-| signoff/ | the sign-off configurations of both revisions, their shared part and the locked limits |
+| eco/ | the ECO revision's script and its patches to the pin order and the SDC; abort/, release 1.1's patches to the RTL and bench and its ECO stage |
+| signoff/ | the sign-off configurations of both revisions in 1.0 and 1.1, their shared parts and the locked limits |
 | doc/ | specification, interface, design review, integration notes, the generated pin order |
 | runs/ | the run table and the records of runs that decided something |
 
@@ -158,20 +187,25 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   RC gives Metal5 less than half the capacitance per um that the extraction gives there. A
   correlated Metal5 layer RC and a placement that keeps those loads north of the memory are not
   made, since the release builds the base revision's flow as it stands.
-- The routed repair and the ECO route every signal net again (about 20 minutes a detailed route
-  at eight threads). Three tries to keep the untouched nets' wires failed in the detailed router
-  (runs/repair-2.rst), so only legalization and global routing are incremental.
-- The ECO leaves the antenna diode of `rpt_ready`'s net where the base revision put it, so that
-  net keeps a stub of about 1.3 mm towards the old pin (0.19 pF at the port, included in timing).
+- Release 1.0's routed repair and ECO route every signal net again (about 20 minutes a detailed
+  route at eight threads), and release 1.1 rebuilds them as they are. Three tries to keep the
+  untouched nets' wires failed there (runs/repair-2.rst); release 1.1's functional ECO keeps
+  them by holding them as special nets in a scratch session.
+- Release 1.0's ECO revision leaves the antenna diode of `rpt_ready`'s net where the base
+  revision put it, so that net keeps a stub of about 1.3 mm towards the old pin (0.19 pF at the
+  port, included in timing). Release 1.1 moves the diode beside the port's buffer.
 - `make eco-cells` counts 129 touched cells in release-1, and sign-off's own goal
   `eco_cells_touched` 117. The two count differently (the project's count includes the
   12 antenna diodes); both are far below 600.
-- Release 1.1 is under way. Its RTL and bench are rtl/ and tb/ with the patches of eco/abort/,
-  which `make r11-sources` applies to a copy in build/r11/src. They fix the faults of a START
-  or NSSS_START after an ABORT (findings R16 and R17 of the design review, runs/bench-4.rst):
-  bench 17 of 17, coverage 98.906% of lines and 98.188% of branches, mutants 26 of 30 and 16 of
-  20 (run fn-r11). The functional ECO that puts the fix into each revision's routed 1.0
-  database is not yet made, so neither revision's 1.1 layout exists or is signed off.
+- Release 1.1 is not signed off: its release run has not been made. The trials of its ECO
+  (runs/eco-r11.rst) ran on copies of release-1's databases, at four threads beside other
+  runs.
+- The functional ECO routes again the 79 and 80 nets whose Metal1 or Metal2 crosses a new
+  cell, besides the changed nets, since their held wires covered the new cells' pins. The new
+  cells are placed where fill was, without regard to the wires above them.
+- The functional ECO copies the changed registers' cones as the corrected netlist maps them,
+  because ABC mapped 4,628 register inputs differently there. Its 64 logic cells are the
+  weakest of their kind, so 12 buffers drive their long nets.
 - IR drop is computed with the supplies ideal at the assumed TopMetal2 crossings; the chip's
   own straps and TopVia2 arrays are not in it (doc/integration.rst, section Power).
 - A stricter form of the kit's antenna deck, which counts a diode only once it is joined at
