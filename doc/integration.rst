@@ -432,7 +432,8 @@ register, cut wherever a signal equals one that the routed database already carr
 register becomes the scan flop of its master. ``flow/patch_database.py`` applies the patch to a
 revision's ``6_final.odb``: it creates the cells, reconnects the changed pins, sweeps the gates
 that drive nothing then, clocks the added flop from the clock net of the nearest register of
-its tree and stitches it into that register's scan chain, and legalizes the new cells with
+its tree, takes its reset from the nearest register with the same reset, stitches it into the
+clocking register's scan chain, and legalizes the new cells with
 every other cell locked. The patched netlist must equal the 1.1 netlist, with ``scan_en`` and
 ``test_mode`` at 0, before the stage writes ``6_1_patched.odb``.
 

@@ -114,6 +114,8 @@ def main():
     def resolve(reference):
         if "net" in reference:
             return nets[reference["net"]]
+        if "peers" in reference:
+            return None
         driver = reference["driver"]
         inst = block.findInst(driver["instance"])
         if inst is None or inst.findITerm(driver["pin"]) is None:
@@ -138,7 +140,9 @@ def main():
     # Connect the new cells' inputs
     for cell in patch["cells"] + added:
         for pin, reference in cell["inputs"].items():
-            created[cell["name"]].findITerm(pin).connect(resolve(reference))
+            net = resolve(reference)
+            if net is not None:
+                created[cell["name"]].findITerm(pin).connect(net)
 
     # Move each changed register pin to its new net. A scan flop keeps its scan pins.
     dropped = []
@@ -195,12 +199,27 @@ def main():
         output = odb.dbNet_create(block, f"{name}_net")
         inst.findITerm("A").connect(net)
         inst.findITerm("X").connect(output)
-        for iterm in new_loads:
+        # Move the new loads, and as many old ones as the net needs to keep the buffer within
+        # the limit, nearest the new loads first
+        moving = list(new_loads)
+        old_loads = [iterm for iterm in loads if iterm not in new_loads]
+        extra = len(old_loads) + 1 - MAX_FANOUT
+        if extra > 0:
+            sites = [centre(iterm.getInst().getBBox()) for iterm in new_loads if iterm.getInst().isPlaced()]
+            if not sites:
+                sites = [centre(old_loads[0].getInst().getBBox())]
+            x0 = sum(x for x, _ in sites) // len(sites)
+            y0 = sum(y for _, y in sites) // len(sites)
+            old_loads.sort(key=lambda iterm: abs(centre(iterm.getInst().getBBox())[0] - x0)
+                           + abs(centre(iterm.getInst().getBBox())[1] - y0))
+            moving += old_loads[:extra]
+        for iterm in moving:
             iterm.disconnect()
             iterm.connect(output)
         created[name] = inst
         nets[output.getName()] = output
-        log(f"{net.getName()} had {len(loads)} loads: its {len(new_loads)} new ones moved behind {name}")
+        log(f"{net.getName()} had {len(loads)} loads: {len(new_loads)} new and {len(moving) - len(new_loads)} "
+            f"old ones moved behind {name}")
 
     # Move the antenna diode of each named input port beside the port's buffer, where the port's
     # wire now ends, so that the net loses the stub towards the diode's old place
@@ -329,23 +348,11 @@ def main():
             fail(f"no scan enable net with room near {register['name']}")
         inst.findITerm("SCE").connect(enable.findITerm("SCE").getNet())
         for pin, reference in register["inputs"].items():
-            if "choices" in reference:
-                drivers = [block.findInst(choice["instance"]) for choice in reference["choices"]]
-                best = None
-                for driver, choice in zip(drivers, reference["choices"]):
-                    if driver is None:
-                        continue
-                    net = driver.findITerm(choice["pin"]).getNet()
-                    if net is None or sum(iterm.isInputSignal() for iterm in net.getITerms()) >= MAX_FANOUT:
-                        continue
-                    dx, dy = centre(driver.getBBox())
-                    distance = abs(dx - x) + abs(dy - y)
-                    if best is None or distance < best[0]:
-                        best = (distance, net)
-                if best is None:
-                    fail(f"no driver of {register['name']}/{pin} with room on its net")
-                inst.findITerm(pin).disconnect()
-                inst.findITerm(pin).connect(best[1])
+            if "peers" in reference:
+                peer = nearest([block.findInst(name) for name in reference["peers"]], pin)
+                if peer is None:
+                    fail(f"no register of the database with room on its {pin} net for {register['name']}")
+                inst.findITerm(pin).connect(peer.findITerm(pin).getNet())
         chain_net = sibling.findITerm("Q").getNet()
         own = inst.findITerm("Q").getNet()
         for iterm in list(chain_net.getITerms()):

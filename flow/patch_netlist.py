@@ -773,10 +773,18 @@ def cmd_make(args, library):
         for pin, net in pins.items():
             if pin in ("Q", "CLK"):
                 continue
-            # A reset or set comes from the nearest of the database's drivers of that signal
-            choices = patch.database_choices(signature[new][net]) if pin != "D" else []
-            if choices:
-                entry["inputs"][pin] = {"driver": choices[0], "choices": choices}
+            # A reset or set is taken from a register of the database whose same pin carries that
+            # signal, the nearest one, chosen by the database script
+            peers = []
+            if pin != "D":
+                signal = signature[new][net]
+                for instance, (master, peer_pins) in database.cells.items():
+                    peer_net = peer_pins.get(pin)
+                    if peer_net is not None and database.library[master].sequential \
+                            and signature[database].get(peer_net) == signal:
+                        peers.append(database_name(instance))
+            if peers:
+                entry["inputs"][pin] = {"peers": sorted(peers)}
             else:
                 entry["inputs"][pin] = patch.resolve(net)
     for key in result["different"]:

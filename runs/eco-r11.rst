@@ -131,6 +131,27 @@ Metal3, with one antenna diode each, in 14.4 minutes (the stage 16.5 minutes).
      - PASS, 9,774 flops, chain 3 with 1,548
      - PASS
 
+Sign-off of eco-r11-3 reached 23 checks in each revision before it was stopped to free the
+machine. 21 passed, frozen (9 of 9), routing, antenna, equivalence, slack (36 of 36) and clocks
+among them, rebuilt had nothing to judge, and electrical failed (8 of 19 items) in both::
+
+   fail slew/func/slow_1p08V_125C: 7 pins over; worst u_nsss.discard$_DFFE_PN0P_/RESET_B 3.06 ns
+     (at most 2.507), place20051/A 2.98 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _259235_/X 468.7 fF (at most 300)
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_nsss.score_ready$_DFF_PN0_/Q 9 (at most 8)
+
+The added flop's reset still came from ``_259235_``, a buffer of the synthesized netlist at the
+west edge. The patch offered only the drivers that the 1.0 netlist also has, and the reset tree's
+leaves are buffers of the flow, which it does not have. ``u_nsss.score_ready`` had 8 loads, and
+the buffer that took its one new load became the ninth. Now the flop takes its reset from the
+nearest register of the database whose reset pin carries the same signal, and a net at its limit
+also moves as many old loads behind the new buffer as it needs. These fixes were made after
+eco-r11-3, and a fourth trial with them had not finished routing when this record was written:
+no sign-off has run on them.
+
+DRC, LVS, IR drop, power and gate simulation ran in full on eco-r11-1's layouts only, and passed
+there in both revisions.
+
 Not run
 =======
 

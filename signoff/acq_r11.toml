@@ -43,14 +43,15 @@ except = [
 ]
 reason = "release 1.1 replaces the next-state logic of eight registers and a clock gate's enable with the corrected netlist's, sweeps the 27 gates that then drive nothing, and adds the scan flop u_nsss.discard on the NSSS correlator's gated clock and in scan chain 3"
 
-# The functional ECO's own count of touched cells and rerouted nets must fail on a layout that was
-# routed again everywhere
+# The functional ECO's own count of touched cells and rerouted nets must fail on a layout whose
+# wires all differ, here the base revision's clock tree stage, which has none. It is built before
+# the 1.1 layout, so that this sign-off can run while the ECO revision is still being made.
 [[fault]]
 name = "r11_rerouted"
-build = "cp build/acq_eco/6_final.odb build/acq_r11/6_final.odb && cp build/acq_eco/6_final.def build/acq_r11/6_final.def"
+build = "cp build/acq/4_2_cts.odb build/acq_r11/6_final.odb && cp build/acq/4_2_cts.def build/acq_r11/6_final.def"
 command = "openroad -no_init -no_splash -exit -python flow/eco_cells.py --base build/acq/6_final.odb --eco build/acq_r11/6_final.odb --base-def build/acq/6_final.def --eco-def build/acq_r11/6_final.def --allowed build/acq_r11/reports/r11_crossing_nets.txt --limit 120 --report build/acq_r11/reports/r11_cells.txt"
 says = "eco_cells: FAIL"
-needs = ["build/acq/6_final.odb", "build/acq/6_final.def", "build/acq_eco/6_final.odb", "build/acq_eco/6_final.def", "build/acq_r11/6_final.odb", "build/acq_r11/6_final.def", "build/acq_r11/reports/r11_crossing_nets.txt"]
+needs = ["build/acq/6_final.odb", "build/acq/6_final.def", "build/acq/4_2_cts.odb", "build/acq/4_2_cts.def", "build/acq_r11/6_final.odb", "build/acq_r11/6_final.def", "build/acq_r11/reports/r11_crossing_nets.txt"]
 
 # The patch's own equivalence check must fail when the patched netlist is the unpatched one
 [[fault]]

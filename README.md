@@ -25,7 +25,8 @@ doc/design_review.rst) by a functional ECO on each revision's routed 1.0 databas
 revisions keep their ports, pins, outline, grid, clock trees and placement. Its RTL and bench are
 rtl/ and tb/ with the patches of eco/abort/, and they pass (run fn-r11). The ECO stages were
 tried on release-1's own databases (runs/eco-r11.rst): the third trial, eco-r11-3, routed
-only 234 and 236 nets, every other wire kept, with 0 router markers and 0 antenna nets. The
+only 234 and 236 nets, every other wire kept, with 0 router markers and 0 antenna nets, and its
+sign-off failed only the electrical check, whose causes are fixed but not yet tried. The
 release run of 1.1, one clean `make signoff SIGNOFF_ARGS=--record` that builds release 1.0 of
 both revisions and their 1.1, has not been made, so release 1.1 is not signed off and release
 1.0 remains the signed-off release.
@@ -66,12 +67,12 @@ database. release-1 repeated every figure of the earlier runs signoff-4 (base re
 | Frozen (ECO) | clock trees, flops, macros, grid, outline, other pins kept | | frozen PASS, 10 of 10: logic, clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 unchanged but for the listed report stream | release-1, 01bacc3 |
 
 Release 1.1 has no release run yet. These figures are from the trial eco-r11-3 (the ECO stages of
-the working tree after commit f3ad104, on copies of release-1's 1.0 databases) and from run
-fn-r11 (commit f3ad104) for the function.
+commit 5e65734, on copies of release-1's 1.0 databases) and from run fn-r11 (commit f3ad104) for
+the function.
 
 | Target | Specification | Base revision 1.1 | ECO revision 1.1 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | see runs/eco-r11.rst | see runs/eco-r11.rst | eco-r11-3 |
+| Sign-off | SIGNOFF PASS | not signed off: 21 checks passed, frozen, routing, equiv and slack among them; electrical failed (the added flop's reset slew, one fanout of 9), fixed since but not yet run | the same | eco-r11-3; eco-r11-1 for DRC, LVS, IR, power and gate simulation (PASS) |
 | Core clock | 8.696 ns, paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | +0.010 ns worst (1.0: +0.011), +0.190 ns through changed nets (flow's extraction) | +0.187 ns worst, +0.231 ns through changed nets | eco-r11-3 |
 | Hold | 50 ps, every corner | +0.055 ns fast (flow's extraction) | +0.060 ns fast | eco-r11-3 |
 | ECO size | a goal from the trial (120 cells) | 107 touched by make r11-cells (80 added, 27 removed), 234 nets routed again | 108 (80 added, 27 removed, 1 diode moved), 236 nets | eco-r11-3 |
