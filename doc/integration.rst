@@ -454,7 +454,7 @@ What changes between 1.0 and 1.1
 
 The ECO adds the logic that the fix needs and one register, ``u_nsss.discard``, in scan chain 3
 on the NSSS correlator's gated clock. It changes the next-state logic of eight registers and the
-enable of the NSSS correlator's clock gate. Figures are from trial eco-r11-3 on the databases of
+enable of the NSSS correlator's clock gate. Figures are from trial eco-r11-4 on the databases of
 run release-1 (runs/eco-r11.rst); the release run of 1.1 is still to be made.
 
 .. list-table::
@@ -464,9 +464,9 @@ run release-1 (runs/eco-r11.rst); the release run of 1.1 is still to be made.
      - Base revision
      - ECO revision
    * - cells added
-     - 80: 64 logic cells, 12 ``sg13g2_buf_8`` on the new long nets, 2 buffers that keep
-       reused signals within 8 loads, the scan flop and one antenna diode of the route
-     - 80, the same kinds
+     - 79: 64 logic cells, 12 ``sg13g2_buf_8`` on the new long nets, 2 buffers that keep
+       reused signals within 8 loads, and the scan flop
+     - 79, the same kinds
    * - cells removed
      - 27 gates of the old cones
      - 27, the same
@@ -474,9 +474,9 @@ run release-1 (runs/eco-r11.rst); the release run of 1.1 is still to be made.
      - none
      - the antenna diode of ``rpt_ready``
    * - nets routed again
-     - 234: those whose pins changed and the 79 whose Metal1 or Metal2 crosses a new cell;
+     - 235: those whose pins changed and the 80 whose Metal1 or Metal2 crosses a new cell;
        every other wire is kept
-     - 236, the ``rpt_ready`` net and 80 crossing nets among them
+     - 237, the ``rpt_ready`` net and 81 crossing nets among them
    * - layers
      - new wires on Metal2 and Metal3; the wires taken off had run on Metal1 to Metal5;
        TopMetal1 and TopVia1 unchanged
@@ -484,9 +484,9 @@ run release-1 (runs/eco-r11.rst); the release run of 1.1 is still to be made.
    * - ports, pins, outline, grid, clock trees
      - unchanged, but for the added flop on a clock leaf
      - unchanged, the same
-   * - setup in the flow's extraction, slow corner
-     - +0.010 ns (1.0: +0.011 ns); paths through changed or rerouted nets +0.190 ns
-     - +0.187 ns; paths through changed or rerouted nets +0.231 ns
+   * - setup and hold, sign-off
+     - +0.019 ns and +0.054 ns, as in 1.0
+     - +0.193 ns (1.0: +0.094 ns, on the stub that 1.1 removes) and +0.051 ns
 
 The scan chain order of release 1.1 is ``reports/scan_chains.txt`` in each 1.1 build folder.
 

@@ -1,5 +1,5 @@
 ===================================================
-eco-r11-1 to eco-r11-3: trials of release 1.1's ECO
+eco-r11-1 to eco-r11-4: trials of release 1.1's ECO
 ===================================================
 
 Release 1.1 puts the abort fixes (runs/bench-4.rst) into both revisions' routed 1.0 databases
@@ -146,11 +146,50 @@ leaves are buffers of the flow, which it does not have. ``u_nsss.score_ready`` h
 the buffer that took its one new load became the ninth. Now the flop takes its reset from the
 nearest register of the database whose reset pin carries the same signal, and a net at its limit
 also moves as many old loads behind the new buffer as it needs. These fixes were made after
-eco-r11-3, and a fourth trial with them had not finished routing when this record was written:
-no sign-off has run on them.
+eco-r11-3 (commit 42a1969).
+
+eco-r11-4
+=========
+
+The fourth trial, with commit 42a1969's stages, took the flop's reset from a register beside it
+and moved one old load of ``u_nsss.score_ready`` behind the new buffer. It routed 235 and 237
+nets clean in one try, with no new diode, in a stage of 22.5 and 22.8 minutes on a machine with a
+load of 35. Sign-off ran only the checks that the fixes touch, ``--only
+electrical,slack,frozen,goals``, on copies of the configurations that name this trial's folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - Base revision
+     - ECO revision
+   * - electrical
+     - PASS, 19 of 19
+     - PASS, 19 of 19
+   * - slack
+     - PASS, 36 of 36; setup +0.019 ns, hold +0.054 ns
+     - PASS, 36 of 36; setup +0.193 ns, hold +0.051 ns
+   * - frozen
+     - PASS, 9 of 9
+     - PASS, 9 of 9
+   * - eco_cells_touched (goal at most 120)
+     - 106 (79 added, 27 removed)
+     - 106
+   * - nets_rerouted (sign-off's figure)
+     - 257
+     - 260
+   * - ``make r11-cells`` (own command line)
+     - PASS, 106 touched, 231 nets with other wiring, none outside the allowed ones
+     - PASS, 107 (the moved diode), 233
+   * - flow's extraction: worst setup, through changed or rerouted nets
+     - +0.011 ns, +0.156 ns
+     - +0.187 ns, +0.235 ns
+
+The other two goals had nothing to read in a partial run. The ECO revision's setup rose from
+release-1's +0.094 ns, since its worst path in 1.0 was on ``rpt_ready``, whose stub is gone.
 
 DRC, LVS, IR drop, power and gate simulation ran in full on eco-r11-1's layouts only, and passed
-there in both revisions.
+there in both revisions. No trial ran the whole sign-off on one layout.
 
 Not run
 =======

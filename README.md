@@ -24,9 +24,10 @@ Release 1.1 fixes a START or NSSS_START that follows an ABORT (findings R16 and 
 doc/design_review.rst) by a functional ECO on each revision's routed 1.0 database, so that both
 revisions keep their ports, pins, outline, grid, clock trees and placement. Its RTL and bench are
 rtl/ and tb/ with the patches of eco/abort/, and they pass (run fn-r11). The ECO stages were
-tried on release-1's own databases (runs/eco-r11.rst): the third trial, eco-r11-3, routed
-only 234 and 236 nets, every other wire kept, with 0 router markers and 0 antenna nets, and its
-sign-off failed only the electrical check, whose causes are fixed but not yet tried. The
+tried on release-1's own databases (runs/eco-r11.rst): the fourth trial, eco-r11-4, routed only
+235 and 237 nets, every other wire kept, with 0 router markers and 0 antenna nets, and passed
+sign-off's electrical, slack, frozen and touched-cell checks; no trial ran the whole sign-off on
+one layout. The
 release run of 1.1, one clean `make signoff SIGNOFF_ARGS=--record` that builds release 1.0 of
 both revisions and their 1.1, has not been made, so release 1.1 is not signed off and release
 1.0 remains the signed-off release.
@@ -66,16 +67,16 @@ database. release-1 repeated every figure of the earlier runs signoff-4 (base re
 | Static IR drop | 2% per rail, fed where the chip's TopMetal2 straps cross the TopMetal1 pins | 0.091% VDD (1.09 mV), 0.088% VSS (1.05 mV) | 0.090% VDD (1.08 mV), 0.088% VSS (1.05 mV) | release-1, 01bacc3 |
 | Frozen (ECO) | clock trees, flops, macros, grid, outline, other pins kept | | frozen PASS, 10 of 10: logic, clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 unchanged but for the listed report stream | release-1, 01bacc3 |
 
-Release 1.1 has no release run yet. These figures are from the trial eco-r11-3 (the ECO stages of
-commit 5e65734, on copies of release-1's 1.0 databases) and from run fn-r11 (commit f3ad104) for
-the function.
+Release 1.1 has no release run yet. These figures are from the trials eco-r11-1 to eco-r11-4 (the
+ECO stages of commits 5e65734 and 42a1969, on copies of release-1's 1.0 databases) and from run
+fn-r11 (commit f3ad104) for the function.
 
 | Target | Specification | Base revision 1.1 | ECO revision 1.1 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | not signed off: 21 checks passed, frozen, routing, equiv and slack among them; electrical failed (the added flop's reset slew, one fanout of 9), fixed since but not yet run | the same | eco-r11-3; eco-r11-1 for DRC, LVS, IR, power and gate simulation (PASS) |
-| Core clock | 8.696 ns, paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | +0.010 ns worst (1.0: +0.011), +0.190 ns through changed nets (flow's extraction) | +0.187 ns worst, +0.231 ns through changed nets | eco-r11-3 |
-| Hold | 50 ps, every corner | +0.055 ns fast (flow's extraction) | +0.060 ns fast | eco-r11-3 |
-| ECO size | a goal from the trial (120 cells) | 107 touched by make r11-cells (80 added, 27 removed), 234 nets routed again | 108 (80 added, 27 removed, 1 diode moved), 236 nets | eco-r11-3 |
+| Sign-off | SIGNOFF PASS | not signed off: no run of the whole sign-off on one layout; electrical, slack, frozen and the touched-cell goal PASS (eco-r11-4); the other checks passed on eco-r11-3 or, for DRC, LVS, IR, power and gate simulation, on eco-r11-1 | the same | eco-r11-4, -3, -1 |
+| Core clock | 8.696 ns; paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | setup +0.019 ns (sign-off, as 1.0); +0.156 ns through changed nets (flow's extraction) | setup +0.193 ns (sign-off); +0.235 ns through changed nets | eco-r11-4 |
+| Hold | 50 ps, every corner | +0.054 ns (sign-off) | +0.051 ns (sign-off) | eco-r11-4 |
+| ECO size | a goal from the trial (120 cells) | 106 touched (79 added, 27 removed; sign-off and make r11-cells); 235 nets routed again, 257 by sign-off's nets_rerouted | 106 (and the moved diode in make r11-cells), 237 nets, 260 | eco-r11-4 |
 | Function | testbench from the specification | bench 17 of 17, coverage 98.906% of lines and 98.188% of branches (the unreachable hold wait left out) | the same RTL | fn-r11 |
 | Mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20, the eight survivors of 1.0 | the same | fn-r11 |
 | Full scan | every flop on a chain | 9,774 flops, the new one in chain 3; scan-sim passes | the same | eco-r11-3 |
