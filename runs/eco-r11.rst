@@ -187,6 +187,16 @@ electrical,slack,frozen,goals``, on copies of the configurations that name this 
 
 The other two goals had nothing to read in a partial run. The ECO revision's setup rose from
 release-1's +0.094 ns, since its worst path in 1.0 was on ``rpt_ready``, whose stub is gone.
+The patch changed the pins of 155 nets in the base revision and 156 in the ECO revision, and
+removed 27; the 80 and 81 crossing nets make up the rest of those routed.
+
+A whole sign-off of eco-r11-4's layouts was then started in each revision. When this record was
+written it had passed 22 checks in each, lock, design, size, placement, structure, antenna,
+bench, grid, crossings, macros, coverage, equivalence, parasitics, electrical, slack, corners,
+frozen, exceptions, constrained, clocks, sdc and routing, with none failed. DRC, LVS, IR drop,
+power, gate simulation, rtl, mutants and faults had not finished, and the run stopped with the
+session, so they are not judged on this layout. ``make r11-views`` wrote the slow corner's views
+of the base revision's 1.1 on it; the other corners had not finished.
 
 DRC, LVS, IR drop, power and gate simulation ran in full on eco-r11-1's layouts only, and passed
 there in both revisions. No trial ran the whole sign-off on one layout.

@@ -73,7 +73,7 @@ fn-r11 (commit f3ad104) for the function.
 
 | Target | Specification | Base revision 1.1 | ECO revision 1.1 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | not signed off: no run of the whole sign-off on one layout; electrical, slack, frozen and the touched-cell goal PASS (eco-r11-4); the other checks passed on eco-r11-3 or, for DRC, LVS, IR, power and gate simulation, on eco-r11-1 | the same | eco-r11-4, -3, -1 |
+| Sign-off | SIGNOFF PASS | not signed off: on eco-r11-4, 22 checks PASS (electrical, slack, frozen, equiv and routing among them) and none failed before the run stopped; DRC, LVS, IR, power and gate simulation passed on eco-r11-1's layouts only | the same | eco-r11-4, -1 |
 | Core clock | 8.696 ns; paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | setup +0.019 ns (sign-off, as 1.0); +0.156 ns through changed nets (flow's extraction) | setup +0.193 ns (sign-off); +0.235 ns through changed nets | eco-r11-4 |
 | Hold | 50 ps, every corner | +0.054 ns (sign-off) | +0.051 ns (sign-off) | eco-r11-4 |
 | ECO size | a goal from the trial (120 cells) | 106 touched (79 added, 27 removed; sign-off and make r11-cells); 235 nets routed again, 257 by sign-off's nets_rerouted | 106 (and the moved diode in make r11-cells), 237 nets, 260 | eco-r11-4 |
