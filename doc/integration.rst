@@ -7,7 +7,12 @@ revision that differ only in the report stream pins and two port budgets. The bl
 the radio front end (north) and the DSP subsystem (south). Release 1.0 is commit 01bacc3: run
 release-1, one clean ``make signoff`` of that commit, built the base revision to GDS and its
 views, made the ECO revision on that base database by script, and signed both off (SIGNOFF
-PASS for each, and ``signoff run --release`` PASS for each).
+PASS for each, and ``signoff run --release`` PASS for each). Release 1.1 is commit d99f212: run
+release-2, one clean ``make signoff`` of that commit, built release 1.0 of both revisions again,
+put the fix of a START or NSSS_START after an ABORT into each revision's routed 1.0 database by
+a functional ECO, and signed both 1.1 revisions off (SIGNOFF PASS for each; ``signoff run --release`` PASS for the base revision, and still to run to its end for the ECO revision). Chip integration takes
+release 1.1: ``build/acq_r11/6_final.*`` (base revision) and ``build/acq_eco_r11/6_final.*``
+(ECO revision), with their views from ``make views``.
 Its ports, registers and report words are given in *Acq interface*, and its
 function, floorplan and margins in *Acq cell-search correlator*.
 
@@ -49,9 +54,9 @@ Insertion delay
 ---------------
 
 The clock trees inside the block delay the clocks on their way to the registers. Sign-off gives
-these mean arrivals at the registers on the routed and extracted layout of run release-1
-(release 1.0). Release 1.1 keeps both revisions' trees, and adds one register to a leaf of the
-core clock's tree.
+these mean arrivals at the registers on the routed and extracted layout of each revision's
+release 1.1 in run release-2. They equal release 1.0's (run release-1) to 0.01 ns: release 1.1
+keeps both revisions' trees, and adds one register to a leaf of the core clock's tree.
 
 .. list-table::
    :header-rows: 1
@@ -454,8 +459,8 @@ What changes between 1.0 and 1.1
 
 The ECO adds the logic that the fix needs and one register, ``u_nsss.discard``, in scan chain 3
 on the NSSS correlator's gated clock. It changes the next-state logic of eight registers and the
-enable of the NSSS correlator's clock gate. Figures are from trial eco-r11-4 on the databases of
-run release-1 (runs/eco-r11.rst); the release run of 1.1 is still to be made.
+enable of the NSSS correlator's clock gate. Figures are from run release-2, the release run of
+1.1 (runs/release-2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -617,8 +622,8 @@ each from one clean ``make signoff``, then ``signoff run --release`` PASS for ea
 installed ``signoff`` command signs each off, the base
 revision with ``signoff/acq.toml`` and the ECO revision with ``signoff/acq_eco.toml``. Both
 include the limits of the specification in ``signoff/acq.limits.toml`` and the shared part in
-``signoff/acq_common.toml``. ``make signoff`` builds both revisions, runs the project's own
-checks and then both sign-off runs side by side. Only a run whose last line is
+``signoff/acq_common.toml``. ``make signoff-r10`` builds both revisions' 1.0, runs the
+project's own checks and then both sign-off runs side by side. Only a run whose last line is
 ``SIGNOFF PASS`` signs a revision off. ``signoff/pending`` lists what is still missed, each
 row with its figure and cause. Nothing is missed at release 1.0: the release commit still
 carried one row of the project's own, saying that the release run had not been made, and that
@@ -628,6 +633,7 @@ Release 1.1 is signed off by ``signoff/acq_r11.toml`` and ``signoff/acq_eco_r11.
 include the same locked limits and shared part, prove the final netlist equal to the 1.1 netlist
 and to the 1.1 RTL, and hold the 1.0 database of their revision in a ``[frozen]`` table. Their
 planted faults show the ECO's own checks fail: the touched-cell and rerouted-net count on a
-layout routed again everywhere, and the patch's equivalence check on the unpatched netlist. The
-release run of 1.1 has not been made, so release 1.1 is not signed off; runs/eco-r11.rst gives
-what its trials reached.
+layout routed again everywhere, and the patch's equivalence check on the unpatched netlist.
+``make signoff`` is release 1.1's run: both revisions' 1.0, their 1.1, the views and the own
+checks, and both 1.1 sign-off runs. Run release-2 (commit d99f212) gave SIGNOFF PASS for both configurations, and ``signoff run --release`` PASS for the base revision, and still to run to its end for the ECO revision
+(runs/release-2.rst); runs/eco-r11.rst gives what the trials before it reached.

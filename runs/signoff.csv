@@ -32,3 +32,37 @@ acq_eco,setup_slack_ns,0.093596
 acq_eco,synth_cells,139684
 acq_eco,timed_endpoints,46264
 acq_eco,wire_length_um,4.83092e+06
+acq_eco_r11,bench_pass_cycles,422400
+acq_eco_r11,bench_pass_end_ns,4.03088e+06
+acq_eco_r11,bench_pass_start_ns,357689
+acq_eco_r11,cell_area_um2,1.39818e+06
+acq_eco_r11,core_area_um2,5.50607e+06
+acq_eco_r11,die_area_um2,5.63709e+06
+acq_eco_r11,eco_cells_touched,106
+acq_eco_r11,excepted_endpoints,274
+acq_eco_r11,exceptions,9
+acq_eco_r11,hold_slack_ns,0.051034
+acq_eco_r11,max_delays_ns,8.696
+acq_eco_r11,period_ns,8.696
+acq_eco_r11,power_mw,94.2658
+acq_eco_r11,setup_slack_ns,0.193343
+acq_eco_r11,synth_cells,140244
+acq_eco_r11,timed_endpoints,46269
+acq_eco_r11,wire_length_um,4.84306e+06
+acq_r11,bench_pass_cycles,422400
+acq_r11,bench_pass_end_ns,4.03088e+06
+acq_r11,bench_pass_start_ns,357689
+acq_r11,cell_area_um2,1.39725e+06
+acq_r11,core_area_um2,5.50607e+06
+acq_r11,die_area_um2,5.63709e+06
+acq_r11,eco_cells_touched,106
+acq_r11,excepted_endpoints,274
+acq_r11,exceptions,9
+acq_r11,hold_slack_ns,0.053537
+acq_r11,max_delays_ns,8.696
+acq_r11,period_ns,8.696
+acq_r11,power_mw,94.2614
+acq_r11,setup_slack_ns,0.018894
+acq_r11,synth_cells,140244
+acq_r11,timed_endpoints,46269
+acq_r11,wire_length_um,4.8297e+06

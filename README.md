@@ -20,17 +20,22 @@ configurations on its databases (runs/release-1.rst). Both revisions are signed 
 items below are weaknesses outside sign-off's verdict. runs/final_eco.png shows the ECO
 revision's layout, with the report pins in the south gap.
 
-Release 1.1 fixes a START or NSSS_START that follows an ABORT (findings R16 and R17 of
-doc/design_review.rst) by a functional ECO on each revision's routed 1.0 database, so that both
-revisions keep their ports, pins, outline, grid, clock trees and placement. Its RTL and bench are
-rtl/ and tb/ with the patches of eco/abort/, and they pass (run fn-r11). The ECO stages were
-tried on release-1's own databases (runs/eco-r11.rst): the fourth trial, eco-r11-4, routed only
-235 and 237 nets, every other wire kept, with 0 router markers and 0 antenna nets, and passed
-sign-off's electrical, slack, frozen and touched-cell checks; no trial ran the whole sign-off on
-one layout. The
-release run of 1.1, one clean `make signoff SIGNOFF_ARGS=--record` that builds release 1.0 of
-both revisions and their 1.1, has not been made, so release 1.1 is not signed off and release
-1.0 remains the signed-off release.
+Release 1.1 is commit d99f212. It fixes a START or NSSS_START that follows an ABORT (findings
+R16 and R17 of doc/design_review.rst) by a functional ECO on each revision's routed 1.0
+database, so that both revisions keep their ports, pins, outline, grid, clock trees and
+placement; only the nets whose pins changed and the nets that cross a new cell are routed
+again, every other wire is kept. Its RTL and bench are rtl/ and tb/ with the patches of
+eco/abort/. Run release-2, a clean `make signoff SIGNOFF_ARGS=--record` of that commit, built
+release 1.0 of both revisions from the RTL (with release-1's figures), their 1.1 by the
+functional ECO, and gave SIGNOFF PASS for signoff/acq_r11.toml (base revision 1.1: setup
++0.019 ns, hold +0.054 ns, 106 touched cells) and for signoff/acq_eco_r11.toml (ECO revision 1.1: setup +0.193 ns, hold +0.051 ns, 106 touched
+cells), in func and shift at every
+corner (runs/release-2.rst). The project's own checks (check, clocks, xcheck, r11-xcheck,
+eco-budgets, eco-cells, r11-cells, scan-sim on both 1.1 netlists) passed in the same run, and
+`make views` wrote both revisions' 1.1 views. `signoff run --release` passed for signoff/acq_r11.toml on the run's databases; for
+signoff/acq_eco_r11.toml it has not run to its end (open items). The release run took 6 hours 12 minutes on this machine,
+over the five hours asked for (see the open items). Chip integration takes each revision's
+`build/acq_r11/6_final.*` and `build/acq_eco_r11/6_final.*` (doc/integration.rst).
 
 ![Final layout of the base revision, run release-1: cell density in shades of green, macros grey, signal pins red](runs/final.png)
 
@@ -67,19 +72,25 @@ database. release-1 repeated every figure of the earlier runs signoff-4 (base re
 | Static IR drop | 2% per rail, fed where the chip's TopMetal2 straps cross the TopMetal1 pins | 0.091% VDD (1.09 mV), 0.088% VSS (1.05 mV) | 0.090% VDD (1.08 mV), 0.088% VSS (1.05 mV) | release-1, 01bacc3 |
 | Frozen (ECO) | clock trees, flops, macros, grid, outline, other pins kept | | frozen PASS, 10 of 10: logic, clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 unchanged but for the listed report stream | release-1, 01bacc3 |
 
-Release 1.1 has no release run yet. These figures are from the trials eco-r11-1 to eco-r11-4 (the
-ECO stages of commits 5e65734 and 42a1969, on copies of release-1's 1.0 databases) and from run
-fn-r11 (commit f3ad104) for the function.
+Release 1.1's figures are from run release-2 (commit d99f212), which built release 1.0 of both
+revisions and their 1.1 in one clean run; the function's figures are from the same run's
+sign-off.
 
-| Target | Specification | Base revision 1.1 | ECO revision 1.1 | Run |
+| Target | Specification | Base revision 1.1 | ECO revision 1.1 | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | not signed off: on eco-r11-4, 22 checks PASS (electrical, slack, frozen, equiv and routing among them) and none failed before the run stopped; DRC, LVS, IR, power and gate simulation passed on eco-r11-1's layouts only | the same | eco-r11-4, -1 |
-| Core clock | 8.696 ns; paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | setup +0.019 ns (sign-off, as 1.0); +0.156 ns through changed nets (flow's extraction) | setup +0.193 ns (sign-off); +0.235 ns through changed nets | eco-r11-4 |
-| Hold | 50 ps, every corner | +0.054 ns (sign-off) | +0.051 ns (sign-off) | eco-r11-4 |
-| ECO size | a goal from the trial (120 cells) | 106 touched (79 added, 27 removed; sign-off and make r11-cells); 235 nets routed again, 257 by sign-off's nets_rerouted | 106 (and the moved diode in make r11-cells), 237 nets, 260 | eco-r11-4 |
-| Function | testbench from the specification | bench 17 of 17, coverage 98.906% of lines and 98.188% of branches (the unreachable hold wait left out) | the same RTL | fn-r11 |
-| Mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20, the eight survivors of 1.0 | the same | fn-r11 |
-| Full scan | every flop on a chain | 9,774 flops, the new one in chain 3; scan-sim passes | the same | eco-r11-3 |
+| Sign-off | SIGNOFF PASS, func and shift, every corner | SIGNOFF PASS, 31 checks (frozen 9 of 9); `--release` PASS, 32 checks | SIGNOFF PASS, 31 checks (frozen 9 of 9); `--release` not run to its end | release-2, d99f212 |
+| Core clock | 8.696 ns; paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | setup +0.019 ns (sign-off, as 1.0); +0.156 ns through changed or rerouted nets (flow's extraction) | setup +0.193 ns (sign-off; 1.0: +0.094 ns on the `rpt_ready` stub that 1.1 removes); +0.235 ns through changed or rerouted nets | release-2, d99f212 |
+| Hold | 50 ps, every corner | +0.054 ns (sign-off) | +0.051 ns (sign-off) | release-2, d99f212 |
+| ECO size | a goal from the trials: at most 120 touched cells | 106 touched (79 added, 27 removed; eco_cells_touched PASS); 155 nets with changed pins, 235 routed by the flow, 257 by sign-off's nets_rerouted; make r11-cells PASS: 106 touched, 231 nets with other wiring, none outside the changed, touching or listed nets | 106 touched by sign-off, 107 by make r11-cells (the moved `rpt_ready` diode); 156 nets with changed pins, 237 routed, 260 by nets_rerouted; make r11-cells PASS (233 nets) | release-2, d99f212 |
+| Frozen | the 1.0 database's clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 | frozen PASS, 9 of 9 | frozen PASS, 9 of 9 | release-2, d99f212 |
+| Function | testbench from the specification | bench 17 of 17, gatesim 24 of 24, rtl PASS; coverage 98.906% of lines and 98.188% of branches (the unreachable hold wait left out) | the same RTL; bench 17 of 17, gatesim 24 of 24, rtl PASS | release-2, d99f212 |
+| Bench run time | all bench runs under sign-off's 40 s | 45.2 s in sign-off's run, under a load of about 20 at a lower priority; 27.6 s in a quieter run (fn-r11, f3ad104) | 48.2 s in sign-off's run, beside the views and own checks | release-2; fn-r11 |
+| Mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (mutants PASS), the eight survivors of 1.0 | the same | release-2, d99f212 |
+| Full scan | every flop on a chain; scan-sim on both 1.1 netlists | 9,774 flops, the new one in chain 3 (1,548 flops); make r11-scan-sim PASS | 9,774 flops; make r11-scan-sim PASS | release-2, d99f212 |
+| DRC and LVS | no marker, every pin on its net | DRC PASS (main rules, 0 markers), LVS PASS | DRC PASS (main rules, 0 markers), LVS PASS | release-2, d99f212 |
+| Power, IR drop | on the sustained workload; 2% per rail | 94.26 mW; 0.091% VDD, 0.088% VSS | 94.27 mW; 0.090% VDD, 0.088% VSS | release-2, d99f212 |
+| Clock slew, port skew | 150 ps typical; 0.5 ns | 145.6 ps; 0.296 ns | 146.1 ps; 0.297 ns | release-2, d99f212 |
+| Release run time | about five hours on a slower machine | 6 h 12 min for the whole release run on 15 cores of 2.0 GHz, where the 1.0 stages took about 1.7 times as long as in release-1; not met (open items) | | release-2, d99f212 |
 
 Figures from the reference model (`python3 model/word_lengths.py`) are in
 doc/specification.rst: the fixed-point path is within 0.25 dB of floating point at the true
@@ -199,10 +210,22 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
 - `make eco-cells` counts 129 touched cells in release-1, and sign-off's own goal
   `eco_cells_touched` 117. The two count differently (the project's count includes the
   12 antenna diodes); both are far below 600.
-- Release 1.1 is not signed off: its release run has not been made. The trials of its ECO
-  (runs/eco-r11.rst) ran on copies of release-1's databases, at four threads beside other
-  runs.
-- The functional ECO routes again the 79 and 80 nets whose Metal1 or Metal2 crosses a new
+- The release run of 1.1 took 6 hours 12 minutes here (run release-2, time by part in runs/release-2.rst),
+  on a machine of 2.0 GHz cores whose 1.0 stages ran about 1.7 times as long as release-1's:
+  over the five hours asked for. Most of it is release 1.0 itself, which the run rebuilds as
+  released: the base revision's routed repair and the ECO revision's two rounds each route
+  every signal net again (about 45 minutes a detailed route here), and the ECO revision's 1.0
+  must wait for the base's. Release 1.1's own part on that path is the ECO revision's
+  functional ECO (21 minutes) and its sign-off (45 minutes). `signoff run signoff/acq_eco_r11.toml --release` has not run to its end on release-2's
+  databases, so that one release bar of release 1.1 is still open; the base revision's passed.
+- Sign-off's bench runs took 45.2 s in all in the base revision's 1.1 sign-off of release-2
+  (the process at a lower priority under a load of about 20) and 48.2 s in the ECO revision's
+  (beside the views and own checks), over sign-off's 40 s; 36.0 s and 27.6 s in the runs of
+  fn-r11. Sign-off only notes it, and no bench run was timed on an idle machine.
+- Metal1 to Metal5 are not held in [frozen]: the ECO routes its nets on Metal2 and Metal3, but
+  the wires taken off the changed and swept nets had run on every signal layer, so each of
+  those layers differs from 1.0. TopMetal1 and TopVia1 are held.
+- The functional ECO routes again the 80 and 81 nets whose Metal1 or Metal2 crosses a new
   cell, besides the changed nets, since their held wires covered the new cells' pins. The new
   cells are placed where fill was, without regard to the wires above them.
 - The functional ECO copies the changed registers' cones as the corrected netlist maps them,
