@@ -54,8 +54,9 @@ ECO 132 against 64), so this run is itself a measure on a slower machine, and it
 five hours asked for. Release 1.1's own part of the critical path is 66 minutes (the ECO
 revision's functional ECO and its sign-off); the rest is release 1.0, rebuilt as released, whose
 routed repair and two ECO rounds each route every signal net again (39 to 46 minutes a detailed
-route here). No other run shared the machine but CI run ci-16 (four threads) during the base
-revision's placement and clock tree.
+route here). Besides the run, the machine ran CI run ci-16 (four threads) during the base
+revision's placement and clock tree, and ``signoff run signoff/acq_r11.toml --release`` at a
+lower priority from minute 272 to 331 (below).
 
 Release 1.0 again
 =================
