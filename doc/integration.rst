@@ -10,7 +10,7 @@ views, made the ECO revision on that base database by script, and signed both of
 PASS for each, and ``signoff run --release`` PASS for each). Release 1.1 is commit d99f212: run
 release-2, one clean ``make signoff`` of that commit, built release 1.0 of both revisions again,
 put the fix of a START or NSSS_START after an ABORT into each revision's routed 1.0 database by
-a functional ECO, and signed both 1.1 revisions off (SIGNOFF PASS for each; ``signoff run --release`` PASS for the base revision, and still to run to its end for the ECO revision). Chip integration takes
+a functional ECO, and signed both 1.1 revisions off (SIGNOFF PASS for each; ``signoff run --release`` PASS for each). Chip integration takes
 release 1.1: ``build/acq_r11/6_final.*`` (base revision) and ``build/acq_eco_r11/6_final.*``
 (ECO revision), with their views from ``make views``.
 Its ports, registers and report words are given in *Acq interface*, and its
@@ -635,5 +635,5 @@ and to the 1.1 RTL, and hold the 1.0 database of their revision in a ``[frozen]`
 planted faults show the ECO's own checks fail: the touched-cell and rerouted-net count on a
 layout routed again everywhere, and the patch's equivalence check on the unpatched netlist.
 ``make signoff`` is release 1.1's run: both revisions' 1.0, their 1.1, the views and the own
-checks, and both 1.1 sign-off runs. Run release-2 (commit d99f212) gave SIGNOFF PASS for both configurations, and ``signoff run --release`` PASS for the base revision, and still to run to its end for the ECO revision
+checks, and both 1.1 sign-off runs. Run release-2 (commit d99f212) gave SIGNOFF PASS for both configurations, and ``signoff run --release`` PASS for each
 (runs/release-2.rst); runs/eco-r11.rst gives what the trials before it reached.

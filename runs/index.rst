@@ -260,7 +260,7 @@ the kit's antenna deck on the GDS of signoff-4 and eco-2.
    * - release-2
      - d99f212, clean checkout (release 1.1)
      - both revisions' 1.0 again, their 1.1 by the functional ECO, GDS, views and sign-off;
-       SIGNOFF PASS for both, ``--release`` PASS for the base revision
+       SIGNOFF PASS for both, then ``--release`` PASS for both
      - base +0.019, ECO +0.193 (sign-off)
      - 0.000
      - base +0.054, ECO +0.051 (sign-off)

@@ -247,7 +247,8 @@ ECO revision 1.1, ``signoff run signoff/acq_eco_r11.toml --record``:
    * - bench run time (sign-off's note)
      - 45.2 s in all, under a load of about 20 with the run's sign-off process at a lower
        priority; over sign-off's 40 s
-     - 48.2 s in all, beside the views and own checks; over 40 s
+     - 48.2 s in all, beside the views and own checks, and 46 s in the ``--release`` run
+       below; over 40 s
 
 runs/signoff.csv holds the 17 figures of ``acq_r11`` and the 17 of ``acq_eco_r11`` that this run recorded.
 
@@ -266,6 +267,14 @@ build at a lower priority):
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS acq_r11: 32 passed; not applicable: rebuilt, levels
 
-``signoff run signoff/acq_eco_r11.toml --release --out <own folder>`` was started in the same
-checkout on the ECO revision's 1.1 once its sign-off had recorded, and had not ended when this
-record was written.
+``signoff run signoff/acq_eco_r11.toml --release --out <own folder>``, in the same checkout on
+the ECO revision's 1.1 once its sign-off had recorded (44 minutes, on an otherwise quiet
+machine but for CI run ci-17 at four threads):
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       9 of 9 items passed, 715 s
+   PASS  faults       2 of 2 items passed, 185 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS acq_eco_r11: 32 passed; not applicable: rebuilt, levels

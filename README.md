@@ -32,8 +32,8 @@ functional ECO, and gave SIGNOFF PASS for signoff/acq_r11.toml (base revision 1.
 cells), in func and shift at every
 corner (runs/release-2.rst). The project's own checks (check, clocks, xcheck, r11-xcheck,
 eco-budgets, eco-cells, r11-cells, scan-sim on both 1.1 netlists) passed in the same run, and
-`make views` wrote both revisions' 1.1 views. `signoff run --release` passed for signoff/acq_r11.toml on the run's databases; for
-signoff/acq_eco_r11.toml it has not run to its end (open items). The release run took 6 hours 12 minutes on this machine,
+`make views` wrote both revisions' 1.1 views. `signoff run --release` passed for both configurations on the run's databases. Release 1.1 is
+signed off. The release run took 6 hours 12 minutes on this machine,
 over the five hours asked for (see the open items). Chip integration takes each revision's
 `build/acq_r11/6_final.*` and `build/acq_eco_r11/6_final.*` (doc/integration.rst).
 
@@ -78,13 +78,13 @@ sign-off.
 
 | Target | Specification | Base revision 1.1 | ECO revision 1.1 | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, func and shift, every corner | SIGNOFF PASS, 31 checks (frozen 9 of 9); `--release` PASS, 32 checks | SIGNOFF PASS, 31 checks (frozen 9 of 9); `--release` not run to its end | release-2, d99f212 |
+| Sign-off | SIGNOFF PASS, func and shift, every corner | SIGNOFF PASS, 31 checks (frozen 9 of 9); `--release` PASS, 32 checks | SIGNOFF PASS, 31 checks (frozen 9 of 9); `--release` PASS, 32 checks | release-2, d99f212 |
 | Core clock | 8.696 ns; paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | setup +0.019 ns (sign-off, as 1.0); +0.156 ns through changed or rerouted nets (flow's extraction) | setup +0.193 ns (sign-off; 1.0: +0.094 ns on the `rpt_ready` stub that 1.1 removes); +0.235 ns through changed or rerouted nets | release-2, d99f212 |
 | Hold | 50 ps, every corner | +0.054 ns (sign-off) | +0.051 ns (sign-off) | release-2, d99f212 |
 | ECO size | a goal from the trials: at most 120 touched cells | 106 touched (79 added, 27 removed; eco_cells_touched PASS); 155 nets with changed pins, 235 routed by the flow, 257 by sign-off's nets_rerouted; make r11-cells PASS: 106 touched, 231 nets with other wiring, none outside the changed, touching or listed nets | 106 touched by sign-off, 107 by make r11-cells (the moved `rpt_ready` diode); 156 nets with changed pins, 237 routed, 260 by nets_rerouted; make r11-cells PASS (233 nets) | release-2, d99f212 |
 | Frozen | the 1.0 database's clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 | frozen PASS, 9 of 9 | frozen PASS, 9 of 9 | release-2, d99f212 |
 | Function | testbench from the specification | bench 17 of 17, gatesim 24 of 24, rtl PASS; coverage 98.906% of lines and 98.188% of branches (the unreachable hold wait left out) | the same RTL; bench 17 of 17, gatesim 24 of 24, rtl PASS | release-2, d99f212 |
-| Bench run time | all bench runs under sign-off's 40 s | 45.2 s in sign-off's run, under a load of about 20 at a lower priority; 27.6 s in a quieter run (fn-r11, f3ad104) | 48.2 s in sign-off's run, beside the views and own checks | release-2; fn-r11 |
+| Bench run time | all bench runs under sign-off's 40 s | 45.2 s in sign-off's run, under a load of about 20 at a lower priority; 27.6 s in a quieter run (fn-r11, f3ad104) | 48.2 s in sign-off's run, beside the views and own checks; 46 s in its `--release` run; not met on this machine | release-2; fn-r11 |
 | Mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (mutants PASS), the eight survivors of 1.0 | the same | release-2, d99f212 |
 | Full scan | every flop on a chain; scan-sim on both 1.1 netlists | 9,774 flops, the new one in chain 3 (1,548 flops); make r11-scan-sim PASS | 9,774 flops; make r11-scan-sim PASS | release-2, d99f212 |
 | DRC and LVS | no marker, every pin on its net | DRC PASS (main rules, 0 markers), LVS PASS | DRC PASS (main rules, 0 markers), LVS PASS | release-2, d99f212 |
@@ -216,12 +216,13 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   released: the base revision's routed repair and the ECO revision's two rounds each route
   every signal net again (about 45 minutes a detailed route here), and the ECO revision's 1.0
   must wait for the base's. Release 1.1's own part on that path is the ECO revision's
-  functional ECO (21 minutes) and its sign-off (45 minutes). `signoff run signoff/acq_eco_r11.toml --release` has not run to its end on release-2's
-  databases, so that one release bar of release 1.1 is still open; the base revision's passed.
+  functional ECO (21 minutes) and its sign-off (45 minutes).
 - Sign-off's bench runs took 45.2 s in all in the base revision's 1.1 sign-off of release-2
   (the process at a lower priority under a load of about 20) and 48.2 s in the ECO revision's
-  (beside the views and own checks), over sign-off's 40 s; 36.0 s and 27.6 s in the runs of
-  fn-r11. Sign-off only notes it, and no bench run was timed on an idle machine.
+  (beside the views and own checks), and 46 s in the ECO revision's `--release` run with only
+  a CI run beside it: over sign-off's 40 s on this machine, whose cores are about 1.7 times
+  slower than the ones that gave 27.6 s in run fn-r11. Sign-off only notes it; the bench was
+  not made faster, and this target of release 1.1 is not met here.
 - Metal1 to Metal5 are not held in [frozen]: the ECO routes its nets on Metal2 and Metal3, but
   the wires taken off the changed and swept nets had run on every signal layer, so each of
   those layers differs from 1.0. TopMetal1 and TopVia1 are held.
