@@ -32,9 +32,10 @@ functional ECO, and gave SIGNOFF PASS for signoff/acq_r11.toml (base revision 1.
 cells), in func and shift at every
 corner (runs/release-2.rst). The project's own checks (check, clocks, xcheck, r11-xcheck,
 eco-budgets, eco-cells, r11-cells, scan-sim on both 1.1 netlists) passed in the same run, and
-`make views` wrote both revisions' 1.1 views. `signoff run --release` passed for both configurations on the run's databases. Release 1.1 is
-signed off. The release run took 6 hours 12 minutes on this machine,
-over the five hours asked for (see the open items). Chip integration takes each revision's
+`make views` wrote both revisions' 1.1 views. `signoff run --release` passed for both configurations on the run's databases, so both
+revisions' 1.1 are signed off. Two targets of release 1.1 are not met on this machine (open
+items): the release run took 6 hours 12 minutes, over the five hours asked for, and sign-off's
+bench runs took 45 to 48 s, over its 40 s. Chip integration takes each revision's
 `build/acq_r11/6_final.*` and `build/acq_eco_r11/6_final.*` (doc/integration.rst).
 
 ![Final layout of the base revision, run release-1: cell density in shades of green, macros grey, signal pins red](runs/final.png)
