@@ -94,10 +94,12 @@ insertion delay of the block, so that the registers on both sides of each port a
 Resets
 ======
 
-Each domain has its own active-low reset (``core_rst_n``, ``ctrl_rst_n``, ``smp_rst_n``),
-asserted asynchronously and released through a two-flop synchronizer inside the block. You can
-reset any domain alone, and the others keep working. What each port does during such a reset is
-given in *Acq interface*, section Resets.
+Each domain has its own active-low reset (``core_rst_n``, ``ctrl_rst_n``, ``smp_rst_n``). In
+functional mode a domain enters and leaves reset only through the two flops of its synchronizer
+inside the block, so a reset does nothing until that clock has run two edges, and the clock
+must run while the reset is low. ``ctrl_rst_n`` is synchronized on ``core_clk`` and counts its
+edges, the others on their own clocks. You can reset any domain alone, and the others keep
+working. What each port does during such a reset is given in *Acq interface*, section Resets.
 
 Scan and test
 =============

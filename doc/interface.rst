@@ -209,7 +209,8 @@ new word. WRITE_INDEX counts on across a sample reset and returns to 0 only with
 Report stream
 =============
 
-``rpt_data`` and ``rpt_valid`` come from registers behind an 8-word FIFO. A word is transferred
+``rpt_data`` and ``rpt_valid`` come from registers behind an 8-word FIFO, so the stream holds
+nine words while ``rpt_ready`` is low. A word is transferred
 at a ``core_clk`` edge at which ``rpt_valid`` and ``rpt_ready`` are both high. Until then
 ``rpt_valid`` stays high and ``rpt_data`` stays unchanged, and ``rpt_valid`` falls only after a
 transfer. ``rpt_ready`` may be high while ``rpt_valid`` is low and may feed logic inside the
@@ -289,7 +290,8 @@ ERROR word (type 4), written when a search or job stops on an error:
        job at once when its first sample has already been overwritten when it would start, and
        code 2 also ends a job whose samples span a sample reset.
    * - 55:48
-     - passes completed when the error occurred
+     - passes completed when the error occurred. For an NSSS job, the passes of the current or
+       last search, as in STATUS.
    * - 47:32
      - write_index at the error
 
@@ -401,7 +403,8 @@ SLVERR (2). Bits not listed read 0.
      - ERROR_CODE
      - R
      - 0
-     - [3:0] code of the last ERROR word
+     - [3:0] code of the last error, set when the error occurs, also when ABORT then drops its
+       ERROR word from a full FIFO
    * - 0x0080 + 4k
      - NCO_k
      - RW
@@ -430,7 +433,8 @@ Each register byte is written only when its strobe is set. A CTRL write with no 
 or with ``axi_wstrb[0]`` low, ends with OKAY and does nothing. STATUS (apart from CORE_IN_RESET),
 WRITE_INDEX, PASS_CYCLES and ERROR_CODE show core values registered one core cycle earlier, and
 they read 0 while the core is in reset. NSSS_BUSY includes NSSS jobs that are queued and not yet
-running.
+running. A detection's automatic jobs are queued when the search's last word is in the FIFO, in
+the cycle in which SEARCH_BUSY falls.
 
 Memory windows
 --------------
@@ -488,7 +492,8 @@ enable bit whose status bit is already set raises it.
    * - Bit
      - Set when
    * - SEARCH_DONE
-     - the LANE words (or the ERROR word) of a search are in the FIFO
+     - every word of a search is in the FIFO (with a detection, one cycle after DETECTION), or
+       its ERROR word is
    * - DETECTION
      - the DETECT word is in the FIFO
    * - NSSS_DONE
@@ -526,9 +531,10 @@ Where requests meet
    * - START while busy
      - SLVERR, the running search goes on.
    * - NSSS_START during a search
-     - OKAY. The two jobs run while the sequencer waits for the next pass. When the command
-       comes during the last pass, they run after the peak search, and after the automatic jobs
-       of a detection.
+     - OKAY. The two jobs run while the sequencer waits for the next pass, and the next pass
+       waits for both jobs. A candidate that is not yet in the ring therefore delays the pass,
+       which can end the search with code 1. When the command comes during the last pass, the
+       jobs run after the peak search, and after the automatic jobs of a detection.
    * - NSSS_START with NSSS busy or queued
      - SLVERR, nothing changes.
    * - ABORT during a search or job
@@ -569,7 +575,8 @@ Resets
 Each reset is active low and is sampled by two synchronizer flops (the control reset's on
 ``core_clk``, the others' on their own clocks). A domain therefore enters reset two synchronizer
 clock edges after its port falls and leaves it two edges after the port rises. A reset must be
-held low for at least one cycle of its synchronizer's clock to be seen. No port
+held low for at least two cycles of its synchronizer's clock to be seen, because a pulse of one
+period can meet its only sampling edge inside the flop's setup or hold window. No port
 accepts a transfer while the logic behind it is in reset. The AXI readys are low during a
 control reset, samples are ignored during a sample reset and ``rpt_valid`` is low during a core
 reset. In test mode the synchronizers are bypassed and the reset ports drive the flops directly.
@@ -591,8 +598,10 @@ reset. In test mode the synchronizers are bypassed and the reset ports drive the
      - Registers to their reset values, IRQ_STATUS 0, ``irq`` low, every AXI ready and valid
        low. A transaction in progress is lost without a response.
      - A running search goes on with its latched configuration and its report words appear.
-       Its events set IRQ_STATUS once the control domain is out of reset, and events raised
-       during the reset are lost.
+       Its events set IRQ_STATUS once the control domain is out of reset. Events raised during
+       the reset, and up to the first ``ctrl_clk`` edge after the domain leaves it, are lost. A
+       START, ABORT or NSSS_START whose transaction is lost may or may not have been carried
+       out, so read STATUS to find out.
    * - smp_rst_n
      - Capture stops and a partial word is dropped. Packing restarts at sample 0 of a new word.
      - SAMPLE_IN_RESET is set. A running search or job stops with ERROR code 2. The core
@@ -612,8 +621,10 @@ seen low, with SLVERR, so every access ends. The testbench pulls ``core_rst_n`` 
 cycle during waiting window reads and commands.
 
 After a core reset the capture toggle is taken only once its synchronizer has refilled (four
-core cycles after the core leaves reset), so no stale word is written. Samples that arrive
-during a core reset are lost, and the ring restarts at index 0.
+core cycles after the core leaves reset), so no stale word is written. A ring word counts as
+arriving when its capture toggle changes, one ``smp_clk`` cycle after its fourth sample. A word
+whose toggle changes before the core has been out of reset for one full cycle is lost. The first
+later word is written at index 0, even if its samples were offered while ``core_rst_n`` was low.
 
 After a sample reset, offer the first sample from the third ``smp_clk`` edge after
 ``smp_rst_n`` rises. Samples offered on the first two edges meet the domain still in reset and

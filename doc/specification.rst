@@ -604,7 +604,9 @@ subframes::
    c0 = base + NSSS_DISTANCE          (960 = 4 subframes by default)
    c1 = base + NSSS_DISTANCE + 2400   (the next frame)
 
-A candidate is one job, which starts once sample c + 239 is in the ring. The jobs run after the
+A candidate is one job, which starts once sample c + 239 is in the ring. Candidate 1 begins
+once the NSSS word of candidate 0 is in the FIFO, so a report stream held low for long enough
+ends the job set with code 3. The jobs run after the
 peak search when NSSS_AUTO is set and a lane was detected, using base and the detected lane's
 NCO word. NSSS_START runs them with base = NSSS_BASE and the NCO word NSSS_FWORD instead, at
 once when the block is idle. *Acq interface*, section Where requests meet, gives when they run
@@ -620,6 +622,8 @@ Before a candidate streams, the sequencer checks it against the ring every cycle
   with ERROR code 3;
 * when the sample domain was reset after base and no later than sample c + 239, the job ends
   at once with ERROR code 2.
+
+When both rules hold in the same cycle, the job ends with code 2.
 
 The second rule uses the write_index R at which capture resumed after the last sample reset
 (R = 0 after a core reset). The ring index does not count the samples lost during the reset, so
@@ -793,9 +797,9 @@ port that cleared flops at any moment would change those signals inside the setu
 the other domain's flops, and a handshake could hang or a search be disturbed. With the
 flops, every such signal changes only just after a core edge, where static timing covers it.
 For the sample domain the flops also keep the packed word unchanged for at least one sample
-clock after its toggle, which covers the few core cycles the core needs to take it. A reset must be held low for at
-least one cycle of the clock of its synchronizer to be seen. In test mode the synchronizers are
-bypassed and the ports drive the flops directly, so that scan controls every reset.
+clock after its toggle, which covers the few core cycles the core needs to take it. In test
+mode the synchronizers are bypassed and the ports drive the flops directly, so that scan
+controls every reset.
 
 A core reset of one core cycle can fall between two control edges, and the control side then
 does not see it. The core therefore answers a request that is still high after its reset,
