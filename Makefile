@@ -66,7 +66,7 @@ clean-flow:
 ci:
 	$(PYTHON) flow/ci.py $(NUM_THREADS)
 
-.PHONY: route repair finish gds picture views signoff
+.PHONY: route repair finish gds picture views balance signoff
 
 route: cts
 	@$(STAGE) route --after cts --inputs flow/route.tcl flow/detail.tcl $(OPENROAD_SHARED) $(SDC_FILE) \
@@ -206,74 +206,108 @@ R11_RTL_FILES = $(addprefix $(R11_SRC)/,$(RTL_FILES))
 R11_BASE_DIR ?= build/acq_r11
 R11_ECO_DIR ?= build/acq_eco_r11
 
+# Release 1.2: the fixes of the faults where an ABORT or an error meets the end of a search or
+# job, as a functional ECO on each revision's routed 1.1 database. The patches of eco/end/ go on
+# top of those of eco/abort/.
+R12_DIR ?= build/r12
+R12_SRC = $(R12_DIR)/src
+R12_PATCHES = $(R11_PATCHES) eco/end/bench.patch eco/end/rtl.patch
+R12_RTL_FILES = $(addprefix $(R12_SRC)/,$(RTL_FILES))
+R12_BASE_DIR ?= build/acq_r12
+R12_ECO_DIR ?= build/acq_eco_r12
 
 .PHONY: r11-sources r11-synth r11-patch r11-eco-patch r11 r11-eco r11-gds r11-eco-gds r11-views \
-        r11-eco-views r11-cells r11-scan-sim r11-xcheck r11-both
+        r11-eco-views r11-cells r11-scan-sim r11-xcheck \
+        r12-sources r12-synth r12-patch r12-eco-patch r12 r12-eco r12-gds r12-eco-gds r12-views \
+        r12-eco-views r12-cells r12-scan-sim r12-xcheck
+
+# Copy rtl/ and tb/ into the source folder $(2) of the build folder $(1), and apply the patches $(3)
+define patched_sources
+@$(PYTHON) flow/stage.py run --build $(1) sources --inputs $(3) $(DESIGN_JSON) $(RTL_FILES) \
+  tb/acq_tb.sv --outputs $(2)/design.json -- sh -c 'rm -rf $(2) && mkdir -p $(2) && \
+  cp -r rtl tb $(DESIGN_JSON) $(2)/ && \
+  for patch in $(3); do patch -s -p1 -d $(2) < $$patch || exit 1; done && \
+  sed -i -e "s|\"rtl/|\"$(2)/rtl/|" -e "s|\"tb/|\"$(2)/tb/|" $(2)/design.json'
+endef
 
 r11-sources:
-	@$(PYTHON) flow/stage.py run --build $(R11_DIR) sources --inputs $(R11_PATCHES) $(DESIGN_JSON) $(RTL_FILES) \
-	  tb/acq_tb.sv --outputs $(R11_SRC)/design.json -- sh -c 'rm -rf $(R11_SRC) && mkdir -p $(R11_SRC) && \
-	  cp -r rtl tb $(DESIGN_JSON) $(R11_SRC)/ && \
-	  for patch in $(R11_PATCHES); do patch -s -p1 -d $(R11_SRC) < $$patch || exit 1; done && \
-	  sed -i -e "s|\"rtl/|\"$(R11_SRC)/rtl/|" -e "s|\"tb/|\"$(R11_SRC)/tb/|" $(R11_SRC)/design.json'
+	$(call patched_sources,$(R11_DIR),$(R11_SRC),$(R11_PATCHES))
 
 r11-synth: r11-sources
 	@$(MAKE) --no-print-directory synth BUILD_DIR=$(R11_DIR) RTL_FILES="$(R11_RTL_FILES)"
 
-# Patch a revision's routed 1.0 database $(2) in the build folder $(1), with the options $(3):
-# the changed registers' cones of the corrected netlist, cut where a signal equals one that the
-# database has, the dead gates swept and the new cells legalized with every other cell locked.
-# The patched netlist must then equal the corrected one.
-define r11_patch
+r12-sources:
+	$(call patched_sources,$(R12_DIR),$(R12_SRC),$(R12_PATCHES))
+
+r12-synth: r12-sources
+	@$(MAKE) --no-print-directory synth BUILD_DIR=$(R12_DIR) RTL_FILES="$(R12_RTL_FILES)"
+
+# Patch a revision's routed database $(2) in the build folder $(1), with the options $(3), from
+# the netlist $(4) that it was made from to the corrected netlist $(5): the changed registers'
+# cones of the corrected netlist, cut where a signal equals one that the database has, the dead
+# gates swept and the new cells legalized with every other cell locked. $(6) are the database's
+# scan chains and $(7) names the reports. $(8), where given, starts the names of the new cells,
+# which must differ from those of an earlier patch. The patched netlist must then equal the
+# corrected one.
+define functional_patch
 @$(PYTHON) flow/stage.py run --build $(1) patch --inputs flow/patch_netlist.py flow/patch_database.py \
-  $(BUILD_DIR)/1_synth.v $(R11_DIR)/1_synth.v $(BUILD_DIR)/reports/scan_chains.txt $(2) \
+  $(4) $(5) $(6) $(2) \
   --settings SLOW_LIBS FILL_CELLS ANTENNA_DIODE TIE_HIGH TIE_LOW \
   --outputs $(1)/6_1_patched.odb $(1)/reports/scan_chains.txt -- sh -c '\
   mkdir -p $(1)/patch $(1)/reports && \
   $(R11_PYTHON_DB) --database $(2) --netlist $(1)/patch/database.v && \
-  $(PYTHON) flow/patch_netlist.py make --old $(BUILD_DIR)/1_synth.v --new $(R11_DIR)/1_synth.v \
+  $(PYTHON) flow/patch_netlist.py make --old $(4) --new $(5) $(if $(8),--prefix $(8)) \
     --database $(1)/patch/database.v --database-exclude "port scan_out\[\d+\]" --out $(1)/patch/patch.json \
     --work $(1)/patch/make && \
   $(R11_PYTHON_DB) --database $(2) --patch $(1)/patch/patch.json --out $(1)/6_1_patched.odb \
-    --netlist $(1)/patch/patched.v --routes $(1)/reports/r11_nets.txt --summary $(1)/reports/r11_patch.json \
-    --chains $(BUILD_DIR)/reports/scan_chains.txt --chains-out $(1)/reports/scan_chains.txt $(3) && \
-  $(PYTHON) flow/patch_netlist.py compare --gold $(R11_DIR)/1_synth.v --gate $(1)/patch/patched.v \
+    --netlist $(1)/patch/patched.v --routes $(1)/reports/$(7)_nets.txt --summary $(1)/reports/$(7)_patch.json \
+    --chains $(6) --chains-out $(1)/reports/scan_chains.txt $(3) && \
+  $(PYTHON) flow/patch_netlist.py compare --gold $(5) --gate $(1)/patch/patched.v \
     --tie scan_en=0 test_mode=0 --exclude "port scan_out\[\d+\]" --gate-only ".*/SC[DE]" --held-at SCE=0 \
     --expect-equal --work $(1)/patch/compare'
 endef
 R11_PYTHON_DB = $(OPENROAD) -no_init -no_splash -exit -threads $(R11_THREADS) -python flow/patch_database.py
 
 r11-patch: finish synth r11-synth
-	$(call r11_patch,$(R11_BASE_DIR),$(BUILD_DIR)/6_final.odb)
+	$(call functional_patch,$(R11_BASE_DIR),$(BUILD_DIR)/6_final.odb,,$(BUILD_DIR)/1_synth.v,$(R11_DIR)/1_synth.v,$(BUILD_DIR)/reports/scan_chains.txt,r11)
 
 r11-eco-patch: eco synth r11-synth
-	$(call r11_patch,$(R11_ECO_DIR),$(ECO_DIR)/6_final.odb,--move-diode rpt_ready)
+	$(call functional_patch,$(R11_ECO_DIR),$(ECO_DIR)/6_final.odb,--move-diode rpt_ready,$(BUILD_DIR)/1_synth.v,$(R11_DIR)/1_synth.v,$(BUILD_DIR)/reports/scan_chains.txt,r11)
+
+r12-patch: r11 r12-synth
+	$(call functional_patch,$(R12_BASE_DIR),$(R11_BASE_DIR)/6_final.odb,,$(R11_DIR)/1_synth.v,$(R12_DIR)/1_synth.v,$(R11_BASE_DIR)/reports/scan_chains.txt,r12,eco_end_)
+
+r12-eco-patch: r11-eco r12-synth
+	$(call functional_patch,$(R12_ECO_DIR),$(R11_ECO_DIR)/6_final.odb,,$(R11_DIR)/1_synth.v,$(R12_DIR)/1_synth.v,$(R11_ECO_DIR)/reports/scan_chains.txt,r12,eco_end_)
 
 # Route the patched nets of the build folder $(1) with every other wire held, fill, and time the
-# paths through them against the margin, with the SDC $(2)
-define r11_route
-@$(PYTHON) flow/stage.py run --build $(1) r11 --after patch --inputs eco/abort/acq_r11.tcl flow/eco.tcl \
+# paths through them against the margin, with the SDC $(2). $(3) names the stage and its reports.
+define functional_route
+@$(PYTHON) flow/stage.py run --build $(1) $(3) --after patch --inputs flow/functional_eco.tcl flow/eco.tcl \
   flow/eco_route.tcl flow/hold_nets.py flow/nets_over_cells.py flow/load.tcl $(2) --settings $(R11_SETTINGS) R11_THREADS \
   --outputs $(1)/6_final.odb $(1)/6_final.def -- \
-  env BUILD_DIR=$(1) SDC_FILE=$(2) ACQ_MODE=func $(OPENROAD) -no_init -no_splash -exit -threads $(R11_THREADS) \
-  eco/abort/acq_r11.tcl
+  env BUILD_DIR=$(1) SDC_FILE=$(2) ECO_TAG=$(3) ACQ_MODE=func $(OPENROAD) -no_init -no_splash -exit \
+  -threads $(R11_THREADS) flow/functional_eco.tcl
+endef
+
+# Stream the layout of the build folder $(1) after the stage $(2)
+define functional_gds
+@$(PYTHON) flow/stage.py run --build $(1) gds --after $(2) --inputs flow/gds.py $(KLAYOUT_TECH) \
+  $(KLAYOUT_MAP) $(CELL_GDS) $(MACRO_GDS) --settings $(GDS_SETTINGS) --outputs $(1)/6_final.gds -- \
+  $(call stream,$(1))
 endef
 
 r11: r11-patch
-	$(call r11_route,$(R11_BASE_DIR),$(SDC_FILE))
+	$(call functional_route,$(R11_BASE_DIR),$(SDC_FILE),r11)
 
 r11-eco: r11-eco-patch eco-sources
-	$(call r11_route,$(R11_ECO_DIR),$(ECO_SDC_FILE))
+	$(call functional_route,$(R11_ECO_DIR),$(ECO_SDC_FILE),r11)
 
 r11-gds: r11
-	@$(PYTHON) flow/stage.py run --build $(R11_BASE_DIR) gds --after r11 --inputs flow/gds.py $(KLAYOUT_TECH) \
-	  $(KLAYOUT_MAP) $(CELL_GDS) $(MACRO_GDS) --settings $(GDS_SETTINGS) --outputs $(R11_BASE_DIR)/6_final.gds -- \
-	  $(call stream,$(R11_BASE_DIR))
+	$(call functional_gds,$(R11_BASE_DIR),r11)
 
 r11-eco-gds: r11-eco
-	@$(PYTHON) flow/stage.py run --build $(R11_ECO_DIR) gds --after r11 --inputs flow/gds.py $(KLAYOUT_TECH) \
-	  $(KLAYOUT_MAP) $(CELL_GDS) $(MACRO_GDS) --settings $(GDS_SETTINGS) --outputs $(R11_ECO_DIR)/6_final.gds -- \
-	  $(call stream,$(R11_ECO_DIR))
+	$(call functional_gds,$(R11_ECO_DIR),r11)
 
 r11-views: r11
 	$(call views,$(R11_BASE_DIR),r11,$(SDC_FILE))
@@ -281,21 +315,44 @@ r11-views: r11
 r11-eco-views: r11-eco eco-sources
 	$(call views,$(R11_ECO_DIR),r11,$(ECO_SDC_FILE))
 
-# The functional ECO's own count of touched cells and rerouted nets for each revision against
-# its 1.0 database. Only nets whose connections changed, that touch a touched cell, or that the
-# stage routed again because they cross a new cell may be rerouted. R11_CELL_LIMIT=10 shows the
-# count fail.
-R11_CELL_LIMIT ?= 120
+r12: r12-patch
+	$(call functional_route,$(R12_BASE_DIR),$(SDC_FILE),r12)
+
+r12-eco: r12-eco-patch eco-sources
+	$(call functional_route,$(R12_ECO_DIR),$(ECO_SDC_FILE),r12)
+
+r12-gds: r12
+	$(call functional_gds,$(R12_BASE_DIR),r12)
+
+r12-eco-gds: r12-eco
+	$(call functional_gds,$(R12_ECO_DIR),r12)
+
+r12-views: r12
+	$(call views,$(R12_BASE_DIR),r12,$(SDC_FILE))
+
+r12-eco-views: r12-eco eco-sources
+	$(call views,$(R12_ECO_DIR),r12,$(ECO_SDC_FILE))
+
+# A functional ECO's own count of touched cells and rerouted nets in the build folder $(2)
+# against the database of the build folder $(1). Only nets whose connections changed, that touch a
+# touched cell, or that the stage routed again because they cross a new cell may be rerouted.
+# $(3) names the reports. FUNCTIONAL_CELL_LIMIT=10 shows the count fail.
+FUNCTIONAL_CELL_LIMIT ?= 120
+
+define functional_cells
+$(OPENROAD) -no_init -no_splash -exit -python flow/eco_cells.py --base $(1)/6_final.odb \
+  --eco $(2)/6_final.odb --base-def $(1)/6_final.def --eco-def $(2)/6_final.def \
+  --allowed $(2)/reports/$(3)_crossing_nets.txt --limit $(FUNCTIONAL_CELL_LIMIT) \
+  --report $(2)/reports/$(3)_cells.txt
+endef
 
 r11-cells: r11 r11-eco
-	$(OPENROAD) -no_init -no_splash -exit -python flow/eco_cells.py --base $(BUILD_DIR)/6_final.odb \
-	  --eco $(R11_BASE_DIR)/6_final.odb --base-def $(BUILD_DIR)/6_final.def --eco-def $(R11_BASE_DIR)/6_final.def \
-	  --allowed $(R11_BASE_DIR)/reports/r11_crossing_nets.txt --limit $(R11_CELL_LIMIT) \
-	  --report $(R11_BASE_DIR)/reports/r11_cells.txt
-	$(OPENROAD) -no_init -no_splash -exit -python flow/eco_cells.py --base $(ECO_DIR)/6_final.odb \
-	  --eco $(R11_ECO_DIR)/6_final.odb --base-def $(ECO_DIR)/6_final.def --eco-def $(R11_ECO_DIR)/6_final.def \
-	  --allowed $(R11_ECO_DIR)/reports/r11_crossing_nets.txt --limit $(R11_CELL_LIMIT) \
-	  --report $(R11_ECO_DIR)/reports/r11_cells.txt
+	$(call functional_cells,$(BUILD_DIR),$(R11_BASE_DIR),r11)
+	$(call functional_cells,$(ECO_DIR),$(R11_ECO_DIR),r11)
+
+r12-cells: r12 r12-eco
+	$(call functional_cells,$(R11_BASE_DIR),$(R12_BASE_DIR),r12)
+	$(call functional_cells,$(R11_ECO_DIR),$(R12_ECO_DIR),r12)
 
 r11-scan-sim: r11 r11-eco
 	$(PYTHON) tests/scan_shift.py --odb $(R11_BASE_DIR)/6_final.odb --chains $(R11_BASE_DIR)/reports/scan_chains.txt \
@@ -303,14 +360,42 @@ r11-scan-sim: r11 r11-eco
 	$(PYTHON) tests/scan_shift.py --odb $(R11_ECO_DIR)/6_final.odb --chains $(R11_ECO_DIR)/reports/scan_chains.txt \
 	  --build $(VERIFY_DIR)/scan_eco_r11 $(SCAN_SIM_ARGS)
 
+r12-scan-sim: r12 r12-eco
+	$(PYTHON) tests/scan_shift.py --odb $(R12_BASE_DIR)/6_final.odb --chains $(R12_BASE_DIR)/reports/scan_chains.txt \
+	  --build $(VERIFY_DIR)/scan_r12 $(SCAN_SIM_ARGS)
+	$(PYTHON) tests/scan_shift.py --odb $(R12_ECO_DIR)/6_final.odb --chains $(R12_ECO_DIR)/reports/scan_chains.txt \
+	  --build $(VERIFY_DIR)/scan_eco_r12 $(SCAN_SIM_ARGS)
+
 r11-xcheck: r11-synth
 	$(PYTHON) tests/xcheck.py --netlist $(R11_DIR)/1_synth.v --build $(VERIFY_DIR)/xcheck_r11 $(XCHECK_ARGS)
 
-# The views of the current release, 1.1, of both revisions
-views: r11-views r11-eco-views
+r12-xcheck: r12-synth
+	$(PYTHON) tests/xcheck.py --netlist $(R12_DIR)/1_synth.v --build $(VERIFY_DIR)/xcheck_r12 $(XCHECK_ARGS)
 
-# Release 1.1: both revisions' 1.0 layouts, their 1.1 by the functional ECO, the own checks of
-# both releases and the sign-off of both 1.1 revisions (flow/release.sh). Each part's time since
-# the start goes to build/logs/release_times.txt.
+# The views of the current release, 1.2, of both revisions
+views: r12-views r12-eco-views
+
+# The core and control clock balance of each revision's release 1.2 on its routed and extracted
+# layout, at the slow and fast corner. CTRL_BALANCE_LIMIT=0.2 shows it pass.
+BALANCE_BASE_DIR ?= $(R12_BASE_DIR)
+BALANCE_ECO_DIR ?= $(R12_ECO_DIR)
+
+balance: r12 r12-eco
+	@failed=""; \
+	for entry in "base $(BALANCE_BASE_DIR) $(SDC_FILE)" "eco $(BALANCE_ECO_DIR) $(ECO_SDC_FILE)"; do \
+	  set -- $$entry; \
+	  for corner in slow fast; do \
+	    env BUILD_DIR=$$2 SDC_FILE=$$3 BALANCE_NAME=$$1 BALANCE_CORNER=$$corner BALANCE_ODB=$$2/6_final.odb \
+	      $(OPENROAD_RUN) flow/clock_balance.tcl \
+	      > $$2/reports/balance_$$corner.log 2>&1 || failed="$$failed $$1:$$corner"; \
+	    grep '^balance:' $$2/reports/balance_$$corner.log || tail -n 5 $$2/reports/balance_$$corner.log; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "balance: FAIL:$$failed"; exit 1; fi; \
+	echo "balance: PASS"
+
+# Release 1.2: both revisions' 1.0 layouts, their 1.1 and 1.2 by the functional ECOs, the own
+# checks and the sign-off of both 1.2 revisions (flow/release.sh). Each part's time since the start
+# goes to build/logs/release_times.txt.
 signoff:
 	@sh flow/release.sh

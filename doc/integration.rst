@@ -36,16 +36,15 @@ Clocks
      - 130.208 ns (7.68 MHz)
      - asynchronous to both
 
-The core and control clocks are timed as one related pair without synchronizers, and the core
-and control trees are balanced to each other inside the block. You must therefore deliver the
-two clocks to the block pins with their rising edges aligned within 0.15 ns either way, divider
-and unshared branches included. The block's constraints add these 0.15 ns to the setup and hold
-uncertainty of every path between the two clocks, on top of the specified uncertainty, so hold
-between them is repaired to 0.2 ns and setup carries 0.411 ns (into core_clk) or 0.672 ns (into
-ctrl_clk). A larger skew at the pins is not covered by sign-off. The control interconnect must run
-on the same divided clock, so that the AXI port's clock is present at the boundary. The clock
-ports are timed with an ``sg13g2_buf_8`` driver, and the other inputs with ``sg13g2_buf_4``.
-Outputs are timed into a 20 fF load.
+The core and control clocks are timed as one related pair without synchronizers. You must
+therefore deliver the two clocks to the block pins with their rising edges aligned within
+0.15 ns either way, divider and unshared branches included. The block's constraints add these
+0.15 ns to the setup and hold uncertainty of every path between the two clocks, on top of the
+specified uncertainty, so hold between them is repaired to 0.2 ns and setup carries 0.411 ns
+(into core_clk) or 0.672 ns (into ctrl_clk). A larger skew at the pins is not covered by
+sign-off. The control interconnect must run on the same divided clock, so that the AXI port's
+clock is present at the boundary. The clock ports are timed with an ``sg13g2_buf_8`` driver,
+and the other inputs with ``sg13g2_buf_4``. Outputs are timed into a 20 fF load.
 
 Setup is checked at the slow corner (1.08 V, 125 C) and hold at both the slow and the fast
 corner, with 5% OCV, a setup uncertainty of 3% of the period and a hold uncertainty of 50 ps.
@@ -82,14 +81,19 @@ keeps both revisions' trees, and adds one register to a leaf of the core clock's
      - 0.66 ns
      - 0.29 ns
 
-``make clocks`` reads the trees right after they are built, with estimated wires, and gives
-later arrivals (core_clk 4.55 ns slow and 2.49 ns fast in release-1). Its figures hold the core
-and control trees within 0.05 ns of each other there.
+The control tree reaches its registers 0.10 ns (slow) and 0.05 ns (fast) before the core
+tree. The specification (Clock trees) asks for 0.05 ns, which the trees meet only on the
+estimated wires of ``make clocks`` (core_clk 4.55 ns slow and 2.49 ns fast in release-1). Sign-off
+times this offset inside the block with the pins aligned, so it must not be balanced away
+outside. Align the pins, not the registers: when you build the chip clock tree, give both
+``core_clk`` and ``ctrl_clk`` the insertion delay of ``core_clk``, and keep their rising edges at
+the pins within 0.15 ns of each other. A tree that took the smaller ``ctrl_clk`` figure for that
+pin would deliver it 0.10 ns late before any other mismatch.
 
-The port budgets in *Acq interface* are counted from this mean arrival, not from the clock pins.
-When you build the chip clock tree, give ``core_clk`` and ``ctrl_clk`` this latency as the pin
-insertion delay of the block, so that the registers on both sides of each port are balanced.
-``smp_clk`` is asynchronous and is not balanced to the other two.
+The port budgets in *Acq interface* are counted from the mean arrival at the port registers, not
+from the clock pins. The block's timing views give the ports' times from the pins, so that the
+chip's timing takes the offset of the control registers into account. ``smp_clk`` is
+asynchronous and is not balanced to the other two.
 
 Resets
 ======
@@ -446,7 +450,7 @@ every other cell locked. The patched netlist must equal the 1.1 netlist, with ``
 
 New cells that drive more than 200 um get an ``sg13g2_buf_8`` beside them, and a reused signal
 that would pass 8 loads gives its new loads a buffer of their own.
-``eco/abort/acq_r11.tcl`` then routes only the nets whose pins changed, and the nets whose
+``flow/functional_eco.tcl`` then routes only the nets whose pins changed, and the nets whose
 Metal1 or Metal2 crosses a new or moved cell, whose wires would cover the cell's pins. Every
 other net is written as a special net with its exact wiring into the DEF of a scratch session,
 which routes the changed nets on Metal2 and Metal3 (Metal2 to Metal5 if that fails) and repairs

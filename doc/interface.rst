@@ -176,7 +176,10 @@ Hold is checked with an outside delay of zero.
      - west
 
 The samples are signed two's complement. ``ctrl_clk`` is ``core_clk`` divided by two outside the
-block, with rising edges aligned to ``core_clk`` at the pins within 0.15 ns either way.
+block, with rising edges aligned to ``core_clk`` at the pins within 0.15 ns either way. The pins,
+not the registers behind them, are aligned. The control tree inside the block is shorter than the
+core tree, and its offset is timed with the pins aligned, so a chip tree must give both pins the
+insertion delay of ``core_clk``.
 ``smp_clk`` is asynchronous to
 both. In functional mode ``test_mode`` and ``scan_en`` are held low. ``scan_out`` is tied low in
 the RTL and driven by the chains after scan insertion.
@@ -539,9 +542,13 @@ Where requests meet
      - SLVERR, nothing changes.
    * - ABORT during a search or job
      - OKAY. The sequencer stops at once and an ERROR word still waiting for the FIFO is
-       dropped. A peak search or NSSS scoring already under way is not stopped, so its report
+       dropped. An ERROR word that the FIFO takes in the cycle of the ABORT comes with its
+       ERROR event, and with SEARCH_DONE for a search. A peak search is under way once it has
+       every lane's result, 126 cycles after the last ring read of the last pass, and an ABORT
+       before that drops the search's results. An NSSS candidate's scoring is under way from the
+       cycle after its last ring read. Work already under way is not stopped, so its report
        words and its DETECTION or NSSS_DONE event can still follow the ABORT, up to the next
-       START or NSSS_START. SEARCH_DONE is not set for an aborted search.
+       START or NSSS_START. Otherwise SEARCH_DONE is not set for an aborted search.
    * - START after ABORT while the stopped peak search or NSSS scoring is still under way
      - OKAY, and SEARCH_BUSY is set. In the next cycle the stopped work ends: its words that are
        not yet in the FIFO are dropped with their DETECTION and NSSS_DONE events, and

@@ -715,6 +715,9 @@ The difference is taken as a signed 16-bit number. A start more than 32,767 samp
 write_index therefore reads as ahead of it, and the sequencer waits for the index to come
 round. Give a start within the ring or ahead of write_index to avoid this.
 
+An error found in the cycle of the last ring read of a pass or candidate ends it with the
+ERROR word alone, and the final sample then completes nothing in the lanes.
+
 A sample reset is reported as soon as the search is in a state that uses the ring: while a pass
 or job is being prepared, waits for the ring or streams. START given while the sample domain is
 in reset gives code 2 at once. A sample reset during the peak search or during the drain of an

@@ -14,9 +14,9 @@ STEPS = [
                         "--out", "build/ci/early"]),
     ("release 1.0 faults", ["signoff", "run", "signoff/acq.toml", "--only", "lock,design,faults",
                             "-j", THREADS, "--out", "build/ci/function"]),
-    ("release 1.1 sources", ["make", "--no-print-directory", "r11-sources"]),
-    ("release 1.1 function", ["signoff", "run", "signoff/acq_r11.toml", "--only", "design,bench,coverage,mutants",
-                              "-j", THREADS, "--out", "build/ci/function_r11"]),
+    ("release 1.2 sources", ["make", "--no-print-directory", "r12-sources"]),
+    ("release 1.2 function", ["signoff", "run", "signoff/acq_r12.toml", "--only", "design,bench,coverage,mutants",
+                              "-j", THREADS, "--out", "build/ci/function_r12"]),
 ]
 
 passed = 0

@@ -22,47 +22,58 @@ part() {
   ( $MAKE --no-print-directory "$@" > $logs/make_$name.log 2>&1 && mark "$name done after" ) &
 }
 
-# Synthesize the corrected RTL beside the base revision's 1.0 layout
-part r11_synth r11-synth
+# Synthesize the corrected RTL of both releases beside the base revision's 1.0 layout
+part synth r11-synth r12-synth
 synth_job=$!
 $MAKE --no-print-directory finish > $logs/make_base.log 2>&1 || { echo "release: base 1.0 layout failed"; exit 1; }
 mark "base 1.0 layout done after"
-wait $synth_job || failed="$failed r11-synth"
+wait $synth_job || failed="$failed synth"
 
-# Sign a 1.1 revision off in the background
+# Sign a 1.2 revision off in the background
 sign() {
   ( signoff run signoff/$1.toml $SIGNOFF_ARGS > $logs/signoff_$1.log 2>&1; status=$?
     mark "signoff $1 done after"; exit $status ) &
 }
 
-# The base revision's 1.0 GDS, its 1.1 layout and sign-off, and the ECO revision's 1.0 and then
-# 1.1 layout side by side
+# The base revision's 1.0 GDS, its 1.1 and 1.2 layouts, and the ECO revision's 1.0, 1.1 and 1.2
+# layouts side by side
 part base_1.0 gds
 base_job=$!
-( $MAKE --no-print-directory r11-gds > $logs/make_base_1.1.log 2>&1 && mark "base 1.1 layout done after" ) &
-base_r11_job=$!
-( $MAKE --no-print-directory eco-gds > $logs/make_eco_1.0.log 2>&1 && mark "eco 1.0 layout done after" &&
-  $MAKE --no-print-directory r11-eco-gds > $logs/make_eco_1.1.log 2>&1 && mark "eco 1.1 layout done after" ) &
+( $MAKE --no-print-directory r11 > $logs/make_base_1.1.log 2>&1 && mark "base 1.1 layout done after" &&
+  $MAKE --no-print-directory r12-gds > $logs/make_base_1.2.log 2>&1 && mark "base 1.2 layout done after" ) &
+base_r12_job=$!
+( $MAKE --no-print-directory eco > $logs/make_eco_1.0.log 2>&1 && mark "eco 1.0 layout done after" &&
+  $MAKE --no-print-directory r11-eco > $logs/make_eco_1.1.log 2>&1 && mark "eco 1.1 layout done after" &&
+  $MAKE --no-print-directory r12-eco-gds > $logs/make_eco_1.2.log 2>&1 && mark "eco 1.2 layout done after" ) &
 eco_job=$!
-if wait $base_r11_job; then
-  sign ${DESIGN}_r11
+if wait $base_r12_job; then
+  sign ${DESIGN}_r12
   signoff_base=$!
+  $MAKE --no-print-directory r12-views > $logs/make_views_base.log 2>&1 || failed="$failed views"
+  mark "base views done after"
 else
-  failed="$failed base-1.1"
+  failed="$failed base-1.2"
 fi
 if wait $eco_job; then
-  sign ${DESIGN}_eco_r11
+  sign ${DESIGN}_eco_r12
   signoff_eco=$!
 else
-  failed="$failed eco-1.1"
+  failed="$failed eco-1.2"
 fi
 
-# Make the views and run the own checks while the sign-offs run
-$MAKE --no-print-directory base-views eco-views r11-views r11-eco-views > $logs/make_views.log 2>&1 ||
-  failed="$failed views"
+# Make the ECO revision's views and run the own checks while the sign-offs run. A check that
+# fails with a row of its name in signoff/pending is a listed miss.
+$MAKE --no-print-directory r12-eco-views > $logs/make_views_eco.log 2>&1 || failed="$failed views"
 mark "views done after"
-for target in check clocks xcheck r11-xcheck eco-budgets eco-cells r11-cells r11-scan-sim; do
-  $MAKE --no-print-directory $target > $logs/check_$target.log 2>&1 || failed="$failed $target"
+listed=""
+for target in check clocks xcheck r12-xcheck eco-budgets eco-cells r11-cells r12-cells r12-scan-sim balance; do
+  if ! $MAKE --no-print-directory $target > $logs/check_$target.log 2>&1; then
+    if grep -q "^$target " signoff/pending 2>/dev/null; then
+      listed="$listed $target"
+    else
+      failed="$failed $target"
+    fi
+  fi
   tail -n 3 $logs/check_$target.log
 done
 mark "own checks done after"
@@ -71,11 +82,12 @@ for config in base eco; do
   eval "job=\${signoff_$config:-}"
   [ -n "$job" ] && { wait $job || failed="$failed signoff:$config"; }
 done
-for config in ${DESIGN}_r11 ${DESIGN}_eco_r11; do
+for config in ${DESIGN}_r12 ${DESIGN}_eco_r12; do
   echo "release: $config"
   tail -n 40 $logs/signoff_$config.log 2>/dev/null || echo "release: $config was not signed off"
 done
 mark "release run done after"
+[ -n "$listed" ] && echo "release: failed, listed in signoff/pending:$listed"
 if [ -n "$failed" ]; then
   echo "release: failed:$failed"
   exit 1

@@ -1,4 +1,4 @@
-# Release 1.1 of a revision: route, fill and time the patched layout
+# Functional ECO of a revision: route, fill and time the patched layout
 
 set flow_corners {slow fast}
 source flow/load.tcl
@@ -13,25 +13,26 @@ set reports $build/reports
 set parasitics $build/parasitics
 file mkdir $parasitics $reports
 set start [clock seconds]
-set stage_name r11
+set stage_name $::env(ECO_TAG)
 source flow/eco.tcl
 source flow/eco_route.tcl
 
 # Take the wires off the nets whose low metal crosses a new or moved cell as well. Their wires
 # cover the cell's pins, and the router, which holds them, would otherwise short the new wires
 # into them.
-write_def $build/r11_patched.def
-exec $::env(PYTHON) flow/nets_over_cells.py --def $build/r11_patched.def --cell-lef $::env(CELL_LEF) \
-  --summary $reports/r11_patch.json --skip $reports/r11_nets.txt --out $reports/r11_crossing_nets.txt >@ stdout
-file delete $build/r11_patched.def
-set crossing [split [string trim [read [set channel [open $reports/r11_crossing_nets.txt]]]] \n]
+write_def $build/${stage_name}_patched.def
+exec $::env(PYTHON) flow/nets_over_cells.py --def $build/${stage_name}_patched.def --cell-lef $::env(CELL_LEF) \
+  --summary $reports/${stage_name}_patch.json --skip $reports/${stage_name}_nets.txt \
+  --out $reports/${stage_name}_crossing_nets.txt >@ stdout
+file delete $build/${stage_name}_patched.def
+set crossing [split [string trim [read [set channel [open $reports/${stage_name}_crossing_nets.txt]]]] \n]
 close $channel
 foreach name $crossing {
   odb::dbWire_destroy [[$block findNet $name] getWire]
 }
 
 # Route the nets that the patch changed, with every other wire held
-route_held r11_route
+route_held ${stage_name}_route
 set summary [list "[llength $crossing] nets over new or moved cells routed again" $::route_summary]
 
 # Fill the rows again
@@ -42,7 +43,7 @@ check_placement -verbose
 # Write the layout before extraction, which drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
-puts "r11: wrote $build/6_final.odb and $build/6_final.def"
+puts "$stage_name: wrote $build/6_final.odb and $build/6_final.def"
 
 # Time the layout at both corners
 extract_corners final
@@ -53,7 +54,7 @@ lappend summary {*}[report_corners final]
 # Hold every path through a changed or rerouted net to the margin at the slow corner, so that the
 # extraction's spread against sign-off cannot take it below zero
 set changed {}
-foreach name [concat [split [string trim [read [set channel [open $reports/r11_nets.txt]]]] \n] $crossing] {
+foreach name [concat [split [string trim [read [set channel [open $reports/${stage_name}_nets.txt]]]] \n] $crossing] {
   set net [$block findNet $name]
   if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
     lappend changed {*}[get_nets -quiet $name]
@@ -61,28 +62,28 @@ foreach name [concat [split [string trim [read [set channel [open $reports/r11_n
 }
 close $channel
 report_checks -path_delay max -scenes slow -through $changed -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $reports/r11_changed_setup_slow.txt
+  -fields {slew cap fanout} -digits 3 > $reports/${stage_name}_changed_setup_slow.txt
 report_checks -path_delay min -scenes fast -through $changed -group_path_count 20 -endpoint_path_count 1 \
-  -digits 3 > $reports/r11_changed_hold_fast.txt
+  -digits 3 > $reports/${stage_name}_changed_hold_fast.txt
 set worst {}
 foreach { side corner } {max slow min fast} {
   set paths [find_timing_paths -path_delay $side -scenes $corner -through $changed -group_path_count 1 \
     -endpoint_path_count 1]
   if { [llength $paths] == 0 } {
-    error "r11: no timed path through the changed nets at the $corner corner"
+    error "$stage_name: no timed path through the changed nets at the $corner corner"
   }
   set slack [expr { 1e9 * [tcl::mathfunc::min {*}[lmap path $paths { $path slack }]] }]
   lappend summary [format "changed and rerouted nets %s %s worst %.3f ns" $corner \
     [expr { $side eq "max" ? "setup" : "hold" }] $slack]
   lappend worst $slack
 }
-set channel [open $reports/r11_summary.txt w]
+set channel [open $reports/${stage_name}_summary.txt w]
 puts $channel [join $summary \n]
 close $channel
-puts "r11: [join $summary "\nr11: "]"
+puts "$stage_name: [join $summary "\n$stage_name: "]"
 lassign $worst setup hold
 if { $setup < $::env(R11_SETUP_MARGIN) || $hold < 0 } {
-  error [format "r11: a path through a changed net keeps %.3f ns of setup (margin %.3f) and %.3f ns of hold" \
+  error [format "$stage_name: a path through a changed net keeps %.3f ns of setup (margin %.3f) and %.3f ns of hold" \
     $setup $::env(R11_SETUP_MARGIN) $hold]
 }
-puts [format "r11: done after %.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]
+puts [format "$stage_name: done after %.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]

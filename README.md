@@ -40,6 +40,15 @@ bench runs took 45 to 48 s, over its 40 s. Chip integration takes each revision'
 
 ![Final layout of the base revision, run release-1: cell density in shades of green, macros grey, signal pins red](runs/final.png)
 
+Release 1.2 mends three faults of release 1.1 where an ABORT or an error meets the end of a
+search or job (runs/bench-5.rst): its RTL and bench are eco/end/rtl.patch and
+eco/end/bench.patch on top of release 1.1's, and the bench passes 17 of 17 with them (run
+fn-r12a). It is to go into each revision's routed 1.1 layout by the same functional ECO
+(`make r12`, `make r12-eco`, signed off by signoff/acq_r12.toml and signoff/acq_eco_r12.toml).
+That layout, its sign-off, coverage and mutants have not been made yet, so release 1.2 is not
+signed off, and both revisions' signed-off release is still 1.1. `make signoff` now runs release
+1.2 (flow/release.sh).
+
 ## Targets and measured results
 
 Figures are from run release-1 (commit 01bacc3, release 1.0), which built both revisions in
@@ -109,6 +118,7 @@ a reason from a report, a review or a failing test, and is listed here.
 | 8c4af71, 4b641b8 | held peak search waits for capture after a sample reset | a mutant that `nsss_sample_reset` exposed |
 | 2393610 | a START after ABORT waits until the stopped search's peak search has ended | review finding R15, found while answering mutant 93; bench `abort_held` failed |
 | f3ad104 (eco/abort/rtl.patch, release 1.1) | a START ends the stopped peak search, whose unwritten words are dropped, and clears LAST_DETECT after it; a START or NSSS_START drops the stopped NSSS job's unwritten word | review findings R16 and R17; bench `abort_config`, `abort_status`, `abort_late_pass`, `abort_nsss_start`, `abort_nsss_search` and the 1.1 form of `abort_held` failed on the 1.0 RTL (runs/bench-4.rst) |
+| eco/end/rtl.patch (release 1.2) | an ABORT before every lane result is in drops the peak search; a final flag of a stream that an ABORT or an error halts completes nothing; an ERROR word that the FIFO takes in the cycle of an ABORT comes with its events | bench `abort_lanes`, `error_last_read` and `abort_error` failed on the 1.1 RTL (runs/bench-5.rst) |
 
 ## What you need
 
@@ -190,6 +200,16 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
 
 ## Open items
 
+- The specification (Clock trees) holds the mean arrivals of `core_clk` and `ctrl_clk` within
+  0.05 ns at each corner. The trees meet it on the estimated wires of `make clocks`, but on the
+  routed and extracted layouts sign-off gives core_clk 4.06 ns and ctrl_clk 3.96 ns at the slow
+  corner (0.10 ns apart) and 1.82 and 1.77 ns at the fast corner in run release-2, so the limit
+  is missed at the slow corner (row `balance` in signoff/pending). The routed wires of the
+  deeper core tree add more delay than the estimate, and the released trees are frozen.
+  `make balance` measures it on each revision's routed release 1.2 with sign-off's own mean
+  arrival, and fails above 0.05 ns; it has not run yet, since no 1.2 layout exists.
+  doc/integration.rst gives the rule for the chip tree: both pins get `core_clk`'s insertion
+  delay, and the pins stay within 0.15 ns.
 - The base revision closes with little margin: +0.019 ns of setup on a core-to-control path
   (`core_acknowledge` to `axi_rdata[1]`). In release-1 the detailed route took setup from
   -0.039 ns (global route) to -0.959 ns: fourteen nets, most of them the `u_ring.captured0`
