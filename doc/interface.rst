@@ -543,9 +543,9 @@ Where requests meet
    * - ABORT during a search or job
      - OKAY. The sequencer stops at once and an ERROR word still waiting for the FIFO is
        dropped. An ERROR word that the FIFO takes in the cycle of the ABORT comes with its
-       ERROR event, and with SEARCH_DONE for a search. A peak search is under way once it has
-       every lane's result, 126 cycles after the last ring read of the last pass, and an ABORT
-       before that drops the search's results. An NSSS candidate's scoring is under way from the
+       ERROR event, and with SEARCH_DONE for a search. A peak search is under way from the cycle
+       after it has every lane's result, 129 cycles after the last ring read of the last pass,
+       and an ABORT before that drops the search's results. An NSSS candidate's scoring is under way from the
        cycle after its last ring read. Work already under way is not stopped, so its report
        words and its DETECTION or NSSS_DONE event can still follow the ABORT, up to the next
        START or NSSS_START. Otherwise SEARCH_DONE is not set for an aborted search.

@@ -456,7 +456,7 @@ Cycles are counted from R, the ring read of the sample concerned.
    * - sum written to the bank
      - R+125
    * - ``result_valid`` to the peak search (last offset of the last pass)
-     - R+126
+     - R+128
 
 Word lengths
 ------------
@@ -772,7 +772,9 @@ gates.
      - below the NSSS gate, in the cycle after the last element of a root
    * - peak search
      - 1
-     - from the peak start or the first lane result until the last report word is accepted
+     - from the peak start or the first lane result until the last report word is accepted. The
+       results of a search that an ABORT dropped, once lane clocks run again, turn it on
+       until the next START, with the unit idle.
 
 The 63-cycle tail lets samples already in flight leave the lanes before their clocks stop.
 Capture, the ring, the sequencer, the AXI slave and the report FIFO run ungated.

@@ -16,13 +16,16 @@
      ],
 --- a/tb/acq_tb.sv
 +++ b/tb/acq_tb.sv
-@@ -23,11 +23,23 @@
+@@ -23,11 +23,26 @@
    localparam int ABORT_RELEASE [6] = '{11260, 11261, 11262, 11328, 11500, 16000};
    localparam int STATUS_RELEASE [6] = '{0, 8, 9, 10, 11, 40};
    localparam int SCORING_LEAD [2] = '{170, 100};
 -  localparam string TEST_NAMES [22] = '{
-+  localparam int LANE_ABORT [5] = '{4, 18, 34, 50, 64};
++  localparam int LANE_ABORT [8] = '{4, 18, 34, 50, 64, 66, 96, 130};
 +  localparam int LANE_JOB_ABORT [1] = '{34};
++  localparam int LANE_LATE_ABORT [2] = '{132, 140};
++  localparam int JOB_END_ABORT [5] = '{22176, 22178, 22180, 22182, 22184};
++  localparam int JOB_LAST_READ_ABORT = 22180;
 +  localparam int LANE_READS = 96;
 +  localparam int JOB_DISTANCE = 100;
 +  localparam int JOB_SHIFT = 14;
@@ -42,7 +45,7 @@
    };
  
    // register map
-@@ -2111,6 +2123,515 @@
+@@ -2111,6 +2126,584 @@
      check(status[15:8] == 8'd1 && status[STATUS_LAST_DETECT], $sformatf("STATUS %08h after the new search", status));
    endtask
  
@@ -140,6 +143,70 @@
 +    check_interrupts(job ? IRQ_NSSS_DONE : 4'h0);
 +  endtask
 +
++  // ABORT a search once its peak search is under way
++  // The search is not stopped, so its words and its DETECTION event follow the ABORT.
++  task automatic abort_peak_under_way(input int offset);
++    logic [31:0] status;
++    logic [63:0] expected [$];
++    logic [1:0] response;
++    realtime start_ns;
++    string what;
++    int first;
++    what = $sformatf("ABORT %0d cycles after START + 176 W, with the peak search under way", offset);
++    first = received.size();
++    command_on_edge(CMD_START, start_ns, response);
++    check(response == OKAY, $sformatf("%s: START %s", what, response_name(response)));
++    command_after(start_ns, OFFSET_SAMPLES * window_length + offset, CMD_ABORT, response);
++    check(response == OKAY, $sformatf("%s: ABORT %s", what, response_name(response)));
++    wait_reports_within(first, report_count, 4000, what);
++    wait_idle();
++    repeat (500) @(posedge core_clk);
++    for (int index = 0; index < report_count; index++) expected.push_back(case_reports[index]);
++    compare_words(first, expected, what);
++    read_status(status);
++    check(status[STATUS_LAST_DETECT], $sformatf("%s: STATUS %08h, LAST_DETECT set", what, status));
++    check_interrupts(IRQ_DETECTION);
++  endtask
++
++  // ABORT an NSSS job about the last ring read of candidate 0
++  // Counted from the control edges that present them, candidate 0's last ring read falls 22,190
++  // cycles after the NSSS_START and the core takes the ABORT ten cycles after its edge, so the
++  // ABORT at JOB_LAST_READ_ABORT acts in the cycle of that read. Candidate 0's scoring is under
++  // way from the cycle after it: the ABORTs up to that one give no word, and the later ones give
++  // candidate 0's word alone. Candidate 1 never runs, so none raises NSSS_DONE.
++  task automatic abort_candidate_end(input int cycles);
++    logic [31:0] status;
++    logic [1:0] response;
++    logic [15:0] start;
++    realtime start_ns;
++    string what;
++    int first;
++    int words;
++    what = $sformatf("ABORT %0d cycles after NSSS_START", cycles);
++    first = received.size();
++    command_on_edge(CMD_NSSS_START, start_ns, response);
++    check(response == OKAY, $sformatf("%s: NSSS_START %s", what, response_name(response)));
++    command_after(start_ns, cycles, CMD_ABORT, response);
++    check(response == OKAY, $sformatf("%s: ABORT %s", what, response_name(response)));
++    wait_idle();
++    repeat (500) @(posedge core_clk);
++    start = job_base(sample_count) + 16'(JOB_DISTANCE);
++    words = 0;
++    for (int index = first; index < received.size(); index++) begin
++      if (words == 0 && cycles > JOB_LAST_READ_ABORT && received[index][63:59] == {WORD_NSSS, 1'b0} &&
++          received[index][47:32] == start) begin
++        words++;
++        note($sformatf("%s: NSSS word of candidate 0: %s", what, describe(received[index])));
++      end else begin
++        fail($sformatf("%s: word %0d is unexpected: %s", what, index - first, describe(received[index])));
++      end
++    end
++    check(words == ((cycles > JOB_LAST_READ_ABORT) ? 1 : 0), $sformatf("%s: %0d NSSS words", what, words));
++    read_status(status);
++    check(!status[STATUS_SEARCH_BUSY] && !status[STATUS_NSSS_BUSY], $sformatf("%s: STATUS %08h idle", what, status));
++    check_interrupts(4'h0);
++  endtask
++
 +  task automatic test_abort_lanes();
 +    load_case("short");
 +    if (case_config[2] != 0 || find_report(WORD_DETECT) < 0) fatal("case short must be a search of one frame with a detection");
@@ -150,10 +217,15 @@
 +
 +    // Counted from the control edges that present them, the core takes the ABORT ten cycles
 +    // after its edge, and the last ring read falls 13 cycles after START + 176 W. The last
-+    // results leave the lanes 126 cycles after that read and the lane clocks stop 63 cycles
-+    // after the ABORT, so ABORTs from 4 to 64 cycles after START + 176 W leave them in the lanes.
++    // results reach the peak unit 128 cycles after that read and the lane clocks stop 63 cycles
++    // after the ABORT, so ABORTs from 4 to 64 cycles after START + 176 W leave them in the lanes,
++    // and those from 66 to 130 stop the lanes after the results have left them. The peak search
++    // is under way from the cycle after the results, and the ABORTs at 132 and 140 act then.
++    // An ABORT acts only every other core cycle, so 130 and 132 are the nearest on each side.
 +    foreach (LANE_ABORT[index]) abort_pass_end(LANE_ABORT[index], 1'b0);
 +    foreach (LANE_JOB_ABORT[index]) abort_pass_end(LANE_JOB_ABORT[index], 1'b1);
++    foreach (LANE_LATE_ABORT[index]) abort_peak_under_way(LANE_LATE_ABORT[index]);
++    foreach (JOB_END_ABORT[index]) abort_candidate_end(JOB_END_ABORT[index]);
 +  endtask
 +
 +  // find a control edge from from_ns on and a sample edge that the core first sees at the core
@@ -558,16 +630,16 @@
    task automatic test_overrun();
      logic [31:0] value;
      logic [15:0] index;
-@@ -2704,6 +3225,8 @@
+@@ -2704,6 +3297,8 @@
        "abort_held": limit = 5.0e6;
        "abort_status", "abort_nsss_search": limit = 3.5e6;
        "abort_nsss_start": limit = 4.5e6;
-+      "abort_lanes": limit = 2.0e6;
++      "abort_lanes": limit = 4.5e6;
 +      "error_last_read": limit = 4.5e6;
        default: limit = 1.2e6;
      endcase
      deadline_ns = $realtime + limit;
-@@ -2829,6 +3352,27 @@
+@@ -2829,6 +3424,27 @@
        -> test_end;
      end
    end
