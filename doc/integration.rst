@@ -577,18 +577,34 @@ on. Use one count for a whole build, because results repeat exactly only at the 
        ``build/acq_r11/`` and ``build/acq_eco_r11/``), checked equal to the 1.1 netlist
    * - ``make r11``, ``make r11-eco``
      - the patched nets routed with every other wire held, fill and timing (``6_final.odb``)
-   * - ``make r11-gds``, ``make r11-eco-gds``, ``make views``
-     - release 1.1's GDS of each revision, and the views of both revisions' 1.1, as above
+   * - ``make r11-gds``, ``make r11-eco-gds``
+     - release 1.1's GDS of each revision
    * - ``make r11-cells``, ``make r11-scan-sim``, ``make r11-xcheck``
      - the functional ECO's own checks: touched cells (at most 120) and rerouted nets against
        each 1.0 database, the shift simulation of both 1.1 netlists with their new chain order,
        and the reset simulation of the 1.1 netlist
+   * - ``make r12-sources``, ``make r12-synth``, ``make r12-patch``, ``make r12-eco-patch``,
+       ``make r12``, ``make r12-eco``, ``make r12-gds``, ``make r12-eco-gds``
+     - release 1.2 in the same way: its RTL and bench in ``build/r12/src/`` and its netlist
+       ``build/r12/1_synth.v``, the functional ECO on each revision's 1.1 database
+       (``build/acq_r12/``, ``build/acq_eco_r12/``), checked equal to the 1.2 netlist, and the GDS
+   * - ``make views``
+     - the views of both revisions' 1.2, as above (``make r11-views`` and ``make r11-eco-views``
+       for 1.1)
+   * - ``make r12-cells``, ``make r12-scan-sim``, ``make r12-xcheck``
+     - the own checks of the 1.2 ECO against each 1.1 database, as for 1.1
+   * - ``make balance``
+     - the mean arrivals of ``core_clk`` and ``ctrl_clk`` at their registers on each revision's
+       routed and extracted release 1.2, at the slow and fast corner, each in a session of its
+       own, failing above 0.05 ns (``CTRL_BALANCE_LIMIT``)
    * - ``make signoff``
-     - release 1.1 in one run (``flow/release.sh``): both revisions' 1.0 layouts, their 1.1,
-       the views, the own checks of both releases (``check``, ``clocks``, ``xcheck``,
-       ``r11-xcheck``, ``eco-budgets``, ``eco-cells``, ``r11-cells``, ``r11-scan-sim``), and
-       ``signoff run`` for ``signoff/acq_r11.toml`` and ``signoff/acq_eco_r11.toml``, with the
-       time of each part in ``build/logs/release_times.txt``
+     - release 1.2 in one run (``flow/release.sh``): both revisions' 1.0 layouts, their 1.1
+       and 1.2, the 1.2 views, the own checks (``check``, ``clocks``, ``xcheck``,
+       ``r12-xcheck``, ``eco-budgets``, ``eco-cells``, ``r11-cells``, ``r12-cells``,
+       ``r12-scan-sim``, ``balance``), and ``signoff run`` for ``signoff/acq_r12.toml`` and
+       ``signoff/acq_eco_r12.toml``, with the time of each part in
+       ``build/logs/release_times.txt``. A failing own check with a row of its name in
+       ``signoff/pending`` is reported as a listed miss
    * - ``make signoff-r10``
      - release 1.0 as run release-1 made it: both revisions through GDS and views, its own
        checks, then ``signoff run`` for ``signoff/acq.toml`` and ``signoff/acq_eco.toml``
@@ -608,11 +624,12 @@ fails:
 #. ``signoff run signoff/acq.toml --early build/acq/3_place.odb``
 #. ``signoff run signoff/acq.toml --only lock,design,faults`` (locked limits, design checks and
    the planted floorplan fault; the 1.0 RTL and bench are frozen)
-#. ``make r11-sources``
-#. ``signoff run signoff/acq_r11.toml --only design,bench,coverage,mutants`` (release 1.1's
+#. ``make r12-sources``
+#. ``signoff run signoff/acq_r12.toml --only design,bench,coverage,mutants`` (release 1.2's
    testbench, its coverage and mutants)
 
-The testbench is ``tb/acq_tb.sv`` (release 1.1's is that file with ``eco/abort/bench.patch``), and each run is chosen with a plusarg (``+test=workload``,
+The testbench is ``tb/acq_tb.sv`` (release 1.1's is that file with ``eco/abort/bench.patch``,
+and release 1.2's adds ``eco/end/bench.patch``), and each run is chosen with a plusarg (``+test=workload``,
 ``short``, ``nsss``, ``nsss_between``, ``drift``, ``core_reset``, ``sample_reset``,
 ``ctrl_reset``, ``fifo_full``, ``overrun``, ``axi_traffic``, ``limits``). It reads its cases
 from ``tests/cases/``, which ``model/gen_cases.py`` writes. ``ctrl_clk`` toggles on every rise
