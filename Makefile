@@ -336,23 +336,25 @@ r12-eco-views: r12-eco eco-sources
 # A functional ECO's own count of touched cells and rerouted nets in the build folder $(2)
 # against the database of the build folder $(1). Only nets whose connections changed, that touch a
 # touched cell, or that the stage routed again because they cross a new cell may be rerouted.
-# $(3) names the reports. FUNCTIONAL_CELL_LIMIT=10 shows the count fail.
+# $(3) names the reports, and $(4) is the most touched cells. FUNCTIONAL_CELL_LIMIT=10 and
+# R12_CELL_LIMIT=10 show the count fail. Release 1.2's patch adds 96 cells and sweeps 37.
 FUNCTIONAL_CELL_LIMIT ?= 120
+R12_CELL_LIMIT ?= 140
 
 define functional_cells
 $(OPENROAD) -no_init -no_splash -exit -python flow/eco_cells.py --base $(1)/6_final.odb \
   --eco $(2)/6_final.odb --base-def $(1)/6_final.def --eco-def $(2)/6_final.def \
-  --allowed $(2)/reports/$(3)_crossing_nets.txt --limit $(FUNCTIONAL_CELL_LIMIT) \
+  --allowed $(2)/reports/$(3)_crossing_nets.txt --limit $(4) \
   --report $(2)/reports/$(3)_cells.txt
 endef
 
 r11-cells: r11 r11-eco
-	$(call functional_cells,$(BUILD_DIR),$(R11_BASE_DIR),r11)
-	$(call functional_cells,$(ECO_DIR),$(R11_ECO_DIR),r11)
+	$(call functional_cells,$(BUILD_DIR),$(R11_BASE_DIR),r11,$(FUNCTIONAL_CELL_LIMIT))
+	$(call functional_cells,$(ECO_DIR),$(R11_ECO_DIR),r11,$(FUNCTIONAL_CELL_LIMIT))
 
 r12-cells: r12 r12-eco
-	$(call functional_cells,$(R11_BASE_DIR),$(R12_BASE_DIR),r12)
-	$(call functional_cells,$(R11_ECO_DIR),$(R12_ECO_DIR),r12)
+	$(call functional_cells,$(R11_BASE_DIR),$(R12_BASE_DIR),r12,$(R12_CELL_LIMIT))
+	$(call functional_cells,$(R11_ECO_DIR),$(R12_ECO_DIR),r12,$(R12_CELL_LIMIT))
 
 r11-scan-sim: r11 r11-eco
 	$(PYTHON) tests/scan_shift.py --odb $(R11_BASE_DIR)/6_final.odb --chains $(R11_BASE_DIR)/reports/scan_chains.txt \

@@ -13,6 +13,11 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set scale $::env(RC_SCALE_[string toupper $corner])
 adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
 
+# Timing takes the extracted parasitics only once they are read back
+set spef $::env(BUILD_DIR)/reports/balance_$::env(BALANCE_NAME)_$corner.spef
+write_spef $spef
+read_spef $spef
+
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 read_constraints

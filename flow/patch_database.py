@@ -319,7 +319,7 @@ def main():
 
     # Clock each added register from the clock net of the nearest register of its tree, and put it
     # into that register's scan chain right after it, on its scan enable
-    chains = Path(args.chains).read_text().splitlines() if added else []
+    chains = Path(args.chains).read_text().splitlines() if args.chains else []
     for register in added:
         inst = created[register["name"]]
         x, y = centre(inst.getBBox())
@@ -379,7 +379,9 @@ def main():
                 chains[index] = f"{chain} {int(fields[1]) + 1} {fields[2]}"
         log(f"added register {inst.getName()} ({inst.getMaster().getName()}) clocked with "
             f"{sibling.getName()}, after it in scan chain {chain}")
-    if added and args.chains_out:
+    # The chain order goes out even when no register was added, so that every revision's
+    # build folder has its own
+    if args.chains_out and args.chains:
         Path(args.chains_out).write_text("\n".join(chains) + "\n")
         log(f"wrote {args.chains_out}")
 

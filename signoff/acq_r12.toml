@@ -19,11 +19,12 @@ name = "shift"
 sdc = ["constraints/acq.sdc"]
 
 # Standard cells added, removed, resized or moved by the functional ECO against the 1.1 layout.
-# The bound is release 1.1's, since no layout of the 1.2 patch has been made yet.
+# The patch of release 1.2 adds 96 cells and sweeps 37 (run release-3), far below the
+# specification's 600; the bound holds it near that size.
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 120
+max = 140
 
 # What the functional ECO leaves as it is in the routed 1.1 database. The changed nets are routed
 # on Metal2 and Metal3, but the wires taken off them and off the swept nets ran on every signal
@@ -32,8 +33,18 @@ max = 120
 start = "build/acq_r11/6_final.odb"
 keep = ["clock_tree", "placement", "outline", "ports", "pins", "pin_order"]
 layers = ["TopMetal1", "TopVia1"]
-except = []
-reason = "release 1.2 replaces the next-state logic of five registers (error_event, search_done, peak_done, the peak unit's three state bits and align_final) with the corrected netlist's and adds no register"
+except = [
+  # Placement: the gates of the changed registers' old cones, swept by the patch, among them
+  # release 1.1's patch cells that only those cones used
+  "_257681_", "_257683_", "_257684_", "eco_patch_18", "eco_patch_19", "eco_patch_20",
+  "eco_patch_21", "eco_patch_22", "eco_patch_36", "eco_patch_37", "eco_patch_38", "eco_patch_39",
+  "eco_patch_40", "eco_patch_41", "eco_patch_42", "eco_patch_43", "eco_patch_44", "eco_patch_45",
+  "eco_patch_46", "eco_patch_47", "eco_patch_48", "eco_patch_49", "eco_patch_50", "eco_patch_51",
+  "eco_patch_52", "eco_patch_53", "eco_patch_54", "eco_patch_55", "eco_patch_56", "eco_patch_57",
+  "eco_patch_58", "eco_patch_59", "eco_patch_60", "eco_patch_61", "eco_patch_62", "eco_patch_63",
+  "eco_patch_64",
+]
+reason = "release 1.2 replaces the next-state logic of five registers (error_event, search_done, peak_done, the peak unit's three state bits and align_final) with the corrected netlist's, sweeps the 37 gates that then drive nothing, and adds no register"
 
 # The functional ECO's own count of touched cells and rerouted nets must fail on a layout whose
 # wires all differ, here the base revision's clock tree stage, which has none
