@@ -19,8 +19,11 @@ def main():
     args = parser.parse_args()
 
     # Read the cell sizes and the patch's new and moved cells
+    # A MACRO statement starts a line and ends with the name; the word also appears, indented,
+    # among the property definitions
     sizes = {name: (float(width), float(height)) for name, width, height in
-             re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", Path(args.cell_lef).read_text(), re.S)}
+             re.findall(r"^MACRO (\S+)\s*\n.*?SIZE ([\d.]+) BY ([\d.]+)", Path(args.cell_lef).read_text(),
+                        re.S | re.M)}
     summary = json.loads(Path(args.summary).read_text())
     cells = set(summary["added"]) | set(summary["moved"])
     skip = set(Path(args.skip).read_text().split())
