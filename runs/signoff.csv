@@ -66,3 +66,20 @@ acq_r11,setup_slack_ns,0.018894
 acq_r11,synth_cells,140244
 acq_r11,timed_endpoints,46269
 acq_r11,wire_length_um,4.8297e+06
+acq_r12,bench_pass_cycles,422400
+acq_r12,bench_pass_end_ns,4.03088e+06
+acq_r12,bench_pass_start_ns,357689
+acq_r12,cell_area_um2,1.39776e+06
+acq_r12,core_area_um2,5.50607e+06
+acq_r12,die_area_um2,5.63709e+06
+acq_r12,eco_cells_touched,133
+acq_r12,excepted_endpoints,274
+acq_r12,exceptions,9
+acq_r12,hold_slack_ns,0.054002
+acq_r12,max_delays_ns,8.696
+acq_r12,period_ns,8.696
+acq_r12,power_mw,94.2641
+acq_r12,setup_slack_ns,0.018871
+acq_r12,synth_cells,140326
+acq_r12,timed_endpoints,46269
+acq_r12,wire_length_um,4.83363e+06

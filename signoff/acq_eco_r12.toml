@@ -32,11 +32,12 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 
 # Standard cells added, removed, resized or moved by the functional ECO against the 1.1 layout.
-# The bound is release 1.1's, since no layout of the 1.2 patch has been made yet.
+# The patch of release 1.2 adds 96 cells and sweeps 37 here too (run release-3), far below the
+# specification's 600; the bound holds it near that size.
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 120
+max = 140
 
 # What the functional ECO leaves as it is in the ECO revision's routed 1.1 database, as for the
 # base revision's 1.2
@@ -44,15 +45,25 @@ max = 120
 start = "build/acq_eco_r11/6_final.odb"
 keep = ["clock_tree", "placement", "outline", "ports", "pins", "pin_order"]
 layers = ["TopMetal1", "TopVia1"]
-except = []
-reason = "release 1.2 replaces the next-state logic of five registers (error_event, search_done, peak_done, the peak unit's three state bits and align_final) with the corrected netlist's and adds no register"
+except = [
+  # Placement: the gates of the changed registers' old cones, swept by the patch, among them
+  # release 1.1's patch cells that only those cones used; the same names as in the base revision
+  "_257681_", "_257683_", "_257684_", "eco_patch_18", "eco_patch_19", "eco_patch_20",
+  "eco_patch_21", "eco_patch_22", "eco_patch_36", "eco_patch_37", "eco_patch_38", "eco_patch_39",
+  "eco_patch_40", "eco_patch_41", "eco_patch_42", "eco_patch_43", "eco_patch_44", "eco_patch_45",
+  "eco_patch_46", "eco_patch_47", "eco_patch_48", "eco_patch_49", "eco_patch_50", "eco_patch_51",
+  "eco_patch_52", "eco_patch_53", "eco_patch_54", "eco_patch_55", "eco_patch_56", "eco_patch_57",
+  "eco_patch_58", "eco_patch_59", "eco_patch_60", "eco_patch_61", "eco_patch_62", "eco_patch_63",
+  "eco_patch_64",
+]
+reason = "release 1.2 replaces the next-state logic of five registers (error_event, search_done, peak_done, the peak unit's three state bits and align_final) with the corrected netlist's, sweeps the 37 gates that then drive nothing, and adds no register"
 
 # The functional ECO's own count of touched cells and rerouted nets must fail on a layout that was
 # routed again everywhere
 [[fault]]
 name = "r12_rerouted"
 build = "cp build/acq_r11/6_final.odb build/acq_eco_r12/6_final.odb && cp build/acq_r11/6_final.def build/acq_eco_r12/6_final.def"
-command = "openroad -no_init -no_splash -exit -python flow/eco_cells.py --base build/acq_eco_r11/6_final.odb --eco build/acq_eco_r12/6_final.odb --base-def build/acq_eco_r11/6_final.def --eco-def build/acq_eco_r12/6_final.def --allowed build/acq_eco_r12/reports/r12_crossing_nets.txt --limit 120 --report build/acq_eco_r12/reports/r12_cells.txt"
+command = "openroad -no_init -no_splash -exit -python flow/eco_cells.py --base build/acq_eco_r11/6_final.odb --eco build/acq_eco_r12/6_final.odb --base-def build/acq_eco_r11/6_final.def --eco-def build/acq_eco_r12/6_final.def --allowed build/acq_eco_r12/reports/r12_crossing_nets.txt --limit 140 --report build/acq_eco_r12/reports/r12_cells.txt"
 says = "eco_cells: FAIL"
 needs = ["build/acq_eco_r11/6_final.odb", "build/acq_eco_r11/6_final.def", "build/acq_r11/6_final.odb", "build/acq_r11/6_final.def", "build/acq_eco_r12/6_final.odb", "build/acq_eco_r12/6_final.def", "build/acq_eco_r12/reports/r12_crossing_nets.txt"]
 

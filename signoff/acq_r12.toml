@@ -51,7 +51,7 @@ reason = "release 1.2 replaces the next-state logic of five registers (error_eve
 [[fault]]
 name = "r12_rerouted"
 build = "cp build/acq/4_2_cts.odb build/acq_r12/6_final.odb && cp build/acq/4_2_cts.def build/acq_r12/6_final.def"
-command = "openroad -no_init -no_splash -exit -python flow/eco_cells.py --base build/acq_r11/6_final.odb --eco build/acq_r12/6_final.odb --base-def build/acq_r11/6_final.def --eco-def build/acq_r12/6_final.def --allowed build/acq_r12/reports/r12_crossing_nets.txt --limit 120 --report build/acq_r12/reports/r12_cells.txt"
+command = "openroad -no_init -no_splash -exit -python flow/eco_cells.py --base build/acq_r11/6_final.odb --eco build/acq_r12/6_final.odb --base-def build/acq_r11/6_final.def --eco-def build/acq_r12/6_final.def --allowed build/acq_r12/reports/r12_crossing_nets.txt --limit 140 --report build/acq_r12/reports/r12_cells.txt"
 says = "eco_cells: FAIL"
 needs = ["build/acq_r11/6_final.odb", "build/acq_r11/6_final.def", "build/acq/4_2_cts.odb", "build/acq/4_2_cts.def", "build/acq_r12/6_final.odb", "build/acq_r12/6_final.def", "build/acq_r12/reports/r12_crossing_nets.txt"]
 
