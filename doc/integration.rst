@@ -12,7 +12,9 @@ release-2, one clean ``make signoff`` of that commit, built release 1.0 of both 
 put the fix of a START or NSSS_START after an ABORT into each revision's routed 1.0 database by
 a functional ECO, and signed both 1.1 revisions off (SIGNOFF PASS for each; ``signoff run --release`` PASS for each). Chip integration takes
 release 1.1: ``build/acq_r11/6_final.*`` (base revision) and ``build/acq_eco_r11/6_final.*``
-(ECO revision), with their views from ``make views``.
+(ECO revision), with their views from ``make r11-views`` and ``make r11-eco-views``. Release
+1.2's layouts of both revisions are built (section Release 1.2), and chip integration takes them
+in place of 1.1's once the README's table records both as signed off.
 Its ports, registers and report words are given in *Acq interface*, and its
 function, floorplan and margins in *Acq cell-search correlator*.
 
@@ -53,9 +55,10 @@ Insertion delay
 ---------------
 
 The clock trees inside the block delay the clocks on their way to the registers. Sign-off gives
-these mean arrivals at the registers on the routed and extracted layout of each revision's
-release 1.1 in run release-2. They equal release 1.0's (run release-1) to 0.01 ns: release 1.1
-keeps both revisions' trees, and adds one register to a leaf of the core clock's tree.
+these mean arrivals at the registers on the routed and extracted layout of the base revision's
+release 1.2 in run release-3 and of the ECO revision's release 1.1 in run release-2. They equal
+release 1.0's (run release-1) to 0.01 ns: releases 1.1 and 1.2 keep both revisions' trees, and
+1.1 adds one register to a leaf of the core clock's tree.
 
 .. list-table::
    :header-rows: 1
@@ -81,14 +84,14 @@ keeps both revisions' trees, and adds one register to a leaf of the core clock's
      - 0.66 ns
      - 0.29 ns
 
-The control tree reaches its registers 0.10 ns (slow) and 0.05 ns (fast) before the core
+The control tree reaches its registers 0.108 ns (slow) and 0.052 ns (fast) before the core
 tree. The specification (Clock trees) asks for 0.05 ns, which the trees meet only on the
 estimated wires of ``make clocks`` (core_clk 4.55 ns slow and 2.49 ns fast in release-1). Sign-off
 times this offset inside the block with the pins aligned, so it must not be balanced away
 outside. Align the pins, not the registers: when you build the chip clock tree, give both
 ``core_clk`` and ``ctrl_clk`` the insertion delay of ``core_clk``, and keep their rising edges at
 the pins within 0.15 ns of each other. A tree that took the smaller ``ctrl_clk`` figure for that
-pin would deliver it 0.10 ns late before any other mismatch.
+pin would deliver it 0.11 ns late before any other mismatch.
 
 The port budgets in *Acq interface* are counted from the mean arrival at the port registers, not
 from the clock pins. The block's timing views give the ports' times from the pins, so that the
@@ -500,6 +503,69 @@ enable of the NSSS correlator's clock gate. Figures are from run release-2, the 
      - +0.193 ns (1.0: +0.094 ns, on the stub that 1.1 removes) and +0.051 ns
 
 The scan chain order of release 1.1 is ``reports/scan_chains.txt`` in each 1.1 build folder.
+
+Release 1.2
+===========
+
+Release 1.2 mends three faults where an ABORT or an error meets the end of a search or job: an
+ABORT before every lane result has reached the peak unit drops the peak search, the final
+sample of a stream that an ABORT or an error halts completes nothing, and an ERROR word that
+the FIFO takes in the cycle of an ABORT comes with its events (*Acq interface*, section Where
+requests meet). Both revisions are changed by the same kind of functional ECO, now on their
+routed 1.1 databases, so ports, pins, outline, power grid, clock trees and the place of every
+other cell stay as they were in 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Take
+     - Views
+     - Sign-off
+   * - base
+     - ``build/acq_r12/6_final.gds`` (and ``6_final.odb``)
+     - ``build/acq_r12/views/``
+     - ``signoff/acq_r12.toml``
+   * - ECO
+     - ``build/acq_eco_r12/6_final.gds`` (and ``6_final.odb``)
+     - ``build/acq_eco_r12/views/``
+     - ``signoff/acq_eco_r12.toml``
+
+Release 1.2's RTL and bench are release 1.1's with ``eco/end/rtl.patch`` and
+``eco/end/bench.patch`` applied as well (``make r12-sources``, in ``build/r12/src/``). The ECO
+is made as for 1.1, from the 1.1 and 1.2 netlists, and ``make r12`` and ``make r12-eco`` build
+it on ``build/acq_r11/`` and ``build/acq_eco_r11/``. Its new cells are named ``eco_end_*``.
+
+What changes between 1.1 and 1.2
+--------------------------------
+
+The ECO changes the next-state logic of seven registers (``error_event``, ``search_done``,
+``peak_done``, the peak unit's three state bits and ``u_sequencer.align_final``) and adds no
+register, so the scan chains are those of 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Base revision
+     - ECO revision
+   * - cells added
+     - 96: 87 logic cells, 6 ``sg13g2_buf_8`` on the new long nets and 3 buffers that keep
+       reused signals within 8 loads
+     - 96, the same kinds
+   * - cells removed
+     - 37 gates of the old cones, 34 of them release 1.1's patch cells
+     - 37, the same gates
+   * - nets routed again
+     - 241: the 156 whose pins changed and the 85 whose Metal1 or Metal2 crosses a new cell;
+       every other wire is kept
+     - 237: the 156 whose pins changed and 81 crossing nets
+   * - ports, pins, outline, grid, clock trees, scan chains
+     - unchanged
+     - unchanged
+   * - setup and hold, sign-off
+     - +0.019 ns and +0.054 ns (sign-off, run release-3), as in 1.1
+     - +0.134 ns and +0.059 ns in the flow's extraction (run release-3)
 
 Rebuilding
 ==========

@@ -8,7 +8,7 @@ built. Area is the standard-cell area after placement. Hold before the clock tre
 meaningful for the macros, whose clock is made early by design in the tree. The testbench's
 runs against mutants are recorded in bench-2.rst and bench-3.rst, and the tests of a START or
 NSSS_START after an ABORT for release 1.1 in bench-4.rst, and the trials of release 1.1's
-functional ECO on release-1's databases in eco-r11.rst; release-2.rst is release 1.1's run. rc-1.rst is a study of
+functional ECO on release-1's databases in eco-r11.rst; release-2.rst is release 1.1's run, and release-3.rst release 1.2's layouts and sign-off. rc-1.rst is a study of
 signoff-4's detailed-routed database, not a run of the flow: it finds why the detailed route
 loads some nets far beyond the global route's estimate. antenna-1.rst runs a stricter form of
 the kit's antenna deck on the GDS of signoff-4 and eco-2.

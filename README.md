@@ -42,12 +42,18 @@ bench runs took 45 to 48 s, over its 40 s. Chip integration takes each revision'
 
 Release 1.2 mends three faults of release 1.1 where an ABORT or an error meets the end of a
 search or job (runs/bench-5.rst): its RTL and bench are eco/end/rtl.patch and
-eco/end/bench.patch on top of release 1.1's, and the bench passes 17 of 17 with them (run
-fn-r12a). It is to go into each revision's routed 1.1 layout by the same functional ECO
-(`make r12`, `make r12-eco`, signed off by signoff/acq_r12.toml and signoff/acq_eco_r12.toml).
-That layout, its sign-off, coverage and mutants have not been made yet, so release 1.2 is not
-signed off, and both revisions' signed-off release is still 1.1. `make signoff` now runs release
-1.2 (flow/release.sh).
+eco/end/bench.patch on top of release 1.1's. It goes into each revision's routed 1.1 database by
+the same functional ECO (`make r12`, `make r12-eco`), which adds 96 cells and sweeps 37 in each
+revision and routes only the changed and crossing nets; ports, pins, outline, grid, clock trees,
+scan chains and every other cell stay as in 1.1. Run release-3 (runs/release-3.rst) built
+release 1.0, 1.1 and 1.2 of both revisions by make on this checkout. In its
+`signoff run signoff/acq_r12.toml --record`, every check of the base revision's 1.2 passed but
+one planted fault, whose own cell count still used release 1.1's bound of 120 and so failed
+without the fault; that bound is now 140 in both 1.2 configurations. The base revision's
+`--release` run and the ECO revision's sign-off are the runs that decide release 1.2; until
+their results stand in the table below, both revisions' signed-off release is still 1.1. The
+specification's core/control clock balance is missed on the routed layouts of every release
+(open items, row `balance` in signoff/pending).
 
 ## Targets and measured results
 
@@ -61,7 +67,7 @@ database. release-1 repeated every figure of the earlier runs signoff-4 (base re
 | Sign-off | SIGNOFF PASS, func and shift, every corner | SIGNOFF PASS, 30 checks; `--release` PASS, 31 checks | SIGNOFF PASS, 31 checks (frozen 10 of 10); `--release` PASS, 32 checks | release-1, 01bacc3 |
 | Core clock | 115 MHz (8.696 ns) at slow_1p08V_125C, 5% OCV, 3% setup uncertainty | setup +0.019 ns (sign-off), met | setup +0.094 ns (sign-off) | release-1, 01bacc3 |
 | Hold | 50 ps, every corner; 0.15 ns more between core_clk and ctrl_clk (R14) | +0.054 ns (sign-off), both modes, every corner | +0.051 ns (sign-off) | release-1, 01bacc3 |
-| Control clock balance | own limit: core_clk and ctrl_clk mean arrivals within 0.05 ns at each corner | -0.022 ns slow, +0.005 ns fast (make clocks), met | the base's trees, frozen (frozen clock_tree PASS) | release-1, 01bacc3 |
+| Control clock balance | core_clk and ctrl_clk mean arrivals at their registers within 0.05 ns at each corner (specification, Clock trees) | not met on the routed layout: 0.10 ns slow, 0.05 ns fast by sign-off's mean arrivals (4.06 and 3.96 ns, 1.82 and 1.77 ns, run release-2); -0.022 ns slow and +0.005 ns fast only on the estimated wires of make clocks | the base's trees, frozen; the same figures | release-1, 01bacc3; release-2, d99f212 |
 | Sample clock | 7.68 MHz, asynchronous | crossings PASS, bounded by set_max_delay 8.696 ns | crossings PASS | release-1, 01bacc3 |
 | Modes | func, and shift at 20 MHz | sdc, constrained, exceptions, corners PASS | sdc, constrained, exceptions, corners PASS | release-1, 01bacc3 |
 | Report stream budget | 40% base, 50% ECO (4.35 ns) | 40%, sdc PASS | 50% in every corner and mode (make eco-budgets PASS); worst report path +0.082 (ready path) and +1.275 (outputs) ns at slow (flow's extraction); sign-off holds it to 40% only | release-1, 01bacc3 |
@@ -101,6 +107,28 @@ sign-off.
 | Power, IR drop | on the sustained workload; 2% per rail | 94.26 mW; 0.091% VDD, 0.088% VSS | 94.27 mW; 0.090% VDD, 0.088% VSS | release-2, d99f212 |
 | Clock slew, port skew | 150 ps typical; 0.5 ns | 145.6 ps; 0.296 ns | 146.1 ps; 0.297 ns | release-2, d99f212 |
 | Release run time | about five hours on a slower machine | 6 h 12 min for the whole release run on 15 cores of 2.0 GHz, where the 1.0 stages took about 1.7 times as long as in release-1; not met (open items) | | release-2, d99f212 |
+
+Release 1.2's figures are from run release-3 (runs/release-3.rst; the base revision's
+`--record` sign-off ran on commit 7e6ee8d's configuration), which built release 1.0, 1.1 and 1.2
+of both revisions by make.
+The ECO revision's column holds the flow's and the own checks' figures until its sign-off is
+recorded.
+
+| Target | Specification | Base revision 1.2 | ECO revision 1.2 | Run, commit |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, func and shift, every corner | `--record` run: 30 checks PASS, faults 1 of 2 (the planted rerouting fault's count at 120 failed without the fault; now 140); `--release` run on a1901d6 under way | sign-off under way | release-3, 7e6ee8d and a1901d6 |
+| Core clock | 8.696 ns; paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | setup +0.019 ns (sign-off); +0.113 ns through changed or rerouted nets (flow's extraction) | setup +0.134 ns through changed or rerouted nets and overall (flow's extraction) | release-3, 7e6ee8d |
+| Hold | 50 ps, every corner | +0.054 ns (sign-off) | +0.059 ns (flow's extraction, fast corner) | release-3, 7e6ee8d |
+| ECO size | at most 600 standard cells (specification); the goal 140 | 133 touched (96 added, 37 removed; eco_cells_touched PASS); 156 nets with changed pins, 241 routed by the flow, 276 by sign-off's nets_rerouted; make r12-cells PASS (133 touched, 239 rerouted nets, none outside the changed, touching or listed nets) | 96 added, 37 removed; 237 nets routed by the flow; make r12-cells PASS (133 touched, 234 rerouted nets) | release-3, 7e6ee8d |
+| Frozen | the 1.1 database's clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 | frozen PASS, 9 of 9 (37 swept gates listed) | | release-3, 7e6ee8d |
+| Function | testbench from the specification | bench 17 of 17, gatesim 24 of 24, rtl PASS; coverage 98.909% of lines, 98.381% of branches | the same RTL | release-3, 7e6ee8d |
+| Bench run time | all bench runs under sign-off's 40 s | 54.9 s in the `--record` run beside two layout stages and the views; 46 s in run fn-r12b beside one layout; not met on this machine | | release-3; fn-r12b |
+| Mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (mutants PASS), the eight survivors of 1.1 | the same bench | release-3, 7e6ee8d |
+| Full scan | every flop on a chain; scan-sim on both 1.2 netlists | 9,774 flops, the chains of 1.1; make r12-scan-sim PASS | 9,774 flops; make r12-scan-sim PASS | release-3, 7e6ee8d |
+| Control clock balance | mean arrivals within 0.05 ns at each corner | not met: sign-off 4.064 and 3.956 ns slow (0.108 ns), 1.824 and 1.772 ns fast (0.052 ns); make balance FAIL at slow, +0.116 ns, and +0.043 ns fast (own extraction) | make balance FAIL at slow, +0.111 ns; +0.041 ns fast | release-3, 7e6ee8d |
+| DRC and LVS | no marker, every pin on its net | DRC PASS (main rules, 0 markers), LVS PASS | | release-3, 7e6ee8d |
+| Power, IR drop | on the sustained workload; 2% per rail | 94.26 mW; 0.091% (1.09 mV) | | release-3, 7e6ee8d |
+| Clock slew, port skew | 150 ps typical; 0.5 ns | 145.6 ps; 0.296 ns | | release-3, 7e6ee8d |
 
 Figures from the reference model (`python3 model/word_lengths.py`) are in
 doc/specification.rst: the fixed-point path is within 0.25 dB of floating point at the true
@@ -204,16 +232,20 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
 
 ## Open items
 
-- The specification (Clock trees) holds the mean arrivals of `core_clk` and `ctrl_clk` within
-  0.05 ns at each corner. The trees meet it on the estimated wires of `make clocks`, but on the
-  routed and extracted layouts sign-off gives core_clk 4.06 ns and ctrl_clk 3.96 ns at the slow
-  corner (0.10 ns apart) and 1.82 and 1.77 ns at the fast corner in run release-2, so the limit
-  is missed at the slow corner (row `balance` in signoff/pending). The routed wires of the
-  deeper core tree add more delay than the estimate, and the released trees are frozen.
-  `make balance` measures it on each revision's routed release 1.2 with sign-off's own mean
-  arrival, and fails above 0.05 ns; it has not run yet, since no 1.2 layout exists.
-  doc/integration.rst gives the rule for the chip tree: both pins get `core_clk`'s insertion
-  delay, and the pins stay within 0.15 ns.
+- The specification (Clock trees) holds the mean arrivals of `core_clk` and `ctrl_clk` at their
+  registers within 0.05 ns at each corner. The trees meet it on the estimated wires of
+  `make clocks`, but not on the routed and extracted layouts: sign-off gives the base
+  revision's 1.2 core_clk 4.064 ns and ctrl_clk 3.956 ns at the slow corner (0.108 ns apart)
+  and 1.824 and 1.772 ns at the fast corner (0.052 ns), run release-3, as release 1.0 and 1.1
+  did. The routed wires of the deeper core tree add more delay than the estimate that balanced
+  the trees, and each release keeps the trees of 1.0, so the miss is listed (row `balance` in
+  signoff/pending) and not mended. `make balance` measures it on each revision's routed 1.2 with
+  sign-off's mean arrival over its own extraction (the platform's rules scaled by 1.12 and
+  0.88), and fails above 0.05 ns: FAIL at the slow corner (+0.116 ns base, +0.111 ns ECO),
+  and PASS with `CTRL_BALANCE_LIMIT=0.2`. Its fast-corner figures (+0.043 and +0.041 ns) pass
+  where sign-off's 0.052 ns misses by 2 ps: the own extraction differs from sign-off's, so the
+  fast corner's miss is sign-off's figure alone. doc/integration.rst and *Acq interface* give
+  the rule for the chip tree: both pins get `core_clk`'s insertion delay, within 0.15 ns.
 - The base revision closes with little margin: +0.019 ns of setup on a core-to-control path
   (`core_acknowledge` to `axi_rdata[1]`). In release-1 the detailed route took setup from
   -0.039 ns (global route) to -0.959 ns: fourteen nets, most of them the `u_ring.captured0`
