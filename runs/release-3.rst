@@ -104,8 +104,9 @@ Own checks
      balance: eco fast core_clk 1.781 ns ctrl_clk 1.740 ns difference +0.041 ns limit 0.050 ns PASS
 
   With ``CTRL_BALANCE_LIMIT=0.2`` every line passes.
-* ``make check`` and ``make clocks`` judge the 1.0 placement and clock trees, which release 1.2
-  keeps, and were not run again in this run.
+* Release 1.0's and 1.1's own checks on this run's databases: ``make check``, ``make clocks``,
+  ``make xcheck``, ``make eco-budgets``, ``make eco-cells`` (129 touched, limit 600) and
+  ``make r11-cells`` (106 and 107 touched, limit 120) PASS.
 
 Sign-off of the base revision
 =============================
