@@ -119,3 +119,12 @@ count, frozen 9 of 9, bench 17 of 17 (54.9 s), gatesim 24 of 24, coverage 98.909
 IR drop 0.091%, clock slew 145.6 ps, port skew 0.296 ns, mean arrivals core_clk 4.064 and
 1.824 ns, ctrl_clk 3.956 and 1.772 ns at the slow and fast corner. It wrote the acq_r12 rows of
 runs/signoff.csv.
+
+Not finished
+============
+
+The base revision's ``signoff run --release`` on commit a1901d6, the ECO revision's
+``signoff run signoff/acq_eco_r12.toml --record`` and its ``--release`` were started after the
+fault bound was corrected and stopped before their end, with every check they had reached
+passing (base: lock, design, equiv, bench, placement; ECO: lock, design, size, placement,
+antenna). Release 1.2 therefore has no SIGNOFF PASS yet in either revision.

@@ -50,8 +50,9 @@ release 1.0, 1.1 and 1.2 of both revisions by make on this checkout. In its
 `signoff run signoff/acq_r12.toml --record`, every check of the base revision's 1.2 passed but
 one planted fault, whose own cell count still used release 1.1's bound of 120 and so failed
 without the fault; that bound is now 140 in both 1.2 configurations. The base revision's
-`--release` run and the ECO revision's sign-off are the runs that decide release 1.2; until
-their results stand in the table below, both revisions' signed-off release is still 1.1. The
+`--release` run and the ECO revision's sign-off with the corrected fault have not been run to
+their end (each takes about 95 minutes here), so release 1.2 is not signed off in either
+revision, and both revisions' signed-off release is still 1.1. The
 specification's core/control clock balance is missed on the routed layouts of every release
 (open items, row `balance` in signoff/pending).
 
@@ -116,7 +117,7 @@ recorded.
 
 | Target | Specification | Base revision 1.2 | ECO revision 1.2 | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, func and shift, every corner | `--record` run: 30 checks PASS, faults 1 of 2 (the planted rerouting fault's count at 120 failed without the fault; now 140); `--release` run on a1901d6 under way | sign-off under way | release-3, 7e6ee8d and a1901d6 |
+| Sign-off | SIGNOFF PASS, func and shift, every corner | `--record` run: 30 checks PASS, faults 1 of 2 (the planted rerouting fault's count at 120 failed without the fault; now 140); `--release` not yet run to its end | not yet signed off | release-3, 7e6ee8d and a1901d6 |
 | Core clock | 8.696 ns; paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | setup +0.019 ns (sign-off); +0.113 ns through changed or rerouted nets (flow's extraction) | setup +0.134 ns through changed or rerouted nets and overall (flow's extraction) | release-3, 7e6ee8d |
 | Hold | 50 ps, every corner | +0.054 ns (sign-off) | +0.059 ns (flow's extraction, fast corner) | release-3, 7e6ee8d |
 | ECO size | at most 600 standard cells (specification); the goal 140 | 133 touched (96 added, 37 removed; eco_cells_touched PASS); 156 nets with changed pins, 241 routed by the flow, 276 by sign-off's nets_rerouted; make r12-cells PASS (133 touched, 239 rerouted nets, none outside the changed, touching or listed nets) | 96 added, 37 removed; 237 nets routed by the flow; make r12-cells PASS (133 touched, 234 rerouted nets) | release-3, 7e6ee8d |
