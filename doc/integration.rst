@@ -10,12 +10,13 @@ views, made the ECO revision on that base database by script, and signed both of
 PASS for each, and ``signoff run --release`` PASS for each). Release 1.1 is commit d99f212: run
 release-2, one clean ``make signoff`` of that commit, built release 1.0 of both revisions again,
 put the fix of a START or NSSS_START after an ABORT into each revision's routed 1.0 database by
-a functional ECO, and signed both 1.1 revisions off (SIGNOFF PASS for each; ``signoff run --release`` PASS for each). Chip integration takes
-release 1.1: ``build/acq_r11/6_final.*`` (base revision) and ``build/acq_eco_r11/6_final.*``
-(ECO revision), with their views from ``make r11-views`` and ``make r11-eco-views``. Release
-1.2's layouts of both revisions are built (section Release 1.2), and chip integration takes them
-in place of 1.1's once the README's table records both as signed off.
-Its ports, registers and report words are given in *Acq interface*, and its
+a functional ECO, and signed both 1.1 revisions off (SIGNOFF PASS for each; ``signoff run
+--release`` PASS for each). Release 1.2 is commit 06eb7bb: run release-3 put the mends of
+section Release 1.2 into each revision's routed 1.1 database by a second functional ECO and
+signed both 1.2 revisions off (SIGNOFF PASS and ``signoff run --release`` PASS for each).
+Chip integration takes release 1.2: ``build/acq_r12/6_final.*`` (base revision) and
+``build/acq_eco_r12/6_final.*`` (ECO revision), with their views from ``make views``.
+The block's ports, registers and report words are given in *Acq interface*, and its
 function, floorplan and margins in *Acq cell-search correlator*.
 
 Clocks
@@ -55,10 +56,10 @@ Insertion delay
 ---------------
 
 The clock trees inside the block delay the clocks on their way to the registers. Sign-off gives
-these mean arrivals at the registers on the routed and extracted layout of the base revision's
-release 1.2 in run release-3 and of the ECO revision's release 1.1 in run release-2. They equal
-release 1.0's (run release-1) to 0.01 ns: releases 1.1 and 1.2 keep both revisions' trees, and
-1.1 adds one register to a leaf of the core clock's tree.
+these mean arrivals at the registers on the routed and extracted layout of each revision's
+release 1.2 in run release-3. They equal release 1.0's (run release-1) to 0.01 ns: releases 1.1
+and 1.2 keep both revisions' trees, and 1.1 adds one register to a leaf of the core clock's
+tree.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +86,7 @@ release 1.0's (run release-1) to 0.01 ns: releases 1.1 and 1.2 keep both revisio
      - 0.29 ns
 
 The control tree reaches its registers 0.108 ns (slow) and 0.052 ns (fast) before the core
-tree. The specification (Clock trees) asks for 0.05 ns, which the trees meet only on the
+tree in the base revision, and 0.103 ns and 0.050 ns in the ECO revision. The specification (Clock trees) asks for 0.05 ns, which the trees meet only on the
 estimated wires of ``make clocks`` (core_clk 4.55 ns slow and 2.49 ns fast in release-1). Sign-off
 times this offset inside the block with the pins aligned, so it must not be balanced away
 outside. Align the pins, not the registers: when you build the chip clock tree, give both
@@ -565,7 +566,7 @@ register, so the scan chains are those of 1.1.
      - unchanged
    * - setup and hold, sign-off
      - +0.019 ns and +0.054 ns (sign-off, run release-3), as in 1.1
-     - +0.134 ns and +0.059 ns in the flow's extraction (run release-3)
+     - +0.139 ns and +0.051 ns (sign-off, run release-3)
 
 Rebuilding
 ==========
@@ -714,15 +715,23 @@ include the limits of the specification in ``signoff/acq.limits.toml`` and the s
 ``signoff/acq_common.toml``. ``make signoff-r10`` builds both revisions' 1.0, runs the
 project's own checks and then both sign-off runs side by side. Only a run whose last line is
 ``SIGNOFF PASS`` signs a revision off. ``signoff/pending`` lists what is still missed, each
-row with its figure and cause. Nothing is missed at release 1.0: the release commit still
-carried one row of the project's own, saying that the release run had not been made, and that
-row was removed after run release-1.
+row with its figure and cause. Its one row, ``balance``, is the project's own: the core and
+control trees' mean arrivals are further apart than the specification's 0.05 ns in every
+release (section Insertion delay).
 
 Release 1.1 is signed off by ``signoff/acq_r11.toml`` and ``signoff/acq_eco_r11.toml``, which
 include the same locked limits and shared part, prove the final netlist equal to the 1.1 netlist
 and to the 1.1 RTL, and hold the 1.0 database of their revision in a ``[frozen]`` table. Their
 planted faults show the ECO's own checks fail: the touched-cell and rerouted-net count on a
 layout routed again everywhere, and the patch's equivalence check on the unpatched netlist.
-``make signoff`` is release 1.1's run: both revisions' 1.0, their 1.1, the views and the own
-checks, and both 1.1 sign-off runs. Run release-2 (commit d99f212) gave SIGNOFF PASS for both configurations, and ``signoff run --release`` PASS for each
-(runs/release-2.rst); runs/eco-r11.rst gives what the trials before it reached.
+Run release-2 (commit d99f212) gave SIGNOFF PASS for both configurations, and
+``signoff run --release`` PASS for each (runs/release-2.rst); runs/eco-r11.rst gives what the
+trials before it reached.
+
+Release 1.2 is signed off by ``signoff/acq_r12.toml`` and ``signoff/acq_eco_r12.toml``, which
+hold the 1.1 database of their revision in a ``[frozen]`` table that lists the 37 swept gates,
+prove the final netlist equal to the 1.2 netlist and RTL, and plant the same two kinds of fault
+with a touched-cell bound of 140. ``make signoff`` is release 1.2's run: both revisions' 1.0,
+their 1.1 and 1.2, the 1.2 views, the own checks and both 1.2 sign-off runs. In run release-3
+``signoff run --release`` gave SIGNOFF PASS for both configurations, and the ECO revision's
+``--record`` run as well (runs/release-3.rst).

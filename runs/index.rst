@@ -7,8 +7,10 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 built. Area is the standard-cell area after placement. Hold before the clock tree is not
 meaningful for the macros, whose clock is made early by design in the tree. The testbench's
 runs against mutants are recorded in bench-2.rst and bench-3.rst, and the tests of a START or
-NSSS_START after an ABORT for release 1.1 in bench-4.rst, and the trials of release 1.1's
-functional ECO on release-1's databases in eco-r11.rst; release-2.rst is release 1.1's run, and release-3.rst release 1.2's layouts and sign-off. rc-1.rst is a study of
+NSSS_START after an ABORT for release 1.1 in bench-4.rst, the tests of an ABORT or an error at
+the end of a search or job for release 1.2 in bench-5.rst, and the trials of release 1.1's
+functional ECO on release-1's databases in eco-r11.rst; release-2.rst is release 1.1's run,
+and release-3.rst release 1.2's layouts and sign-off. rc-1.rst is a study of
 signoff-4's detailed-routed database, not a run of the flow: it finds why the detailed route
 loads some nets far beyond the global route's estimate. antenna-1.rst runs a stricter form of
 the kit's antenna deck on the GDS of signoff-4 and eco-2.
@@ -268,6 +270,18 @@ the kit's antenna deck on the GDS of signoff-4 and eco-2.
      - 0 (main rules)
      - 1.397 (base), 1.398 (ECO)
      - release-2.rst
+   * - release-3
+     - 7e6ee8d (layouts), a1901d6 (sign-off configurations); release 1.2 is 06eb7bb
+     - both revisions' 1.0 and 1.1 again, their 1.2 by the functional ECO, GDS, views and
+       sign-off; ``--release`` SIGNOFF PASS for both, ``--record`` SIGNOFF PASS for the ECO
+       revision
+     - base +0.019, ECO +0.139 (sign-off)
+     - 0.000
+     - base +0.054, ECO +0.051 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 1.398 (base), 1.399 (ECO)
+     - release-3.rst
 
 RTL freeze
 ----------

@@ -39,6 +39,21 @@ Clock times of the session, from the start of the base revision's synthesis at 1
      - 20:15
      - 97
 
+The remaining sign-off runs ran later on the same build folder and databases, with nothing
+rebuilt, each at ``-j 7`` and a lower priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Minutes
+   * - ``signoff run signoff/acq_r12.toml --release``, beside the next
+     - 71
+   * - ``signoff run signoff/acq_eco_r12.toml --record``, beside the one before
+     - 70
+   * - ``signoff run signoff/acq_eco_r12.toml --release``, beside a CI run for its first 20 minutes
+     - 61
+
 Faults met and mended
 =====================
 
@@ -108,23 +123,73 @@ Own checks
   ``make xcheck``, ``make eco-budgets``, ``make eco-cells`` (129 touched, limit 600) and
   ``make r11-cells`` (106 and 107 touched, limit 120) PASS.
 
-Sign-off of the base revision
-=============================
+Sign-off
+========
 
-``signoff run signoff/acq_r12.toml --record`` on commit 7e6ee8d's configuration: every check
-passed but faults (1 of 2, above); rebuilt, levels and record N/A. Figures: setup +0.018871 ns,
-hold +0.054002 ns, 133 touched cells (96 added, 37 removed), 276 nets rerouted by sign-off's
-count, frozen 9 of 9, bench 17 of 17 (54.9 s), gatesim 24 of 24, coverage 98.909% of lines and
-98.381% of branches, mutants 26 of 30 and 16 of 20, DRC 0 markers, LVS PASS, power 94.26 mW,
-IR drop 0.091%, clock slew 145.6 ps, port skew 0.296 ns, mean arrivals core_clk 4.064 and
-1.824 ns, ctrl_clk 3.956 and 1.772 ns at the slow and fast corner. It wrote the acq_r12 rows of
-runs/signoff.csv.
+The first ``signoff run signoff/acq_r12.toml --record``, on commit 7e6ee8d's configuration,
+passed every check but faults (1 of 2, above); rebuilt, levels and record were N/A. It wrote the
+acq_r12 rows of runs/signoff.csv. After the fault bound was corrected (a1901d6), these runs
+signed release 1.2 off:
 
-Not finished
-============
+.. list-table::
+   :header-rows: 1
 
-The base revision's ``signoff run --release`` on commit a1901d6, the ECO revision's
-``signoff run signoff/acq_eco_r12.toml --record`` and its ``--release`` were started after the
-fault bound was corrected and stopped before their end, with every check they had reached
-passing (base: lock, design, equiv, bench, placement; ECO: lock, design, size, placement,
-antenna). Release 1.2 therefore has no SIGNOFF PASS yet in either revision.
+   * - Run
+     - Commit
+     - Verdict
+   * - ``signoff run signoff/acq_r12.toml --release``
+     - c87b915
+     - SIGNOFF PASS acq_r12: 32 passed; not applicable: rebuilt, levels
+   * - ``signoff run signoff/acq_eco_r12.toml --record``
+     - c87b915
+     - SIGNOFF PASS acq_eco_r12: 31 passed; not applicable: rebuilt, levels, record
+   * - ``signoff run signoff/acq_eco_r12.toml --release``
+     - 06eb7bb (the ECO rows of runs/signoff.csv committed)
+     - SIGNOFF PASS acq_eco_r12: 32 passed; not applicable: rebuilt, levels
+
+Figures of the ``--release`` run of the base revision and the ``--record`` run of the ECO
+revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base revision 1.2
+     - ECO revision 1.2
+   * - setup, hold (ns)
+     - +0.018871, +0.054002
+     - +0.13905, +0.051034
+   * - touched cells; nets rerouted (sign-off's count)
+     - 133 (96 added, 37 removed); 276
+     - 133 (96 added, 37 removed); 271
+   * - frozen, faults
+     - 9 of 9, 2 of 2
+     - 9 of 9, 2 of 2
+   * - bench, gatesim
+     - 17 of 17 (44 s), 24 of 24
+     - 17 of 17 (43 s), 24 of 24
+   * - coverage of lines, branches
+     - 98.909%, 98.381%
+     - 98.909%, 98.381%
+   * - mutants
+     - 26 of 30, 16 of 20
+     - 26 of 30, 16 of 20
+   * - DRC, LVS
+     - 0 markers (main rules), PASS
+     - 0 markers (main rules), PASS
+   * - power, IR drop
+     - 94.26 mW, 0.091% (1.09 mV)
+     - 94.27 mW, 0.090% (1.08 mV)
+   * - clock slew, port skew
+     - 145.6 ps, 0.296 ns
+     - 146.1 ps, 0.296 ns
+   * - mean arrivals core_clk, ctrl_clk, slow corner (ns)
+     - 4.064, 3.956
+     - 4.060, 3.958
+   * - mean arrivals core_clk, ctrl_clk, fast corner (ns)
+     - 1.824, 1.772
+     - 1.823, 1.773
+
+Both revisions' release 1.2 are signed off. The mean arrivals miss the specification's 0.05 ns
+(0.108 and 0.052 ns, 0.103 and 0.050 ns), which the own check ``make balance`` shows and
+``signoff/pending`` lists; sign-off's bench notes that its runs took over 40 s.

@@ -35,8 +35,7 @@ eco-budgets, eco-cells, r11-cells, scan-sim on both 1.1 netlists) passed in the 
 `make views` wrote both revisions' 1.1 views. `signoff run --release` passed for both configurations on the run's databases, so both
 revisions' 1.1 are signed off. Two targets of release 1.1 are not met on this machine (open
 items): the release run took 6 hours 12 minutes, over the five hours asked for, and sign-off's
-bench runs took 45 to 48 s, over its 40 s. Chip integration takes each revision's
-`build/acq_r11/6_final.*` and `build/acq_eco_r11/6_final.*` (doc/integration.rst).
+bench runs took 45 to 48 s, over its 40 s.
 
 ![Final layout of the base revision, run release-1: cell density in shades of green, macros grey, signal pins red](runs/final.png)
 
@@ -45,16 +44,21 @@ search or job (runs/bench-5.rst): its RTL and bench are eco/end/rtl.patch and
 eco/end/bench.patch on top of release 1.1's. It goes into each revision's routed 1.1 database by
 the same functional ECO (`make r12`, `make r12-eco`), which adds 96 cells and sweeps 37 in each
 revision and routes only the changed and crossing nets; ports, pins, outline, grid, clock trees,
-scan chains and every other cell stay as in 1.1. Run release-3 (runs/release-3.rst) built
-release 1.0, 1.1 and 1.2 of both revisions by make on this checkout. In its
-`signoff run signoff/acq_r12.toml --record`, every check of the base revision's 1.2 passed but
-one planted fault, whose own cell count still used release 1.1's bound of 120 and so failed
-without the fault; that bound is now 140 in both 1.2 configurations. The base revision's
-`--release` run and the ECO revision's sign-off with the corrected fault have not been run to
-their end (each takes about 95 minutes here), so release 1.2 is not signed off in either
-revision, and both revisions' signed-off release is still 1.1. The
-specification's core/control clock balance is missed on the routed layouts of every release
-(open items, row `balance` in signoff/pending).
+scan chains and every other cell stay as in 1.1. Release 1.2 is commit 06eb7bb; its RTL, flow
+and sign-off configurations are those of commit a1901d6, and the later commits add only records
+and documents. Run release-3 (runs/release-3.rst) built release 1.0, 1.1 and 1.2 of both
+revisions by make on this checkout and gave SIGNOFF PASS for signoff/acq_r12.toml (base
+revision 1.2: setup +0.019 ns, hold +0.054 ns, 133 touched cells) in its `--release` run, and
+for signoff/acq_eco_r12.toml (ECO revision 1.2: setup +0.139 ns, hold +0.051 ns, 133 touched
+cells) in its `--record` run and again in its `--release` run, in func and shift at every
+corner. The project's own checks (check, clocks, xcheck, r12-xcheck, eco-budgets, eco-cells,
+r11-cells, r12-cells, r12-scan-sim on both 1.2 netlists) passed on the run's databases, but for
+`make balance`, the listed miss below. Both revisions' 1.2 are signed off, and chip integration
+takes `build/acq_r12/6_final.*` and `build/acq_eco_r12/6_final.*` with their views from
+`make views` (doc/integration.rst). Two targets are not met here (open items): the
+specification's core/control clock balance on the routed layouts of every release (row
+`balance` in signoff/pending), and sign-off's 40 s for the bench runs; release 1.2's time as
+one release run is not measured.
 
 ## Targets and measured results
 
@@ -109,27 +113,26 @@ sign-off.
 | Clock slew, port skew | 150 ps typical; 0.5 ns | 145.6 ps; 0.296 ns | 146.1 ps; 0.297 ns | release-2, d99f212 |
 | Release run time | about five hours on a slower machine | 6 h 12 min for the whole release run on 15 cores of 2.0 GHz, where the 1.0 stages took about 1.7 times as long as in release-1; not met (open items) | | release-2, d99f212 |
 
-Release 1.2's figures are from run release-3 (runs/release-3.rst; the base revision's
-`--record` sign-off ran on commit 7e6ee8d's configuration), which built release 1.0, 1.1 and 1.2
-of both revisions by make.
-The ECO revision's column holds the flow's and the own checks' figures until its sign-off is
-recorded.
+Release 1.2's figures are from run release-3 (runs/release-3.rst), which built release 1.0,
+1.1 and 1.2 of both revisions by make; its sign-off runs are `signoff run signoff/acq_r12.toml
+--release` on commit c87b915 and `signoff run signoff/acq_eco_r12.toml --record` on c87b915
+and `--release` on 06eb7bb, all with the configurations of a1901d6.
 
 | Target | Specification | Base revision 1.2 | ECO revision 1.2 | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, func and shift, every corner | `--record` run: 30 checks PASS, faults 1 of 2 (the planted rerouting fault's count at 120 failed without the fault; now 140); `--release` not yet run to its end | not yet signed off | release-3, 7e6ee8d and a1901d6 |
-| Core clock | 8.696 ns; paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | setup +0.019 ns (sign-off); +0.113 ns through changed or rerouted nets (flow's extraction) | setup +0.134 ns through changed or rerouted nets and overall (flow's extraction) | release-3, 7e6ee8d |
-| Hold | 50 ps, every corner | +0.054 ns (sign-off) | +0.059 ns (flow's extraction, fast corner) | release-3, 7e6ee8d |
-| ECO size | at most 600 standard cells (specification); the goal 140 | 133 touched (96 added, 37 removed; eco_cells_touched PASS); 156 nets with changed pins, 241 routed by the flow, 276 by sign-off's nets_rerouted; make r12-cells PASS (133 touched, 239 rerouted nets, none outside the changed, touching or listed nets) | 96 added, 37 removed; 237 nets routed by the flow; make r12-cells PASS (133 touched, 234 rerouted nets) | release-3, 7e6ee8d |
-| Frozen | the 1.1 database's clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 | frozen PASS, 9 of 9 (37 swept gates listed) | | release-3, 7e6ee8d |
-| Function | testbench from the specification | bench 17 of 17, gatesim 24 of 24, rtl PASS; coverage 98.909% of lines, 98.381% of branches | the same RTL | release-3, 7e6ee8d |
-| Bench run time | all bench runs under sign-off's 40 s | 54.9 s in the `--record` run beside two layout stages and the views; 46 s in run fn-r12b beside one layout; not met on this machine | | release-3; fn-r12b |
-| Mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (mutants PASS), the eight survivors of 1.1 | the same bench | release-3, 7e6ee8d |
+| Sign-off | SIGNOFF PASS, func and shift, every corner | `--release`: SIGNOFF PASS, 32 checks (frozen 9 of 9, faults 2 of 2, record 19 of 19) | `--record`: SIGNOFF PASS, 31 checks; `--release`: SIGNOFF PASS, 32 checks | release-3, c87b915 and 06eb7bb |
+| Core clock | 8.696 ns; paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | setup +0.019 ns (sign-off, as 1.1); +0.113 ns through changed or rerouted nets (flow's extraction) | setup +0.139 ns (sign-off); +0.134 ns through changed or rerouted nets (flow's extraction) | release-3, c87b915; flow 7e6ee8d |
+| Hold | 50 ps, every corner | +0.054 ns (sign-off) | +0.051 ns (sign-off) | release-3, c87b915 |
+| ECO size | at most 600 standard cells (specification); the goal 140 | 133 touched (96 added, 37 removed; eco_cells_touched PASS); 156 nets with changed pins, 241 routed by the flow, 276 by sign-off's nets_rerouted; make r12-cells PASS (133 touched, 239 rerouted nets, none outside the changed, touching or listed nets) | 133 touched (96 added, 37 removed; eco_cells_touched PASS); 156 nets with changed pins, 237 routed by the flow, 271 by nets_rerouted; make r12-cells PASS (133 touched, 234 rerouted nets) | release-3, 7e6ee8d and c87b915 |
+| Frozen | the 1.1 database's clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 | frozen PASS, 9 of 9 (37 swept gates listed) | frozen PASS, 9 of 9 (37 swept gates listed) | release-3, c87b915 |
+| Function | testbench from the specification | bench 17 of 17, gatesim 24 of 24, rtl PASS; coverage 98.909% of lines, 98.381% of branches | the same RTL; bench 17 of 17, gatesim 24 of 24, rtl PASS | release-3, c87b915 |
+| Bench run time | all bench runs under sign-off's 40 s | 44 s in the `--release` run beside the ECO revision's sign-off; 54.9 s in the first `--record` run beside two layout stages and the views; 46 s in run fn-r12b beside one layout; not met on this machine | 43 s in the `--record` run beside the base revision's sign-off, 43 s in the `--release` run beside a CI run | release-3; fn-r12b |
+| Mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (mutants PASS), the eight survivors of 1.1 | 26 of 30, 16 of 20 | release-3, c87b915 |
 | Full scan | every flop on a chain; scan-sim on both 1.2 netlists | 9,774 flops, the chains of 1.1; make r12-scan-sim PASS | 9,774 flops; make r12-scan-sim PASS | release-3, 7e6ee8d |
-| Control clock balance | mean arrivals within 0.05 ns at each corner | not met: sign-off 4.064 and 3.956 ns slow (0.108 ns), 1.824 and 1.772 ns fast (0.052 ns); make balance FAIL at slow, +0.116 ns, and +0.043 ns fast (own extraction) | make balance FAIL at slow, +0.111 ns; +0.041 ns fast | release-3, 7e6ee8d |
-| DRC and LVS | no marker, every pin on its net | DRC PASS (main rules, 0 markers), LVS PASS | | release-3, 7e6ee8d |
-| Power, IR drop | on the sustained workload; 2% per rail | 94.26 mW; 0.091% (1.09 mV) | | release-3, 7e6ee8d |
-| Clock slew, port skew | 150 ps typical; 0.5 ns | 145.6 ps; 0.296 ns | | release-3, 7e6ee8d |
+| Control clock balance | mean arrivals within 0.05 ns at each corner | not met: sign-off 4.064 and 3.956 ns slow (0.108 ns), 1.824 and 1.772 ns fast (0.052 ns); make balance FAIL at slow, +0.116 ns, and +0.043 ns fast (own extraction) | not met: sign-off 4.060 and 3.958 ns slow (0.103 ns), 1.823 and 1.773 ns fast (0.050 ns, 0.3 ps over); make balance FAIL at slow, +0.111 ns; +0.041 ns fast | release-3, 7e6ee8d and c87b915 |
+| DRC and LVS | no marker, every pin on its net | DRC PASS (main rules, 0 markers), LVS PASS | DRC PASS (main rules, 0 markers), LVS PASS | release-3, c87b915 |
+| Power, IR drop | on the sustained workload; 2% per rail | 94.26 mW; 0.091% (1.09 mV) | 94.27 mW; 0.090% VDD (1.08 mV), 0.088% VSS (1.05 mV) | release-3, c87b915 |
+| Clock slew, port skew | 150 ps typical; 0.5 ns | 145.6 ps; 0.296 ns | 146.1 ps; 0.296 ns | release-3, c87b915 |
 
 Figures from the reference model (`python3 model/word_lengths.py`) are in
 doc/specification.rst: the fixed-point path is within 0.25 dB of floating point at the true
@@ -173,8 +176,8 @@ layers, scan cells), `signoff run --early` on the placed database and
 release 1.2's RTL and bench. The 1.0 RTL and bench are frozen, so CI runs only the lock, design
 and fault checks of signoff/acq.toml; release-1 gives their bench, coverage and mutant figures. `.ci/run`
 installs what it needs and calls it. On a clean clone with an empty HOME its stages took
-14 minutes at eight threads (run ci-12 on f3ad104: placement 6.2, check 0.1, early sign-off
-1.0, 1.0 faults 0.2, 1.1 sources 0.0, 1.1 function 6.9).
+20 minutes at eight threads beside a sign-off run at seven (run ci-26 on 06eb7bb: placement
+8.6, check 0.1, early sign-off 1.4, 1.0 faults 0.3, 1.2 sources 0.0, 1.2 function 9.8).
 
 ## Building
 
@@ -237,16 +240,18 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   registers within 0.05 ns at each corner. The trees meet it on the estimated wires of
   `make clocks`, but not on the routed and extracted layouts: sign-off gives the base
   revision's 1.2 core_clk 4.064 ns and ctrl_clk 3.956 ns at the slow corner (0.108 ns apart)
-  and 1.824 and 1.772 ns at the fast corner (0.052 ns), run release-3, as release 1.0 and 1.1
-  did. The routed wires of the deeper core tree add more delay than the estimate that balanced
-  the trees, and each release keeps the trees of 1.0, so the miss is listed (row `balance` in
-  signoff/pending) and not mended. `make balance` measures it on each revision's routed 1.2 with
-  sign-off's mean arrival over its own extraction (the platform's rules scaled by 1.12 and
-  0.88), and fails above 0.05 ns: FAIL at the slow corner (+0.116 ns base, +0.111 ns ECO),
-  and PASS with `CTRL_BALANCE_LIMIT=0.2`. Its fast-corner figures (+0.043 and +0.041 ns) pass
-  where sign-off's 0.052 ns misses by 2 ps: the own extraction differs from sign-off's, so the
-  fast corner's miss is sign-off's figure alone. doc/integration.rst and *Acq interface* give
-  the rule for the chip tree: both pins get `core_clk`'s insertion delay, within 0.15 ns.
+  and 1.824 and 1.772 ns at the fast corner (0.052 ns), and the ECO revision's 1.2 4.060 and
+  3.958 ns (0.103 ns) and 1.823 and 1.773 ns (0.050 ns, 0.3 ps over), run release-3, as
+  release 1.0 and 1.1 did. The routed wires of the deeper core tree add more delay than the
+  estimate that balanced the trees, and each release keeps the trees of 1.0, so the miss is
+  listed (row `balance` in signoff/pending) and not mended. `make balance` measures it on
+  each revision's routed 1.2 with sign-off's mean arrival over its own extraction (the
+  platform's rules scaled by 1.12 and 0.88), and fails above 0.05 ns: FAIL at the slow corner
+  (+0.116 ns base, +0.111 ns ECO), and PASS with `CTRL_BALANCE_LIMIT=0.2`. Its fast-corner
+  figures (+0.043 and +0.041 ns) pass where sign-off's 0.052 and 0.050 ns miss by 2 and
+  0.3 ps: the own extraction differs from sign-off's, so the fast corner's miss is sign-off's
+  figure alone. doc/integration.rst and *Acq interface* give the rule for the chip tree: both
+  pins get `core_clk`'s insertion delay, within 0.15 ns.
 - The base revision closes with little margin: +0.019 ns of setup on a core-to-control path
   (`core_acknowledge` to `axi_rdata[1]`). In release-1 the detailed route took setup from
   -0.039 ns (global route) to -0.959 ns: fourteen nets, most of them the `u_ring.captured0`
@@ -274,13 +279,21 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   released: the base revision's routed repair and the ECO revision's two rounds each route
   every signal net again (about 45 minutes a detailed route here), and the ECO revision's 1.0
   must wait for the base's. Release 1.1's own part on that path is the ECO revision's
-  functional ECO (21 minutes) and its sign-off (45 minutes).
+  functional ECO (21 minutes) and its sign-off (45 minutes). Release 1.2 was built target by
+  target in run release-3, with three flow faults mended between its stages, so its time as
+  one `make signoff` is not measured; its parts took 139 minutes (base 1.0), 101 (ECO 1.0),
+  11 to 13 for each timed 1.1 or 1.2 functional ECO of a revision, 9 to 17 for a revision's
+  views and 70 to 97 for a sign-off run (runs/release-3.rst).
 - Sign-off's bench runs took 45.2 s in all in the base revision's 1.1 sign-off of release-2
   (the process at a lower priority under a load of about 20) and 48.2 s in the ECO revision's
   (beside the views and own checks), and 46 s in the ECO revision's `--release` run with only
   a CI run beside it: over sign-off's 40 s on this machine, whose cores are about 1.7 times
-  slower than the ones that gave 27.6 s in run fn-r11. Sign-off only notes it; the bench was
-  not made faster, and this target of release 1.1 is not met here.
+  slower than the ones that gave 27.6 s in run fn-r11. Release 1.2's bench, with the runs of
+  its three new tests, took 43 to 44 s in release-3's three 1.2 sign-off runs that passed, each
+  beside another sign-off or a CI run, and 54.9 s in the base revision's first `--record` run
+  beside two layout stages.
+  Sign-off only notes it; the bench was not made faster, and this target of releases 1.1 and
+  1.2 is not met here.
 - Metal1 to Metal5 are not held in [frozen]: the ECO routes its nets on Metal2 and Metal3, but
   the wires taken off the changed and swept nets had run on every signal layer, so each of
   those layers differs from 1.0. TopMetal1 and TopVia1 are held.
