@@ -12,10 +12,13 @@ release-2, one clean ``make signoff`` of that commit, built release 1.0 of both 
 put the fix of a START or NSSS_START after an ABORT into each revision's routed 1.0 database by
 a functional ECO, and signed both 1.1 revisions off (SIGNOFF PASS for each; ``signoff run
 --release`` PASS for each). Release 1.2 is commit 06eb7bb: run release-3 put the mends of
-section Release 1.2 into each revision's routed 1.1 database by a second functional ECO and
-signed both 1.2 revisions off (SIGNOFF PASS and ``signoff run --release`` PASS for each).
-Chip integration takes release 1.2: ``build/acq_r12/6_final.*`` (base revision) and
-``build/acq_eco_r12/6_final.*`` (ECO revision), with their views from ``make views``.
+section Release 1.2 into each revision's routed 1.1 database by a second functional ECO.
+Release 1.2 is not signed off: both configurations gave SIGNOFF PASS and ``signoff run
+--release`` PASS on run release-3's databases, but ``make balance`` fails in both revisions
+(row ``balance`` of ``signoff/pending``, section Insertion delay) and release 1.2 was not built
+by one ``make signoff``. Chip integration still takes release 1.2, as the best routed database:
+``build/acq_r12/6_final.*`` (base revision) and ``build/acq_eco_r12/6_final.*`` (ECO
+revision), with their views from ``make views``.
 The block's ports, registers and report words are given in *Acq interface*, and its
 function, floorplan and margins in *Acq cell-search correlator*.
 
@@ -728,10 +731,10 @@ Run release-2 (commit d99f212) gave SIGNOFF PASS for both configurations, and
 ``signoff run --release`` PASS for each (runs/release-2.rst); runs/eco-r11.rst gives what the
 trials before it reached.
 
-Release 1.2 is signed off by ``signoff/acq_r12.toml`` and ``signoff/acq_eco_r12.toml``, which
-hold the 1.1 database of their revision in a ``[frozen]`` table that lists the 37 swept gates,
-prove the final netlist equal to the 1.2 netlist and RTL, and plant the same two kinds of fault
-with a touched-cell bound of 140. ``make signoff`` is release 1.2's run: both revisions' 1.0,
-their 1.1 and 1.2, the 1.2 views, the own checks and both 1.2 sign-off runs. In run release-3
-``signoff run --release`` gave SIGNOFF PASS for both configurations, and the ECO revision's
-``--record`` run as well (runs/release-3.rst).
+Release 1.2's sign-off configurations are ``signoff/acq_r12.toml`` and
+``signoff/acq_eco_r12.toml``, which hold the 1.1 database of their revision in a ``[frozen]``
+table that lists the 37 swept gates, prove the final netlist equal to the 1.2 netlist and RTL,
+and plant the same two kinds of fault with a touched-cell bound of 140. ``make signoff`` is
+release 1.2's run: both revisions' 1.0, their 1.1 and 1.2, the 1.2 views, the own checks and
+both 1.2 sign-off runs. In run release-3 ``signoff run --release`` gave SIGNOFF PASS for both
+configurations, and the ECO revision's ``--record`` run as well (runs/release-3.rst).

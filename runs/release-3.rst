@@ -4,8 +4,8 @@ release-3: the layouts and sign-off of release 1.2
 
 release-3 built release 1.0, 1.1 and 1.2 of both revisions by make, target by target, on this
 checkout with an empty build folder, at eight threads (the functional ECO stages at four, as
-``R11_THREADS`` pins them), and signed release 1.2 off. It was not one ``make signoff``: three
-flow faults stopped it on the way and were mended between its stages (below). The machine has
+``R11_THREADS`` pins them), and ran release 1.2's sign-off on the result. It was not one
+``make signoff``: three flow faults stopped it on the way and were mended between its stages (below). The machine has
 15 cores; beside the flow it ran the bench experiments of runs/bench-5.rst and the function
 sign-off fn-r12b.
 
@@ -129,7 +129,7 @@ Sign-off
 The first ``signoff run signoff/acq_r12.toml --record``, on commit 7e6ee8d's configuration,
 passed every check but faults (1 of 2, above); rebuilt, levels and record were N/A. It wrote the
 acq_r12 rows of runs/signoff.csv. After the fault bound was corrected (a1901d6), these runs
-signed release 1.2 off:
+gave SIGNOFF PASS:
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +190,9 @@ revision:
      - 1.824, 1.772
      - 1.823, 1.773
 
-Both revisions' release 1.2 are signed off. The mean arrivals miss the specification's 0.05 ns
-(0.108 and 0.052 ns, 0.103 and 0.050 ns), which the own check ``make balance`` shows and
-``signoff/pending`` lists; sign-off's bench notes that its runs took over 40 s.
+Release 1.2 is not signed off, although both configurations gave SIGNOFF PASS and
+``--release`` PASS here: the mean arrivals miss the specification's 0.05 ns (0.108 and
+0.052 ns, 0.103 and 0.050 ns), so the own check ``make balance`` fails in both revisions and
+``signoff/pending`` lists the miss, and this run was not one ``make signoff``. Chip integration
+takes release 1.2 as the best routed database. Sign-off's bench notes that its runs took over
+40 s.

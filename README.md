@@ -52,13 +52,14 @@ revision 1.2: setup +0.019 ns, hold +0.054 ns, 133 touched cells) in its `--rele
 for signoff/acq_eco_r12.toml (ECO revision 1.2: setup +0.139 ns, hold +0.051 ns, 133 touched
 cells) in its `--record` run and again in its `--release` run, in func and shift at every
 corner. The project's own checks (check, clocks, xcheck, r12-xcheck, eco-budgets, eco-cells,
-r11-cells, r12-cells, r12-scan-sim on both 1.2 netlists) passed on the run's databases, but for
-`make balance`, the listed miss below. Both revisions' 1.2 are signed off, and chip integration
-takes `build/acq_r12/6_final.*` and `build/acq_eco_r12/6_final.*` with their views from
-`make views` (doc/integration.rst). Two targets are not met here (open items): the
-specification's core/control clock balance on the routed layouts of every release (row
-`balance` in signoff/pending), and sign-off's 40 s for the bench runs; release 1.2's time as
-one release run is not measured.
+r11-cells, r12-cells, r12-scan-sim on both 1.2 netlists) passed on the run's databases.
+Release 1.2 is not signed off: both configurations gave SIGNOFF PASS and `--release` PASS on
+run release-3's databases, but `make balance` fails in both revisions (the specification's
+core/control clock balance, row `balance` in signoff/pending) and release 1.2 was not built by
+one `make signoff`. Chip integration still takes release 1.2, as the best routed database:
+`build/acq_r12/6_final.*` and `build/acq_eco_r12/6_final.*` with their views from `make views`
+(doc/integration.rst). Sign-off's 40 s for the bench runs is not met here either, and release
+1.2's time as one release run is not measured (open items).
 
 ## Targets and measured results
 
