@@ -1,6 +1,6 @@
-==============================================
+===============================================
 signoff-4: the closing run of the base revision
-==============================================
+===============================================
 
 signoff-4 ran ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 8ba9a4f
 in the project's usual place, with an empty build folder, at eight threads. No file of the
