@@ -66,7 +66,7 @@ clean-flow:
 ci:
 	$(PYTHON) flow/ci.py $(NUM_THREADS)
 
-.PHONY: route repair finish gds picture views balance signoff
+.PHONY: route repair finish gds picture views balance antenna signoff
 
 route: cts
 	@$(STAGE) route --after cts --inputs flow/route.tcl flow/detail.tcl $(OPENROAD_SHARED) $(SDC_FILE) \
@@ -252,7 +252,7 @@ r12-synth: r12-sources
 define functional_patch
 @$(PYTHON) flow/stage.py run --build $(1) patch --inputs flow/patch_netlist.py flow/patch_database.py \
   $(4) $(5) $(6) $(2) \
-  --settings SLOW_LIBS FILL_CELLS ANTENNA_DIODE TIE_HIGH TIE_LOW \
+  --settings SLOW_LIBS FILL_CELLS ANTENNA_DIODE TIE_HIGH TIE_LOW MACRO_HALO \
   --outputs $(1)/6_1_patched.odb $(1)/reports/scan_chains.txt -- sh -c '\
   mkdir -p $(1)/patch $(1)/reports && \
   $(R11_PYTHON_DB) --database $(2) --netlist $(1)/patch/database.v && \
@@ -282,12 +282,39 @@ r12-eco-patch: r11-eco r12-synth
 
 # Route the patched nets of the build folder $(1) with every other wire held, fill, and time the
 # paths through them against the margin, with the SDC $(2). $(3) names the stage and its reports.
+# $(4), $(5) and $(6), where given, name the stage that it follows (else patch), the patched
+# database (else 6_1_patched.odb) and the result (else 6_final.odb and .def); $(7) are settings
+# of the stage's own, such as its routing layers.
 define functional_route
-@$(PYTHON) flow/stage.py run --build $(1) $(3) --after patch --inputs flow/functional_eco.tcl flow/eco.tcl \
+@$(PYTHON) flow/stage.py run --build $(1) $(3) --after $(or $(4),patch) --inputs flow/functional_eco.tcl flow/eco.tcl \
   flow/eco_route.tcl flow/hold_nets.py flow/nets_over_cells.py flow/load.tcl $(2) --settings $(R11_SETTINGS) R11_THREADS \
-  --outputs $(1)/6_final.odb $(1)/6_final.def -- \
-  env BUILD_DIR=$(1) SDC_FILE=$(2) ECO_TAG=$(3) ACQ_MODE=func $(OPENROAD) -no_init -no_splash -exit \
-  -threads $(R11_THREADS) flow/functional_eco.tcl
+  --outputs $(1)/$(or $(6),6_final).odb $(1)/$(or $(6),6_final).def -- \
+  env BUILD_DIR=$(1) SDC_FILE=$(2) ECO_TAG=$(3) $(if $(5),ECO_INPUT=$(5)) $(if $(6),ECO_OUTPUT=$(6)) $(7) ACQ_MODE=func \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(R11_THREADS) flow/functional_eco.tcl
+endef
+
+# Release 1.2's antenna diodes in the build folder $(1), on its routed functional ECO: a diode
+# beside each macro input and each gate that a macro drives (flow/patch_database.py), with the
+# nets that they join or cross routed in a functional route of their own, stage r12d
+# (6_4_routed.odb). Stage slew then takes the wires off the nets that r12d's own timing finds
+# over a slew or capacitance limit, and stage r12e routes them on Metal2 to Metal5 at once
+# (6_final.odb): some data inputs of the ring memory, which run up to it from far off, miss the
+# slew limit on Metal2 and Metal3 alone.
+R12E_ROUTE_LAYERS ?= Metal2-Metal5
+
+define macro_diodes
+@$(PYTHON) flow/stage.py run --build $(1) diodes --after r12 --inputs flow/patch_database.py \
+  --settings FILL_CELLS ANTENNA_DIODE MACRO_HALO --outputs $(1)/6_3_diodes.odb -- \
+  $(R11_PYTHON_DB) --database $(1)/6_2_routed.odb --macro-diodes --macro-halo $(MACRO_HALO) --prefix eco_end_ \
+  --out $(1)/6_3_diodes.odb --routes $(1)/reports/r12d_nets.txt --summary $(1)/reports/r12d_patch.json
+endef
+
+define slew_nets
+@$(PYTHON) flow/stage.py run --build $(1) slew --after r12d --inputs flow/reroute_nets.py \
+  --settings FILL_CELLS --outputs $(1)/6_5_slew.odb -- \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(R11_THREADS) -python flow/reroute_nets.py \
+  --database $(1)/6_4_routed.odb --report $(1)/reports/r12d_final_electrical.txt \
+  --out $(1)/6_5_slew.odb --routes $(1)/reports/r12e_nets.txt --summary $(1)/reports/r12e_patch.json
 endef
 
 # Stream the layout of the build folder $(1) after the stage $(2)
@@ -316,36 +343,47 @@ r11-eco-views: r11-eco eco-sources
 	$(call views,$(R11_ECO_DIR),r11,$(ECO_SDC_FILE))
 
 r12: r12-patch
-	$(call functional_route,$(R12_BASE_DIR),$(SDC_FILE),r12)
+	$(call functional_route,$(R12_BASE_DIR),$(SDC_FILE),r12,,,6_2_routed)
+	$(call macro_diodes,$(R12_BASE_DIR))
+	$(call functional_route,$(R12_BASE_DIR),$(SDC_FILE),r12d,diodes,6_3_diodes,6_4_routed)
+	$(call slew_nets,$(R12_BASE_DIR))
+	$(call functional_route,$(R12_BASE_DIR),$(SDC_FILE),r12e,slew,6_5_slew,,ECO_ROUTE_LAYERS=$(R12E_ROUTE_LAYERS))
 
 r12-eco: r12-eco-patch eco-sources
-	$(call functional_route,$(R12_ECO_DIR),$(ECO_SDC_FILE),r12)
+	$(call functional_route,$(R12_ECO_DIR),$(ECO_SDC_FILE),r12,,,6_2_routed)
+	$(call macro_diodes,$(R12_ECO_DIR))
+	$(call functional_route,$(R12_ECO_DIR),$(ECO_SDC_FILE),r12d,diodes,6_3_diodes,6_4_routed)
+	$(call slew_nets,$(R12_ECO_DIR))
+	$(call functional_route,$(R12_ECO_DIR),$(ECO_SDC_FILE),r12e,slew,6_5_slew,,ECO_ROUTE_LAYERS=$(R12E_ROUTE_LAYERS))
 
 r12-gds: r12
-	$(call functional_gds,$(R12_BASE_DIR),r12)
+	$(call functional_gds,$(R12_BASE_DIR),r12e)
 
 r12-eco-gds: r12-eco
-	$(call functional_gds,$(R12_ECO_DIR),r12)
+	$(call functional_gds,$(R12_ECO_DIR),r12e)
 
 r12-views: r12
-	$(call views,$(R12_BASE_DIR),r12,$(SDC_FILE))
+	$(call views,$(R12_BASE_DIR),r12e,$(SDC_FILE))
 
 r12-eco-views: r12-eco eco-sources
-	$(call views,$(R12_ECO_DIR),r12,$(ECO_SDC_FILE))
+	$(call views,$(R12_ECO_DIR),r12e,$(ECO_SDC_FILE))
 
 # A functional ECO's own count of touched cells and rerouted nets in the build folder $(2)
 # against the database of the build folder $(1). Only nets whose connections changed, that touch a
 # touched cell, or that the stage routed again because they cross a new cell may be rerouted.
-# $(3) names the reports, and $(4) is the most touched cells. FUNCTIONAL_CELL_LIMIT=10 and
-# R12_CELL_LIMIT=10 show the count fail. Release 1.2's patch adds 96 cells and sweeps 37.
+# $(3) names the stages whose crossing nets are listed (the first names the report), and $(4) is
+# the most touched cells. $(5), where given, starts the names
+# of the antenna diodes that the ECO puts at macro pins, which are counted apart and must each be
+# on a macro's net. FUNCTIONAL_CELL_LIMIT=10 and R12_CELL_LIMIT=10 show the count fail. Release
+# 1.2's patch adds 96 cells and sweeps 37.
 FUNCTIONAL_CELL_LIMIT ?= 120
 R12_CELL_LIMIT ?= 140
 
 define functional_cells
 $(OPENROAD) -no_init -no_splash -exit -python flow/eco_cells.py --base $(1)/6_final.odb \
   --eco $(2)/6_final.odb --base-def $(1)/6_final.def --eco-def $(2)/6_final.def \
-  --allowed $(2)/reports/$(3)_crossing_nets.txt --limit $(4) \
-  --report $(2)/reports/$(3)_cells.txt
+  --allowed $(foreach stage,$(3),$(2)/reports/$(stage)_crossing_nets.txt) --limit $(4) \
+  --report $(2)/reports/$(firstword $(3))_cells.txt $(if $(5),--macro-diodes $(5))
 endef
 
 r11-cells: r11 r11-eco
@@ -353,8 +391,8 @@ r11-cells: r11 r11-eco
 	$(call functional_cells,$(ECO_DIR),$(R11_ECO_DIR),r11,$(FUNCTIONAL_CELL_LIMIT))
 
 r12-cells: r12 r12-eco
-	$(call functional_cells,$(R11_BASE_DIR),$(R12_BASE_DIR),r12,$(R12_CELL_LIMIT))
-	$(call functional_cells,$(R11_ECO_DIR),$(R12_ECO_DIR),r12,$(R12_CELL_LIMIT))
+	$(call functional_cells,$(R11_BASE_DIR),$(R12_BASE_DIR),r12 r12d r12e,$(R12_CELL_LIMIT),eco_end_macro_diode_)
+	$(call functional_cells,$(R11_ECO_DIR),$(R12_ECO_DIR),r12 r12d r12e,$(R12_CELL_LIMIT),eco_end_macro_diode_)
 
 r11-scan-sim: r11 r11-eco
 	$(PYTHON) tests/scan_shift.py --odb $(R11_BASE_DIR)/6_final.odb --chains $(R11_BASE_DIR)/reports/scan_chains.txt \
@@ -395,6 +433,29 @@ balance: r12 r12-eco
 	done; \
 	if [ -n "$$failed" ]; then echo "balance: FAIL:$$failed"; exit 1; fi; \
 	echo "balance: PASS"
+
+# The stricter antenna deck of flow/antenna_strict.py on each revision's release 1.2 GDS, side by
+# side, with the macros' own metal and gates. ANTENNA_BASE_DIR=build/acq_r11 and
+# ANTENNA_ECO_DIR=build/acq_eco_r11, the 1.1 layouts without the macro diodes, show it fail.
+ANTENNA_BASE_DIR ?= $(R12_BASE_DIR)
+ANTENNA_ECO_DIR ?= $(R12_ECO_DIR)
+ANTENNA_THREADS ?= 4
+
+antenna: r12-gds r12-eco-gds
+	@failed=""; \
+	for entry in "base $(ANTENNA_BASE_DIR)" "eco $(ANTENNA_ECO_DIR)"; do \
+	  set -- $$entry; mkdir -p $$2/reports; \
+	  $(PYTHON) flow/antenna_strict.py --gds $$2/6_final.gds --top $(DESIGN) --def $$2/6_final.def \
+	    --lef $(MACRO_LEF) --work $$2/antenna --threads $(ANTENNA_THREADS) > $$2/reports/antenna_strict.txt 2>&1 & \
+	  eval "pid_$$1=$$!"; \
+	done; \
+	for entry in "base $(ANTENNA_BASE_DIR)" "eco $(ANTENNA_ECO_DIR)"; do \
+	  set -- $$entry; \
+	  eval "wait \$$pid_$$1" || failed="$$failed $$1"; \
+	  echo "antenna: $$1 ($$2)"; grep -v '^antenna_strict: klayout' $$2/reports/antenna_strict.txt | tail -n 40; \
+	done; \
+	if [ -n "$$failed" ]; then echo "antenna: FAIL:$$failed"; exit 1; fi; \
+	echo "antenna: PASS"
 
 # Release 1.2: both revisions' 1.0 layouts, their 1.1 and 1.2 by the functional ECOs, the own
 # checks and the sign-off of both 1.2 revisions (flow/release.sh). Each part's time since the start

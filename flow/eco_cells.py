@@ -79,7 +79,11 @@ def main():
     parser.add_argument("--report", default="build/acq_eco/reports/eco_cells.txt")
     parser.add_argument("--base-def", help="also compare the wiring of every signal net")
     parser.add_argument("--eco-def")
-    parser.add_argument("--allowed", help="nets that the ECO routes again on purpose, one a line")
+    parser.add_argument("--allowed", nargs="*", default=[],
+                        help="files of the nets that the ECO routes again on purpose, one a line")
+    parser.add_argument("--macro-diodes", metavar="PREFIX",
+                        help="added antenna diodes whose names start with PREFIX are counted apart from the "
+                             "limit; each must be on a net that joins a macro pin")
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
 
@@ -122,7 +126,23 @@ def main():
                            f"({microns(eco_x, dbu)}, {microns(eco_y, dbu)}) {eco_orient}")
         if changes:
             touched[name] = (eco_master, changes, "; ".join(details))
-    counts = {kind: sum(kind in changes for _, changes, _ in touched.values())
+    # Antenna diodes that the ECO puts at macro pins are counted apart, and each must be on a net
+    # of a macro
+    apart = set()
+    misplaced = []
+    if args.macro_diodes:
+        for name, (master, changes, _) in touched.items():
+            inst = eco_block.findInst(name)
+            if changes != ["added"] or not name.startswith(args.macro_diodes) \
+                    or inst.getMaster().getType() != "CORE_ANTENNACELL":
+                continue
+            apart.add(name)
+            nets_of = [iterm.getNet() for iterm in inst.getITerms() if iterm.getNet() is not None
+                       and iterm.getNet().getSigType() not in SUPPLY]
+            if len(nets_of) != 1 or not any(iterm.getInst().getMaster().isBlock() for iterm in nets_of[0].getITerms()):
+                misplaced.append(name)
+    counted = {name: entry for name, entry in touched.items() if name not in apart}
+    counts = {kind: sum(kind in changes for _, changes, _ in counted.values())
               for kind in ("added", "removed", "resized", "moved")}
 
     # Compare the connections of every signal net
@@ -157,7 +177,11 @@ def main():
         if not base_routes or not eco_routes:
             sys.exit("eco_cells: FAIL  a DEF has no NETS section")
         changed_pins = {name for name, _, _ in nets}
-        allowed = set(Path(args.allowed).read_text().split()) if args.allowed else set()
+        allowed = set()
+        for path in args.allowed:
+            if not Path(path).is_file():
+                sys.exit(f"eco_cells: FAIL  list of rerouted nets {path} is missing")
+            allowed |= set(Path(path).read_text().split())
         touching = set()
         for name, pins in eco_nets.items():
             if any(pin.split("/")[0] in touched for pin in pins):
@@ -190,7 +214,12 @@ def main():
             for name in rerouted:
                 kind = "stray" if name in stray else "listed" if name in allowed else "rerouted"
                 out.write(f"{kind:<12} {name}\n")
-        out.write(f"\ntouched {len(touched)} (added {counts['added']}, removed {counts['removed']}, "
+        if args.macro_diodes:
+            out.write(f"\nAntenna diodes added at macro nets ({args.macro_diodes}*), counted apart: {len(apart)}, "
+                      f"{len(misplaced)} of them on a net without a macro pin\n")
+            for name in misplaced:
+                out.write(f"misplaced    {name}\n")
+        out.write(f"\ntouched {len(counted)} (added {counts['added']}, removed {counts['removed']}, "
                   f"resized {counts['resized']}, moved {counts['moved']}), limit {args.limit}\n")
     print(f"eco_cells: wrote {report}")
 
@@ -198,7 +227,13 @@ def main():
     for kind, count in counts.items():
         print(f"eco_cells: {kind:<8} {count}")
     print(f"eco_cells: nets with changed connections {len(nets)}")
-    verdict = "PASS" if len(touched) <= args.limit else "FAIL"
+    verdict = "PASS" if len(counted) <= args.limit else "FAIL"
+    if args.macro_diodes:
+        print(f"eco_cells: macro antenna diodes added {len(apart)}, counted apart; {len(misplaced)} on a net "
+              "without a macro pin")
+        if misplaced:
+            verdict = "FAIL"
+            print(f"eco_cells: first misplaced diodes: {' '.join(misplaced[:10])}")
     if args.base_def:
         listed = sum(name in allowed for name in rerouted)
         print(f"eco_cells: nets rerouted {len(rerouted)}, {listed} of them listed as routed again on purpose, "
@@ -206,7 +241,7 @@ def main():
         if stray:
             verdict = "FAIL"
             print(f"eco_cells: first stray rerouted nets: {' '.join(stray[:10])}")
-    print(f"eco_cells: {verdict}  {len(touched)} standard cells touched, each once, limit {args.limit}")
+    print(f"eco_cells: {verdict}  {len(counted)} standard cells touched, each once, limit {args.limit}")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

@@ -1,8 +1,12 @@
-# Functional ECO of a revision: route, fill and time the patched layout
+# Functional ECO of a revision: route, fill and time the patched layout. ECO_INPUT and
+# ECO_OUTPUT, where set, name the patched database and the result in the build folder (by default
+# 6_1_patched.odb and 6_final.odb with its DEF).
 
 set flow_corners {slow fast}
 source flow/load.tcl
-read_db $build/6_1_patched.odb
+set eco_input [expr { [info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_1_patched" }]
+set eco_output [expr { [info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_final" }]
+read_db $build/$eco_input.odb
 source $::env(RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach { layer adjustment } $::env(ROUTE_LAYER_ADJUSTMENT) {
@@ -41,9 +45,9 @@ global_connect
 check_placement -verbose
 
 # Write the layout before extraction, which drops the router's patches
-write_db $build/6_final.odb
-write_def $build/6_final.def
-puts "$stage_name: wrote $build/6_final.odb and $build/6_final.def"
+write_db $build/$eco_output.odb
+write_def $build/$eco_output.def
+puts "$stage_name: wrote $build/$eco_output.odb and $build/$eco_output.def"
 
 # Time the layout at both corners
 extract_corners final

@@ -65,6 +65,13 @@ def main():
     parser.add_argument("--long-net", type=float, default=200, help="um of half perimeter that counts as long")
     parser.add_argument("--move-diode", nargs="*", default=[],
                         help="input ports whose antenna diode goes beside the port's buffer")
+    parser.add_argument("--prefix", default="eco_", help="start of the names of new cells, without a patch")
+    parser.add_argument("--macro-diodes", action="store_true",
+                        help="put an antenna diode beside each macro input and each gate that a macro drives")
+    parser.add_argument("--macro-clock-pins", nargs="*", default=["A_CLK"],
+                        help="macro clock pins, whose nets belong to the clock tree and get no diode")
+    parser.add_argument("--macro-halo", type=float, default=float(os.environ.get("MACRO_HALO", "10")),
+                        help="um kept free round each macro")
     parser.add_argument("--chains", help="the database's scan chain order, for an added register")
     parser.add_argument("--chains-out", help="the chain order with the added registers")
     args = parser.parse_args()
@@ -84,7 +91,7 @@ def main():
             fillers += 1
     log(f"{fillers} fill cells removed")
 
-    if not args.patch:
+    if not args.patch and not args.macro_diodes:
         if args.netlist:
             write_netlist(design, args)
         return
@@ -93,8 +100,9 @@ def main():
     cells_before = {inst.getName(): (inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient())
                     for inst in block.getInsts()}
     pins_before = {net.getName(): net_pins(net) for net in block.getNets() if net.getSigType() not in SUPPLY}
-    patch = json.loads(Path(args.patch).read_text())
-    log(f"patch {args.patch}: {len(patch['cells'])} cells, {len(patch['reconnect'])} pins to reconnect")
+    patch = json.loads(Path(args.patch).read_text()) if args.patch else {"cells": [], "reconnect": [],
+                                                                          "prefix": args.prefix}
+    log(f"patch {args.patch or 'none'}: {len(patch['cells'])} cells, {len(patch['reconnect'])} pins to reconnect")
 
     # Create the new cells and their output nets
     created = {}
@@ -305,6 +313,62 @@ def main():
         nets[driven.getName()] = driven
         log(f"{name} drives {span:.0f} um through {buffer_name}")
 
+    # Put an antenna diode beside each input pin of a macro and beside each gate input that a
+    # macro output drives. The macro's abstract holds none of its own wire, so the router's check
+    # passes a wire into a macro that the wire inside, which takes up to 41% of the ratio, puts
+    # over the limit; a diode at every such pin keeps each later route of the net protected.
+    # A net whose loads would then pass Liberty's fanout limit gets no more diodes, and the macros'
+    # clock pins, on nets of the clock tree, get none.
+    macro_diodes = []
+    at_limit = []
+    if args.macro_diodes:
+        diode_master = db.findMaster(args.diode)
+        halo = round(args.macro_halo * dbu)
+        width, height = diode_master.getWidth(), diode_master.getHeight()
+
+        def fanout(net):
+            return len(signal_loads(net, None)) + sum(1 for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT")
+
+        def add_diode(net, x, y, beside):
+            if fanout(net) >= MAX_FANOUT:
+                at_limit.append(f"{beside} ({net.getName()}, {fanout(net)} loads)")
+                return
+            name = f"{patch['prefix']}macro_diode_{len(macro_diodes) + 1}"
+            inst = odb.dbInst_create(block, diode_master, name)
+            inst.findITerm("A").connect(net)
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("PLACED")
+            created[name] = inst
+            macro_diodes.append((name, beside, net.getName()))
+
+        macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda inst: inst.getName())
+        for macro in macros:
+            box = macro.getBBox()
+            for iterm in sorted(macro.getITerms(), key=lambda iterm: iterm.getMTerm().getName()):
+                net = iterm.getNet()
+                if net is None or net.getSigType() != "SIGNAL" or iterm.getMTerm().getName() in args.macro_clock_pins:
+                    continue
+                pin = f"{macro.getName()}/{iterm.getMTerm().getName()}"
+                pin_x, pin_y = centre(iterm.getBBox())
+                x = pin_x - width // 2
+                if iterm.isInputSignal():
+                    # Just outside the halo on the pin's side of the macro
+                    below = pin_y - box.yMin() < box.yMax() - pin_y
+                    y = box.yMin() - halo - height if below else box.yMax() + halo
+                    add_diode(net, x, y, pin)
+                elif iterm.isOutputSignal():
+                    for load in sorted(signal_loads(net, args.diode), key=lambda load: load.getInst().getName()):
+                        gate = load.getInst()
+                        if gate.getMaster().isBlock():
+                            continue
+                        gx, gy = gate.getLocation()
+                        add_diode(net, gx + gate.getMaster().getWidth(), gy,
+                                  f"{gate.getName()}/{load.getMTerm().getName()}")
+        log(f"{len(macro_diodes)} antenna diodes beside the pins of {len(macros)} macros and the gates that "
+            f"they drive; {len(at_limit)} pins on nets at the fanout limit of {MAX_FANOUT} get none")
+        for entry in at_limit:
+            log(f"no antenna diode beside {entry}")
+
     # Legalize the new cells with every other cell locked, so that only they move
     locked = []
     for inst in block.getInsts():
@@ -435,6 +499,8 @@ def main():
             "added": sorted(created), "removed": sorted(removed_names), "removed_masters": dict(removed),
             "resized": sorted(resized), "moved": sorted(moved), "nets_changed": sorted(changed_nets),
             "nets_removed": vanished,
+            "macro_diodes": [{"name": name, "beside": beside, "net": net} for name, beside, net in macro_diodes],
+            "macro_pins_at_fanout_limit": at_limit,
         }
         Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
         log(f"wrote {args.summary}")

@@ -66,7 +66,7 @@ fi
 $MAKE --no-print-directory r12-eco-views > $logs/make_views_eco.log 2>&1 || failed="$failed views"
 mark "views done after"
 listed=""
-for target in check clocks xcheck r12-xcheck eco-budgets eco-cells r11-cells r12-cells r12-scan-sim balance; do
+for target in check clocks xcheck r12-xcheck eco-budgets eco-cells r11-cells r12-cells r12-scan-sim balance antenna; do
   if ! $MAKE --no-print-directory $target > $logs/check_$target.log 2>&1; then
     if grep -q "^$target " signoff/pending 2>/dev/null; then
       listed="$listed $target"
