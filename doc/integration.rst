@@ -13,10 +13,13 @@ put the fix of a START or NSSS_START after an ABORT into each revision's routed 
 a functional ECO, and signed both 1.1 revisions off (SIGNOFF PASS for each; ``signoff run
 --release`` PASS for each). Release 1.2 is commit 06eb7bb: run release-3 put the mends of
 section Release 1.2 into each revision's routed 1.1 database by a second functional ECO.
-Release 1.2 is not signed off: both configurations gave SIGNOFF PASS and ``signoff run
---release`` PASS on run release-3's databases, but ``make balance`` fails in both revisions
-(row ``balance`` of ``signoff/pending``, section Insertion delay) and release 1.2 was not built
-by one ``make signoff``. Chip integration still takes release 1.2, as the best routed database:
+Since commit 2057dc7 its layout targets also put antenna diodes at the macros (section Antenna
+diodes at the macros); run release-4 built both revisions with them. Release 1.2 is not signed
+off: run release-4 gave no SIGNOFF PASS (its ``--record`` runs failed only on a planted fault's
+bound, mended since and passing alone, and no whole run followed), ``make balance``, ``make
+antenna`` and ``make r12-cells`` fail in both revisions (rows ``balance``, ``antenna`` and
+``r12-cells`` of ``signoff/pending``), and release 1.2 was not built by one ``make signoff``.
+Chip integration still takes release 1.2, as the best routed database:
 ``build/acq_r12/6_final.*`` (base revision) and ``build/acq_eco_r12/6_final.*`` (ECO
 revision), with their views from ``make views``.
 The block's ports, registers and report words are given in *Acq interface*, and its
@@ -540,6 +543,41 @@ Release 1.2's RTL and bench are release 1.1's with ``eco/end/rtl.patch`` and
 is made as for 1.1, from the 1.1 and 1.2 netlists, and ``make r12`` and ``make r12-eco`` build
 it on ``build/acq_r11/`` and ``build/acq_eco_r11/``. Its new cells are named ``eco_end_*``.
 
+Antenna diodes at the macros
+----------------------------
+
+The macro's LEF abstract carries its pins' gate area but none of its own wire, which takes up
+to 41% of the antenna limit of 200, so the router's ``check_antennas`` and sign-off's antenna
+check pass a wire into a macro that the metal inside it takes over the limit. Release 1.2
+therefore puts an ``sg13g2_antennanp`` diode beside each input pin of the eleven macros and
+beside each gate that a macro output drives (the capture flops' D pins), so that every later
+route of those nets stays protected:
+
+#. stage ``r12`` routes the functional ECO as above, into ``6_2_routed.odb``;
+#. stage ``diodes`` (``flow/patch_database.py --macro-diodes``) takes the fill out, places a
+   diode just outside the halo at each macro input pin and beside each capture flop,
+   legalizes the diodes with every other cell locked, and takes the wires off the nets that
+   they join (``6_3_diodes.odb``, ``reports/r12d_patch.json``). The diodes are named
+   ``eco_end_macro_diode_N``;
+#. stage ``r12d`` routes those nets and the nets whose Metal1 or Metal2 crosses a diode in the
+   same way, fills, and times the paths through them against the same 0.1 ns margin, into
+   ``6_4_routed.odb``;
+#. stage ``slew`` (``flow/reroute_nets.py``) takes the wires off the nets that stage ``r12d``'s
+   own timing (``reports/r12d_final_electrical.txt``) finds over a slew or capacitance limit,
+   and fails on a fanout miss (``6_5_slew.odb``);
+#. stage ``r12e`` routes those nets on Metal2 to Metal5 at once (``R12E_ROUTE_LAYERS``), where
+   the functional route tries Metal2 and Metal3 first, and times them in the same way, into
+   ``6_final.odb``. Some data inputs of the ring memory, which run up to it from far off, miss
+   the slew limit on Metal2 and Metal3 alone.
+
+Two kinds of macro pin get no diode. A pin whose net already has Liberty's fanout limit of
+8 loads gets none, since the diode is a load too: these are the tie cells' nets of the BIST
+inputs, of ``A_DLY`` and of unused data and mask bits, and the buffers that drive eight
+``A_BM`` pins each, whose drivers sit beside the pins. The macros' clock pins get none either,
+since their nets belong to the clock trees that the ECO keeps. ``make antenna`` runs a stricter
+form of the kit's antenna deck on both GDS, with the metal and gates inside the macros, and
+judges every net, these included (section Rebuilding).
+
 What changes between 1.1 and 1.2
 --------------------------------
 
@@ -564,12 +602,17 @@ register, so the scan chains are those of 1.1.
      - 241: the 156 whose pins changed and the 85 whose Metal1 or Metal2 crosses a new cell;
        every other wire is kept
      - 237: the 156 whose pins changed and 81 crossing nets
+   * - antenna diodes at the macros (stages ``diodes`` to ``r12e``, run release-4)
+     - 1,737, and 11 of the router's repair; 1,795 nets routed again in ``r12d``, 2 more on
+       Metal2 to Metal5 in ``r12e``
+     - 1,738, and 10 of the router's repair; 1,796 nets in ``r12d``, 3 in ``r12e``
    * - ports, pins, outline, grid, clock trees, scan chains
      - unchanged
      - unchanged
    * - setup and hold, sign-off
-     - +0.019 ns and +0.054 ns (sign-off, run release-3), as in 1.1
-     - +0.139 ns and +0.051 ns (sign-off, run release-3)
+     - +0.008 ns and +0.051 ns (run release-4; release-3, without the diodes: +0.019 and
+       +0.054 ns)
+     - +0.112 ns and +0.050 ns (run release-4; release-3: +0.139 and +0.051 ns)
 
 Rebuilding
 ==========
@@ -662,16 +705,29 @@ on. Use one count for a whole build, because results repeat exactly only at the 
      - the views of both revisions' 1.2, as above (``make r11-views`` and ``make r11-eco-views``
        for 1.1)
    * - ``make r12-cells``, ``make r12-scan-sim``, ``make r12-xcheck``
-     - the own checks of the 1.2 ECO against each 1.1 database, as for 1.1
+     - the own checks of the 1.2 ECO against each 1.1 database, as for 1.1; ``r12-cells``
+       counts the macro antenna diodes apart from the 140 touched cells and fails if one is on
+       a net without a macro pin, and allows the crossing nets of stages ``r12``, ``r12d`` and
+       ``r12e``
    * - ``make balance``
      - the mean arrivals of ``core_clk`` and ``ctrl_clk`` at their registers on each revision's
        routed and extracted release 1.2, at the slow and fast corner, each in a session of its
        own, failing above 0.05 ns (``CTRL_BALANCE_LIMIT``)
+   * - ``make antenna``
+     - a stricter form of the kit's antenna deck on each revision's release 1.2 GDS, side by
+       side (``flow/antenna_strict.py``). The copy, made at run time in the build folder, counts
+       a diode or a driver's diffusion for a layer only where the metal up to that layer joins
+       it, where the kit's deck counts one joined anywhere on the net; it reads the metal and
+       gates inside the macros from the GDS, and fails on any marker (cumulative metal over
+       gate area of 200 or more). It takes about 20 minutes a revision at four threads
+       (``ANTENNA_THREADS``). ``ANTENNA_BASE_DIR=build/acq_r11`` and
+       ``ANTENNA_ECO_DIR=build/acq_eco_r11``, release 1.1's layouts without the diodes, show it
+       fail
    * - ``make signoff``
      - release 1.2 in one run (``flow/release.sh``): both revisions' 1.0 layouts, their 1.1
        and 1.2, the 1.2 views, the own checks (``check``, ``clocks``, ``xcheck``,
        ``r12-xcheck``, ``eco-budgets``, ``eco-cells``, ``r11-cells``, ``r12-cells``,
-       ``r12-scan-sim``, ``balance``), and ``signoff run`` for ``signoff/acq_r12.toml`` and
+       ``r12-scan-sim``, ``balance``, ``antenna``), and ``signoff run`` for ``signoff/acq_r12.toml`` and
        ``signoff/acq_eco_r12.toml``, with the time of each part in
        ``build/logs/release_times.txt``. A failing own check with a row of its name in
        ``signoff/pending`` is reported as a listed miss
@@ -736,5 +792,8 @@ Release 1.2's sign-off configurations are ``signoff/acq_r12.toml`` and
 table that lists the 37 swept gates, prove the final netlist equal to the 1.2 netlist and RTL,
 and plant the same two kinds of fault with a touched-cell bound of 140. ``make signoff`` is
 release 1.2's run: both revisions' 1.0, their 1.1 and 1.2, the 1.2 views, the own checks and
-both 1.2 sign-off runs. In run release-3 ``signoff run --release`` gave SIGNOFF PASS for both
-configurations, and the ECO revision's ``--record`` run as well (runs/release-3.rst).
+both 1.2 sign-off runs. In run release-3, without the macro diodes, ``signoff run --release``
+gave SIGNOFF PASS for both configurations, and the ECO revision's ``--record`` run as well
+(runs/release-3.rst). In run release-4, with them, the ``--record`` runs passed 30 checks each
+and failed the faults check, whose planted rerouting fault did not yet count the macro diodes
+apart; with that mended, ``--only faults`` passed for both (runs/release-4.rst).

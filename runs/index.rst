@@ -13,7 +13,8 @@ functional ECO on release-1's databases in eco-r11.rst; release-2.rst is release
 and release-3.rst release 1.2's layouts and sign-off. rc-1.rst is a study of
 signoff-4's detailed-routed database, not a run of the flow: it finds why the detailed route
 loads some nets far beyond the global route's estimate. antenna-1.rst runs a stricter form of
-the kit's antenna deck on the GDS of signoff-4 and eco-2.
+the kit's antenna deck on the GDS of signoff-4 and eco-2, and release-4.rst builds release
+1.2's layouts with antenna diodes at the macros.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +283,18 @@ the kit's antenna deck on the GDS of signoff-4 and eco-2.
      - 0 (main rules)
      - 1.398 (base), 1.399 (ECO)
      - release-3.rst
+   * - release-4
+     - 2057dc7 (layouts), 659a099 (sign-off configurations)
+     - both revisions' 1.0 and 1.1 again, their 1.2 with the antenna diodes at the macros, GDS
+       and sign-off; ``--record`` 30 checks passed, faults failed for both (mended in 659a099,
+       then ``--only faults`` PASS); ``make antenna`` one gate over 200 in each
+     - base +0.008, ECO +0.112 (sign-off)
+     - 0.000
+     - base +0.051, ECO +0.050 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 1.407 (base), 1.408 (ECO)
+     - release-4.rst
 
 RTL freeze
 ----------

@@ -44,22 +44,21 @@ search or job (runs/bench-5.rst): its RTL and bench are eco/end/rtl.patch and
 eco/end/bench.patch on top of release 1.1's. It goes into each revision's routed 1.1 database by
 the same functional ECO (`make r12`, `make r12-eco`), which adds 96 cells and sweeps 37 in each
 revision and routes only the changed and crossing nets; ports, pins, outline, grid, clock trees,
-scan chains and every other cell stay as in 1.1. Release 1.2 is commit 06eb7bb; its RTL, flow
-and sign-off configurations are those of commit a1901d6, and the later commits add only records
-and documents. Run release-3 (runs/release-3.rst) built release 1.0, 1.1 and 1.2 of both
-revisions by make on this checkout and gave SIGNOFF PASS for signoff/acq_r12.toml (base
-revision 1.2: setup +0.019 ns, hold +0.054 ns, 133 touched cells) in its `--release` run, and
-for signoff/acq_eco_r12.toml (ECO revision 1.2: setup +0.139 ns, hold +0.051 ns, 133 touched
-cells) in its `--record` run and again in its `--release` run, in func and shift at every
-corner. The project's own checks (check, clocks, xcheck, r12-xcheck, eco-budgets, eco-cells,
-r11-cells, r12-cells, r12-scan-sim on both 1.2 netlists) passed on the run's databases.
-Release 1.2 is not signed off: both configurations gave SIGNOFF PASS and `--release` PASS on
-run release-3's databases, but `make balance` fails in both revisions (the specification's
-core/control clock balance, row `balance` in signoff/pending) and release 1.2 was not built by
-one `make signoff`. Chip integration still takes release 1.2, as the best routed database:
-`build/acq_r12/6_final.*` and `build/acq_eco_r12/6_final.*` with their views from `make views`
-(doc/integration.rst). Sign-off's 40 s for the bench runs is not met here either, and release
-1.2's time as one release run is not measured (open items).
+scan chains and every other cell stay as in 1.1. Release 1.2 was tagged at commit 06eb7bb (run
+release-3). Since commit 2057dc7 the same targets then put an antenna diode beside each macro
+input and each gate that a macro drives (1,737 diodes in the base revision, 1,738 in the ECO
+revision) and route the nets that the diodes join or cross again, because the macros' abstracts
+hold none of their own wire: a stricter form of the kit's antenna deck (`make antenna`) found
+macro inputs of the 1.1 and 1.2 layouts at up to 231.3 against the ratio of 200, which
+sign-off's antenna check passes (doc/integration.rst, section Antenna diodes at the macros).
+Run release-4 (runs/release-4.rst) built release 1.0, 1.1 and 1.2 of both revisions by make
+with them and gave `signoff run --record` results of 30 passed checks for signoff/acq_r12.toml (base revision 1.2: setup +0.008 ns, hold +0.051 ns) and signoff/acq_eco_r12.toml (ECO revision 1.2: setup +0.112 ns, hold +0.050 ns), with SIGNOFF FAIL in both on the faults check alone, whose planted rerouting fault did not yet count the macro diodes apart; with the fault mended (commit 659a099) `--only faults` gave PASS for both, and no whole sign-off run of the mended configurations was made in func and shift at every
+corner. `make antenna` finds one gate over 200 in each revision (208.2 in the base revision, at a ring-memory input that the diode route rerouted, and 200.1 on a standard cell of the ECO revision's 1.0 route), where release 1.1 had eight nets up to 231.3; both are listed misses (row `antenna` in signoff/pending).
+Release 1.2 is not signed off: run release-4 gave no SIGNOFF PASS, `make balance` fails in both revisions (row `balance`), `make antenna` and `make r12-cells` fail (rows `antenna` and `r12-cells`: 144 and 143 touched cells against the goal of 140, with the router's repair diodes), and release 1.2 was not built by one `make signoff`. Chip integration still takes release 1.2, as the
+best routed database: `build/acq_r12/6_final.*` and `build/acq_eco_r12/6_final.*` with their
+views from `make views` (doc/integration.rst); release-4 did not write the views. Sign-off's
+40 s for the bench runs is not met here either, and release 1.2's time as one release run is not
+measured (open items).
 
 ## Targets and measured results
 
@@ -114,26 +113,27 @@ sign-off.
 | Clock slew, port skew | 150 ps typical; 0.5 ns | 145.6 ps; 0.296 ns | 146.1 ps; 0.297 ns | release-2, d99f212 |
 | Release run time | about five hours on a slower machine | 6 h 12 min for the whole release run on 15 cores of 2.0 GHz, where the 1.0 stages took about 1.7 times as long as in release-1; not met (open items) | | release-2, d99f212 |
 
-Release 1.2's figures are from run release-3 (runs/release-3.rst), which built release 1.0,
-1.1 and 1.2 of both revisions by make; its sign-off runs are `signoff run signoff/acq_r12.toml
---release` on commit c87b915 and `signoff run signoff/acq_eco_r12.toml --record` on c87b915
-and `--release` on 06eb7bb, all with the configurations of a1901d6.
+Release 1.2's figures are from run release-4 (runs/release-4.rst, layouts of commit 2057dc7,
+with the macro diodes), which built release 1.0, 1.1 and 1.2 of both revisions by make from an
+empty build folder; its sign-off runs are `signoff run --record` of both 1.2 configurations.
+Rows that release-4 did not measure name run release-3 (commit 06eb7bb, without the diodes).
 
 | Target | Specification | Base revision 1.2 | ECO revision 1.2 | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, func and shift, every corner | `--release`: SIGNOFF PASS, 32 checks (frozen 9 of 9, faults 2 of 2, record 19 of 19) | `--record`: SIGNOFF PASS, 31 checks; `--release`: SIGNOFF PASS, 32 checks | release-3, c87b915 and 06eb7bb |
-| Core clock | 8.696 ns; paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | setup +0.019 ns (sign-off, as 1.1); +0.113 ns through changed or rerouted nets (flow's extraction) | setup +0.139 ns (sign-off); +0.134 ns through changed or rerouted nets (flow's extraction) | release-3, c87b915; flow 7e6ee8d |
-| Hold | 50 ps, every corner | +0.054 ns (sign-off) | +0.051 ns (sign-off) | release-3, c87b915 |
-| ECO size | at most 600 standard cells (specification); the goal 140 | 133 touched (96 added, 37 removed; eco_cells_touched PASS); 156 nets with changed pins, 241 routed by the flow, 276 by sign-off's nets_rerouted; make r12-cells PASS (133 touched, 239 rerouted nets, none outside the changed, touching or listed nets) | 133 touched (96 added, 37 removed; eco_cells_touched PASS); 156 nets with changed pins, 237 routed by the flow, 271 by nets_rerouted; make r12-cells PASS (133 touched, 234 rerouted nets) | release-3, 7e6ee8d and c87b915 |
-| Frozen | the 1.1 database's clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 | frozen PASS, 9 of 9 (37 swept gates listed) | frozen PASS, 9 of 9 (37 swept gates listed) | release-3, c87b915 |
-| Function | testbench from the specification | bench 17 of 17, gatesim 24 of 24, rtl PASS; coverage 98.909% of lines, 98.381% of branches | the same RTL; bench 17 of 17, gatesim 24 of 24, rtl PASS | release-3, c87b915 |
-| Bench run time | all bench runs under sign-off's 40 s | 44 s in the `--release` run beside the ECO revision's sign-off; 54.9 s in the first `--record` run beside two layout stages and the views; 46 s in run fn-r12b beside one layout; not met on this machine | 43 s in the `--record` run beside the base revision's sign-off, 43 s in the `--release` run beside a CI run | release-3; fn-r12b |
-| Mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (mutants PASS), the eight survivors of 1.1 | 26 of 30, 16 of 20 | release-3, c87b915 |
-| Full scan | every flop on a chain; scan-sim on both 1.2 netlists | 9,774 flops, the chains of 1.1; make r12-scan-sim PASS | 9,774 flops; make r12-scan-sim PASS | release-3, 7e6ee8d |
-| Control clock balance | mean arrivals within 0.05 ns at each corner | not met: sign-off 4.064 and 3.956 ns slow (0.108 ns), 1.824 and 1.772 ns fast (0.052 ns); make balance FAIL at slow, +0.116 ns, and +0.043 ns fast (own extraction) | not met: sign-off 4.060 and 3.958 ns slow (0.103 ns), 1.823 and 1.773 ns fast (0.050 ns, 0.3 ps over); make balance FAIL at slow, +0.111 ns; +0.041 ns fast | release-3, 7e6ee8d and c87b915 |
-| DRC and LVS | no marker, every pin on its net | DRC PASS (main rules, 0 markers), LVS PASS | DRC PASS (main rules, 0 markers), LVS PASS | release-3, c87b915 |
-| Power, IR drop | on the sustained workload; 2% per rail | 94.26 mW; 0.091% (1.09 mV) | 94.27 mW; 0.090% VDD (1.08 mV), 0.088% VSS (1.05 mV) | release-3, c87b915 |
-| Clock slew, port skew | 150 ps typical; 0.5 ns | 145.6 ps; 0.296 ns | 146.1 ps; 0.296 ns | release-3, c87b915 |
+| Sign-off | SIGNOFF PASS, func and shift, every corner | `--record`: SIGNOFF FAIL, 30 checks passed, faults failed (planted fault's bound; PASS with 659a099's configuration, `--only faults`); no whole run with the mended configuration | the same | release-4, 2057dc7 |
+| Core clock | 8.696 ns; paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | setup +0.008 ns (sign-off); -0.000 ns in the flow's extraction (1.1: +0.011 ns); through changed or rerouted nets +0.113 ns (patch), +0.285 ns (diode nets), +6.835 ns (slew nets) | setup +0.112 ns (sign-off); +0.108 ns in the flow's extraction; through changed or rerouted nets +0.134, +0.570 and +6.772 ns | release-4, 2057dc7 |
+| Hold | 50 ps, every corner | +0.051 ns (sign-off) | +0.050 ns (sign-off) | release-4, 2057dc7 |
+| Antenna | no net over the technology LEF's ratios | sign-off's antenna PASS; `make antenna` (stricter deck, macros' own metal): FAIL, one gate at 208.2 (listed); release 1.1: eight nets up to 231.3 | sign-off's antenna PASS; `make antenna`: FAIL, one gate at 200.1 (listed) | release-4, 2057dc7 |
+| ECO size | at most 600 standard cells (specification); the goal 140 | 133 by eco_cells_touched (PASS, diodes left out); make r12-cells FAIL: 144 (96 added, 37 removed, 11 router repair diodes) against 140, with the 1,737 macro diodes apart, 2,028 rerouted nets, none outside the changed, touching or listed nets | 133 by eco_cells_touched (PASS); make r12-cells FAIL: 143 (10 repair diodes), 1,738 macro diodes apart, 2,025 rerouted nets | release-4, 2057dc7 |
+| Frozen | the 1.1 database's clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 | frozen PASS, 9 of 9 (37 swept gates listed) | frozen PASS, 9 of 9 | release-4, 2057dc7 |
+| Function | testbench from the specification | bench 17 of 17, gatesim 24 of 24, rtl PASS; coverage 98.909% of lines, 98.381% of branches | the same RTL; bench 17 of 17, gatesim 24 of 24, rtl PASS | release-4, 2057dc7 |
+| Bench run time | all bench runs under sign-off's 40 s | not measured in release-4; 43 to 54.9 s in release-3's runs, not met on this machine | not measured in release-4 | release-4 |
+| Mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (mutants PASS) | 26 of 30, 16 of 20 | release-4, 2057dc7 |
+| Full scan | every flop on a chain; scan-sim on both 1.2 netlists | 9,774 flops, the chains of 1.1; make r12-scan-sim PASS | make r12-scan-sim PASS | release-4, 2057dc7 |
+| Control clock balance | mean arrivals within 0.05 ns at each corner | not met: make balance FAIL at slow, +0.127 ns (release-3: +0.116 ns), +0.046 ns fast (own extraction) | not met: make balance FAIL at slow, +0.122 ns; +0.044 ns fast | release-4, 2057dc7 |
+| DRC and LVS | no marker, every pin on its net | DRC PASS (main rules), LVS PASS | DRC PASS (main rules), LVS PASS | release-4, 2057dc7 |
+| Power, IR drop | on the sustained workload; 2% per rail | 94.32 mW; 0.092% VDD, 0.084% VSS | 94.32 mW; 0.092% VDD, 0.085% VSS | release-4, 2057dc7 |
+| Clock slew, port skew | 150 ps typical; 0.5 ns | 145.5 ps; 0.249 ns | 146.0 ps; 0.254 ns | release-4, 2057dc7 |
 
 Figures from the reference model (`python3 model/word_lengths.py`) are in
 doc/specification.rst: the fixed-point path is within 0.25 dB of floating point at the true
@@ -157,7 +157,8 @@ a reason from a report, a review or a failing test, and is listed here.
 
 - `signoff`, the machine's sign-off command, which judges the project (only SIGNOFF PASS is
   signed off)
-- Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout
+- Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout (with the kit's
+  antenna deck, which `make antenna` copies at run time and makes stricter)
 - Python 3 with numpy
 - the IHP SG13G2 kit in `$PDK_ROOT`, and the OpenROAD flow scripts' ihp-sg13g2 platform in
   `$FLOW_HOME` (read at run time, never copied)
@@ -210,11 +211,12 @@ installs what it needs and calls it. On a clean clone with an empty HOME its sta
 | `make r11`, `make r11-eco` | the patched nets routed with every other wire held, fill, and the paths through them timed against a 0.1 ns setup margin (6_final.odb) |
 | `make r11-gds`, `make r11-eco-gds` | release 1.1's GDS |
 | `make r11-cells`, `make r11-scan-sim`, `make r11-xcheck` | the functional ECO's touched cells and rerouted nets against each 1.0 database, the shift simulation of both 1.1 netlists, the reset simulation of the corrected netlist |
-| `make r12-sources`, `make r12-synth`, `make r12-patch`, `make r12-eco-patch`, `make r12`, `make r12-eco`, `make r12-gds`, `make r12-eco-gds` | release 1.2 (rtl/ and tb/ with the patches of eco/abort/ and eco/end/) in build/r12/src, its netlist, and the functional ECO on each revision's routed 1.1 database (build/acq_r12/, build/acq_eco_r12/) |
+| `make r12-sources`, `make r12-synth`, `make r12-patch`, `make r12-eco-patch`, `make r12`, `make r12-eco`, `make r12-gds`, `make r12-eco-gds` | release 1.2 (rtl/ and tb/ with the patches of eco/abort/ and eco/end/) in build/r12/src, its netlist, and the functional ECO on each revision's routed 1.1 database (build/acq_r12/, build/acq_eco_r12/): stage `r12` routes the patch (6_2_routed.odb), stage `diodes` puts an antenna diode beside each macro input and each gate that a macro drives, and stage `r12d` routes the nets that the diodes join or cross (6_final.odb) |
 | `make views` | the views of both revisions' 1.2 |
 | `make r12-cells`, `make r12-scan-sim`, `make r12-xcheck` | the own checks of the 1.2 ECO against each 1.1 database |
 | `make balance` | core_clk and ctrl_clk mean arrivals at their registers on each revision's routed, extracted 1.2, slow and fast corner, failing above 0.05 ns |
-| `make signoff` | release 1.2 in one run (flow/release.sh): both revisions' 1.0 layouts, their 1.1 and 1.2 by the functional ECOs, the 1.2 views, the own checks, and `signoff run` for signoff/acq_r12.toml and signoff/acq_eco_r12.toml; each part's time goes to build/logs/release_times.txt; a failing own check with a row of its name in signoff/pending is a listed miss |
+| `make antenna` | a stricter form of the kit's antenna deck on each revision's 1.2 GDS, with the macros' own metal and gates (flow/antenna_strict.py); it fails on any gate at a cumulative ratio of 200 or more |
+| `make signoff` | release 1.2 in one run (flow/release.sh): both revisions' 1.0 layouts, their 1.1 and 1.2 by the functional ECOs, the 1.2 views, the own checks (`antenna` among them), and `signoff run` for signoff/acq_r12.toml and signoff/acq_eco_r12.toml; each part's time goes to build/logs/release_times.txt; a failing own check with a row of its name in signoff/pending is a listed miss |
 
 Each stage keeps a stamp with a hash of its inputs and runs again only when their content
 changes. `NUM_THREADS` (default 8) is pinned so that runs repeat exactly.
@@ -248,7 +250,7 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   listed (row `balance` in signoff/pending) and not mended. `make balance` measures it on
   each revision's routed 1.2 with sign-off's mean arrival over its own extraction (the
   platform's rules scaled by 1.12 and 0.88), and fails above 0.05 ns: FAIL at the slow corner
-  (+0.116 ns base, +0.111 ns ECO), and PASS with `CTRL_BALANCE_LIMIT=0.2`. Its fast-corner
+  (+0.116 ns base, +0.111 ns ECO in release-3; +0.127 and +0.122 ns with the macro diodes in release-4), and PASS with `CTRL_BALANCE_LIMIT=0.2`. Its fast-corner
   figures (+0.043 and +0.041 ns) pass where sign-off's 0.052 and 0.050 ns miss by 2 and
   0.3 ps: the own extraction differs from sign-off's, so the fast corner's miss is sign-off's
   figure alone. doc/integration.rst and *Acq interface* give the rule for the chip tree: both
@@ -306,12 +308,21 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   weakest of their kind, so 12 buffers drive their long nets.
 - IR drop is computed with the supplies ideal at the assumed TopMetal2 crossings; the chip's
   own straps and TopVia2 arrays are not in it (doc/integration.rst, section Power).
-- A stricter form of the kit's antenna deck, which counts a diode only once it is joined at
-  the layer being judged, finds eight nets of the base revision and nine of the ECO revision
-  over the ratio of 200, all but one of them macro inputs, up to 231.3 (runs/antenna-1.rst, on
-  the signoff-4 and eco-2 GDS, which differ from release-1's only in their date stamps).
-  Sign-off's antenna check passes them. Diodes beside the macro
-  inputs before the global route are not made.
+- `make antenna`, a stricter form of the kit's antenna deck that counts a diode or a driver
+  for a layer only once the metal up to that layer joins it and reads the metal and gates
+  inside the macros, finds one gate over the ratio of 200 in each revision's release 1.2 (run release-4): 208.2 from Metal2 up on a gate inside `u_ring.u_ring_mem1.u_macro` beside `A_DIN[40]`, which the diode route routed again, and `A_BIST_DIN[40]`, a tie cell's net without a diode (which of the two charges it was not traced), and 200.1 on the standard cell `_225675_` of the ECO revision's 1.0 route, which run antenna-1 found at the same ratio. Both are under the ratio of 220 that sign-off's notes on this kit let stand, and listed (row `antenna`); release 1.1's layouts had eight nets over 200, up to 231.3. Sign-off's antenna check passes both layouts. Release 1.2's
+  diodes leave out the 2,080 macro pins (2,079 in the ECO revision) whose nets already have
+  Liberty's fanout limit of 8 loads, mostly tie cells' nets of the BIST and unused inputs and
+  the buffers of eight `A_BM` pins each, since a diode is a load as well, and the macros'
+  clock pins, whose nets belong to the clock trees; `make antenna` judges those nets too.
+- `make r12-cells` counts 144 touched cells in the base revision's 1.2 and 143 in the ECO revision's (run release-4) against the goal of 140: the functional patch's 133 and the 11 and 10 antenna diodes that the router's repair adds in stage `r12d`, on nets that it routes again because macro diodes now lie under their Metal1 or Metal2. The macro diodes are placed where fill was, without regard to the wires above them. Listed (row `r12-cells`); sign-off's `eco_cells_touched`, which leaves diodes out, gives 133.
+- The diode route of release 1.2 (stage `r12d`) leaves the base revision's worst path, which
+  closes release 1.0, at -0.000 ns in the flow's extraction (+0.011 ns before), through no
+  rerouted net; sign-off gives it +0.008 ns.
+- The functional route stages do not stop on a slew, capacitance or fanout miss: they write it
+  to `reports/<stage>_final_electrical.txt`, which release 1.2's stage `slew` reads. Stage
+  `slew` mends only slew and capacitance misses, by routing the nets again on Metal2 to
+  Metal5, and fails on a fanout miss.
 - The DRC ran the main rules only. Sign-off leaves the kit's extra rules out for a release of
   over 10,000 cells; they ran on signoff-1 and found only minimum-area markers from a flow fault
   fixed since.
