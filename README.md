@@ -49,11 +49,16 @@ release-3). Since commit 2057dc7 the same targets then put an antenna diode besi
 input and each gate that a macro drives (1,737 diodes in the base revision, 1,738 in the ECO
 revision) and route the nets that the diodes join or cross again, because the macros' abstracts
 hold none of their own wire: a stricter form of the kit's antenna deck (`make antenna`) found
-macro inputs of the 1.1 and 1.2 layouts at up to 231.3 against the ratio of 200, which
+macro inputs of the 1.0 and 1.1 layouts at up to 231.3 against the ratio of 200 (runs antenna-1
+and release-4), which
 sign-off's antenna check passes (doc/integration.rst, section Antenna diodes at the macros).
 Run release-4 (runs/release-4.rst) built release 1.0, 1.1 and 1.2 of both revisions by make
-with them and gave `signoff run --record` results of 30 passed checks for signoff/acq_r12.toml (base revision 1.2: setup +0.008 ns, hold +0.051 ns) and signoff/acq_eco_r12.toml (ECO revision 1.2: setup +0.112 ns, hold +0.050 ns), with SIGNOFF FAIL in both on the faults check alone, whose planted rerouting fault did not yet count the macro diodes apart; with the fault mended (commit 659a099) `--only faults` gave PASS for both, and no whole sign-off run of the mended configurations was made in func and shift at every
-corner. `make antenna` finds one gate over 200 in each revision (208.2 in the base revision, at a ring-memory input that the diode route rerouted, and 200.1 on a standard cell of the ECO revision's 1.0 route), where release 1.1 had eight nets up to 231.3; both are listed misses (row `antenna` in signoff/pending).
+with them. Its `signoff run --record` runs passed 30 checks, in func and shift at every corner, for
+signoff/acq_r12.toml (base revision 1.2: setup +0.008 ns, hold +0.051 ns) and
+signoff/acq_eco_r12.toml (ECO revision 1.2: setup +0.112 ns, hold +0.050 ns), and gave SIGNOFF
+FAIL in both on the faults check alone, whose planted rerouting fault did not yet count the
+macro diodes apart; with the fault mended (commit 659a099) `--only faults` gave PASS for both,
+and no whole sign-off run of the mended configurations was made. `make antenna` finds one gate over 200 in each revision (208.2 in the base revision, at a ring-memory input that the diode route rerouted, and 200.1 on a standard cell of the ECO revision's 1.0 route), where release 1.1 had eight nets up to 231.3; both are listed misses (row `antenna` in signoff/pending).
 Release 1.2 is not signed off: run release-4 gave no SIGNOFF PASS, `make balance` fails in both revisions (row `balance`), `make antenna` and `make r12-cells` fail (rows `antenna` and `r12-cells`: 144 and 143 touched cells against the goal of 140, with the router's repair diodes), and release 1.2 was not built by one `make signoff`. Chip integration still takes release 1.2, as the
 best routed database: `build/acq_r12/6_final.*` and `build/acq_eco_r12/6_final.*` with their
 views from `make views` (doc/integration.rst); release-4 did not write the views. Sign-off's
