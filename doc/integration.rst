@@ -61,11 +61,14 @@ corner, with 5% OCV, a setup uncertainty of 3% of the period and a hold uncertai
 Insertion delay
 ---------------
 
-The clock trees inside the block delay the clocks on their way to the registers. Sign-off gives
-these mean arrivals at the registers on the routed and extracted layout of each revision's
-release 1.2 in run release-3. They equal release 1.0's (run release-1) to 0.01 ns: releases 1.1
-and 1.2 keep both revisions' trees, and 1.1 adds one register to a leaf of the core clock's
-tree.
+The clock trees inside the block delay the clocks on their way to the registers. These are the
+mean arrivals at the registers on the routed and extracted layout of each revision's release 1.2,
+with the macro diodes, in run release-4. Sign-off's mean arrivals of these layouts were not
+taken: the core and control clocks' figures are ``make balance``'s, sign-off's mean arrival over
+the project's own extraction, and the sample clock's is sign-off's on run release-3's layouts,
+before the macro diodes, since ``make balance`` does not time it and no run has timed it on the
+layouts with the diodes. Releases 1.1 and 1.2 keep both revisions' trees of 1.0, and 1.1 adds one
+register to a leaf of the core clock's tree.
 
 .. list-table::
    :header-rows: 1
@@ -76,29 +79,30 @@ tree.
      - ECO revision, slow corner
      - ECO revision, fast corner
    * - core_clk
-     - 4.06 ns
-     - 1.82 ns
-     - 4.06 ns
-     - 1.82 ns
+     - 4.106 ns
+     - 1.781 ns
+     - 4.102 ns
+     - 1.780 ns
    * - ctrl_clk
-     - 3.96 ns
-     - 1.77 ns
-     - 3.96 ns
-     - 1.77 ns
-   * - smp_clk
+     - 3.979 ns
+     - 1.736 ns
+     - 3.980 ns
+     - 1.736 ns
+   * - smp_clk (run release-3's layouts)
      - 0.67 ns
      - 0.29 ns
      - 0.66 ns
      - 0.29 ns
 
-The control tree reaches its registers 0.108 ns (slow) and 0.052 ns (fast) before the core
-tree in the base revision, and 0.103 ns and 0.050 ns in the ECO revision. The specification (Clock trees) asks for 0.05 ns, which the trees meet only on the
-estimated wires of ``make clocks`` (core_clk 4.55 ns slow and 2.49 ns fast in release-1). Sign-off
-times this offset inside the block with the pins aligned, so it must not be balanced away
-outside. Align the pins, not the registers: when you build the chip clock tree, give both
-``core_clk`` and ``ctrl_clk`` the insertion delay of ``core_clk``, and keep their rising edges at
-the pins within 0.15 ns of each other. A tree that took the smaller ``ctrl_clk`` figure for that
-pin would deliver it 0.11 ns late before any other mismatch.
+The control tree reaches its registers 0.127 ns (slow) and 0.046 ns (fast) before the core
+tree in the base revision, and 0.122 ns and 0.044 ns in the ECO revision. The specification
+(Clock trees) asks for 0.05 ns, which the trees meet only on the estimated wires of ``make
+clocks`` (core_clk 4.55 ns slow and 2.49 ns fast in release-1). Sign-off times this offset
+inside the block with the pins aligned, so it must not be balanced away outside. Align the pins,
+not the registers: when you build the chip clock tree, give both ``core_clk`` and ``ctrl_clk``
+the insertion delay of ``core_clk``, and keep their rising edges at the pins within 0.15 ns of
+each other. A tree that took the smaller ``ctrl_clk`` figure for that pin would deliver it
+0.13 ns late before any other mismatch.
 
 The port budgets in *Acq interface* are counted from the mean arrival at the port registers, not
 from the clock pins. The block's timing views give the ports' times from the pins, so that the
@@ -610,9 +614,8 @@ register, so the scan chains are those of 1.1.
      - unchanged
      - unchanged
    * - setup and hold, sign-off
-     - +0.008 ns and +0.051 ns (run release-4; release-3, without the diodes: +0.019 and
-       +0.054 ns)
-     - +0.112 ns and +0.050 ns (run release-4; release-3: +0.139 and +0.051 ns)
+     - +0.008 ns and +0.051 ns (run release-4)
+     - +0.112 ns and +0.050 ns (run release-4)
 
 Rebuilding
 ==========
@@ -774,9 +777,11 @@ include the limits of the specification in ``signoff/acq.limits.toml`` and the s
 ``signoff/acq_common.toml``. ``make signoff-r10`` builds both revisions' 1.0, runs the
 project's own checks and then both sign-off runs side by side. Only a run whose last line is
 ``SIGNOFF PASS`` signs a revision off. ``signoff/pending`` lists what is still missed, each
-row with its figure and cause. Its one row, ``balance``, is the project's own: the core and
-control trees' mean arrivals are further apart than the specification's 0.05 ns in every
-release (section Insertion delay).
+row with its figure and cause. It holds three rows, each a miss of the project's own checks:
+``balance``, the core and control trees' mean arrivals further apart than the specification's
+0.05 ns in every release (section Insertion delay); ``antenna``, one gate over the ratio of 200
+in each revision's release 1.2 under the stricter antenna deck (section Antenna diodes at the
+macros); and ``r12-cells``, release 1.2's touched cells over the goal of 140.
 
 Release 1.1 is signed off by ``signoff/acq_r11.toml`` and ``signoff/acq_eco_r11.toml``, which
 include the same locked limits and shared part, prove the final netlist equal to the 1.1 netlist
@@ -790,7 +795,9 @@ trials before it reached.
 Release 1.2's sign-off configurations are ``signoff/acq_r12.toml`` and
 ``signoff/acq_eco_r12.toml``, which hold the 1.1 database of their revision in a ``[frozen]``
 table that lists the 37 swept gates, prove the final netlist equal to the 1.2 netlist and RTL,
-and plant the same two kinds of fault with a touched-cell bound of 140. ``make signoff`` is
+and plant the same two kinds of fault: the rerouting fault runs the count of ``make r12-cells``,
+with the macro diodes counted apart, at a touched-cell bound of 150, since the delivered layouts
+count 144 and 143 against the goal of 140 that ``make r12-cells`` keeps. ``make signoff`` is
 release 1.2's run: both revisions' 1.0, their 1.1 and 1.2, the 1.2 views, the own checks and
 both 1.2 sign-off runs. In run release-3, without the macro diodes, ``signoff run --release``
 gave SIGNOFF PASS for both configurations, and the ECO revision's ``--record`` run as well

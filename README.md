@@ -135,7 +135,7 @@ Rows that release-4 did not measure name run release-3 (commit 06eb7bb, without 
 | Bench run time | all bench runs under sign-off's 40 s | not measured in release-4; 43 to 54.9 s in release-3's runs, not met on this machine | not measured in release-4 | release-4 |
 | Mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (mutants PASS) | 26 of 30, 16 of 20 | release-4, 2057dc7 |
 | Full scan | every flop on a chain; scan-sim on both 1.2 netlists | 9,774 flops, the chains of 1.1; make r12-scan-sim PASS | make r12-scan-sim PASS | release-4, 2057dc7 |
-| Control clock balance | mean arrivals within 0.05 ns at each corner | not met: make balance FAIL at slow, +0.127 ns (release-3: +0.116 ns), +0.046 ns fast (own extraction) | not met: make balance FAIL at slow, +0.122 ns; +0.044 ns fast | release-4, 2057dc7 |
+| Control clock balance | mean arrivals within 0.05 ns at each corner | not met: make balance FAIL at slow, +0.127 ns, +0.046 ns fast (own extraction; sign-off's mean arrivals not taken) | not met: make balance FAIL at slow, +0.122 ns; +0.044 ns fast | release-4, 2057dc7 |
 | DRC and LVS | no marker, every pin on its net | DRC PASS (main rules), LVS PASS | DRC PASS (main rules), LVS PASS | release-4, 2057dc7 |
 | Power, IR drop | on the sustained workload; 2% per rail | 94.32 mW; 0.092% VDD, 0.084% VSS | 94.32 mW; 0.092% VDD, 0.085% VSS | release-4, 2057dc7 |
 | Clock slew, port skew | 150 ps typical; 0.5 ns | 145.5 ps; 0.249 ns | 146.0 ps; 0.254 ns | release-4, 2057dc7 |
@@ -246,22 +246,22 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
 
 - The specification (Clock trees) holds the mean arrivals of `core_clk` and `ctrl_clk` at their
   registers within 0.05 ns at each corner. The trees meet it on the estimated wires of
-  `make clocks`, but not on the routed and extracted layouts: sign-off gives the base
-  revision's 1.2 core_clk 4.064 ns and ctrl_clk 3.956 ns at the slow corner (0.108 ns apart)
-  and 1.824 and 1.772 ns at the fast corner (0.052 ns), and the ECO revision's 1.2 4.060 and
-  3.958 ns (0.103 ns) and 1.823 and 1.773 ns (0.050 ns, 0.3 ps over), run release-3, as
-  release 1.0 and 1.1 did. The routed wires of the deeper core tree add more delay than the
-  estimate that balanced the trees, and each release keeps the trees of 1.0, so the miss is
-  listed (row `balance` in signoff/pending) and not mended. `make balance` measures it on
-  each revision's routed 1.2 with sign-off's mean arrival over its own extraction (the
-  platform's rules scaled by 1.12 and 0.88), and fails above 0.05 ns: FAIL at the slow corner
-  (+0.116 ns base, +0.111 ns ECO in release-3; +0.127 and +0.122 ns with the macro diodes in release-4), and PASS with `CTRL_BALANCE_LIMIT=0.2`. Its fast-corner
-  figures (+0.043 and +0.041 ns) pass where sign-off's 0.052 and 0.050 ns miss by 2 and
-  0.3 ps: the own extraction differs from sign-off's, so the fast corner's miss is sign-off's
-  figure alone. doc/integration.rst and *Acq interface* give the rule for the chip tree: both
+  `make clocks`, but not on the routed and extracted layouts. On the delivered release 1.2
+  layouts (run release-4, with the macro diodes) `make balance`, sign-off's mean arrival over
+  the project's own extraction (the platform's rules scaled by 1.12 and 0.88), reads core_clk
+  4.106 ns and ctrl_clk 3.979 ns at the slow corner (+0.127 ns, FAIL) and 1.781 and 1.736 ns at
+  the fast corner (+0.046 ns) in the base revision, and 4.102 and 3.980 ns (+0.122 ns, FAIL)
+  and 1.780 and 1.736 ns (+0.044 ns) in the ECO revision. Sign-off's mean arrivals of these
+  layouts were not taken; the own extraction differs from sign-off's, which put the fast
+  corner 2 ps over the limit on the layouts before the diodes where `make balance` passed it.
+  The routed wires of the deeper core tree add more delay than the estimate that balanced the
+  trees, and each release keeps the trees of 1.0, so the miss is listed (row `balance` in
+  signoff/pending) and not mended. `make balance` passes with `CTRL_BALANCE_LIMIT=0.2`.
+  doc/integration.rst and *Acq interface* give the rule for the chip tree: both
   pins get `core_clk`'s insertion delay, within 0.15 ns.
-- The base revision closes with little margin: +0.019 ns of setup on a core-to-control path
-  (`core_acknowledge` to `axi_rdata[1]`). In release-1 the detailed route took setup from
+- The base revision closes with little margin: +0.008 ns of setup by sign-off and -0.000 ns in
+  the flow's extraction (run release-4), on a core-to-control path (`core_acknowledge` to
+  `axi_rdata[1]` in the flow's extraction). In release-1 the detailed route took setup from
   -0.039 ns (global route) to -0.959 ns: fourteen nets, most of them the `u_ring.captured0`
   outputs and one clock gate's enable, came out at up to 0.43 pF against the 0.30 pF limit
   after the global route had estimated them inside it. The routed repair closes them. Study
@@ -321,9 +321,6 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   the buffers of eight `A_BM` pins each, since a diode is a load as well, and the macros'
   clock pins, whose nets belong to the clock trees; `make antenna` judges those nets too.
 - `make r12-cells` counts 144 touched cells in the base revision's 1.2 and 143 in the ECO revision's (run release-4) against the goal of 140: the functional patch's 133 and the 11 and 10 antenna diodes that the router's repair adds in stage `r12d`, on nets that it routes again because macro diodes now lie under their Metal1 or Metal2. The macro diodes are placed where fill was, without regard to the wires above them. Listed (row `r12-cells`); sign-off's `eco_cells_touched`, which leaves diodes out, gives 133.
-- The diode route of release 1.2 (stage `r12d`) leaves the base revision's worst path, which
-  closes release 1.0, at -0.000 ns in the flow's extraction (+0.011 ns before), through no
-  rerouted net; sign-off gives it +0.008 ns.
 - The functional route stages do not stop on a slew, capacitance or fanout miss: they write it
   to `reports/<stage>_final_electrical.txt`, which release 1.2's stage `slew` reads. Stage
   `slew` mends only slew and capacitance misses, by routing the nets again on Metal2 to
