@@ -299,14 +299,20 @@ endef
 # (6_4_routed.odb). Stage slew then takes the wires off the nets that r12d's own timing finds
 # over a slew or capacitance limit, and stage r12e routes them on Metal2 to Metal5 at once
 # (6_final.odb): some data inputs of the ring memory, which run up to it from far off, miss the
-# slew limit on Metal2 and Metal3 alone.
+# slew limit on Metal2 and Metal3 alone. Stage diodes moves each diode whose box lies on another
+# net's Metal1 or Metal2 to the nearest clear free sites within DIODE_DISTANCE um
+# (flow/diode_spots.py), so that r12d need not route that net again.
 R12E_ROUTE_LAYERS ?= Metal2-Metal5
+DIODE_DISTANCE ?= 20
 
 define macro_diodes
-@$(PYTHON) flow/stage.py run --build $(1) diodes --after r12 --inputs flow/patch_database.py \
-  --settings FILL_CELLS ANTENNA_DIODE MACRO_HALO --outputs $(1)/6_3_diodes.odb -- \
+@$(PYTHON) flow/stage.py run --build $(1) diodes --after r12 --inputs flow/patch_database.py flow/diode_spots.py \
+  --settings FILL_CELLS ANTENNA_DIODE MACRO_HALO DIODE_DISTANCE --outputs $(1)/6_3_diodes.odb -- sh -c '\
   $(R11_PYTHON_DB) --database $(1)/6_2_routed.odb --macro-diodes --macro-halo $(MACRO_HALO) --prefix eco_end_ \
-  --out $(1)/6_3_diodes.odb --routes $(1)/reports/r12d_nets.txt --summary $(1)/reports/r12d_patch.json
+    --out $(1)/6_3_placed.odb --routes $(1)/reports/r12d_nets.txt --summary $(1)/reports/r12d_patch.json && \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(R11_THREADS) -python flow/diode_spots.py \
+    --database $(1)/6_3_placed.odb --summary $(1)/reports/r12d_patch.json --routes $(1)/reports/r12d_nets.txt \
+    --macro-halo $(MACRO_HALO) --distance $(DIODE_DISTANCE) --out $(1)/6_3_diodes.odb'
 endef
 
 define slew_nets

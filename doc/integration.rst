@@ -561,11 +561,14 @@ route of those nets stays protected:
 #. stage ``diodes`` (``flow/patch_database.py --macro-diodes``) takes the fill out, places a
    diode just outside the halo at each macro input pin and beside each capture flop,
    legalizes the diodes with every other cell locked, and takes the wires off the nets that
-   they join (``6_3_diodes.odb``, ``reports/r12d_patch.json``). The diodes are named
-   ``eco_end_macro_diode_N``;
-#. stage ``r12d`` routes those nets and the nets whose Metal1 or Metal2 crosses a diode in the
-   same way, fills, and times the paths through them against the same 0.1 ns margin, into
-   ``6_4_routed.odb``;
+   they join (``reports/r12d_patch.json``). The diodes are named ``eco_end_macro_diode_N``.
+   ``flow/diode_spots.py`` then moves each diode whose box, with 0.3 um round it, lies on a
+   Metal1 or Metal2 wire or via of a net that keeps its wire to the nearest free sites within
+   ``DIODE_DISTANCE`` (20 um) that lie clear of such metal, outside every macro's halo, so that
+   no held net need be routed again (``6_3_diodes.odb``);
+#. stage ``r12d`` routes the nets that the diodes join, and any net whose Metal1 or Metal2
+   still crosses a diode, in the same way, fills, and times the paths through them against
+   the same 0.1 ns margin, into ``6_4_routed.odb``;
 #. stage ``slew`` (``flow/reroute_nets.py``) takes the wires off the nets that stage ``r12d``'s
    own timing (``reports/r12d_final_electrical.txt``) finds over a slew or capacitance limit,
    and fails on a fanout miss (``6_5_slew.odb``);

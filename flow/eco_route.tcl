@@ -236,6 +236,16 @@ proc route_held { name } {
     }
   }
   set changed [llength $route]
+  if { $changed == 0 } {
+    # Nothing to route: the design stays as it is, and is still checked
+    set antenna_nets [check_antennas -report_file $work/antennas_final.txt]
+    set ::route_summary "0 nets routed, 0 new diodes, $antenna_nets antenna nets"
+    puts "eco_route: $::route_summary"
+    if { $antenna_nets } {
+      error "eco_route: the design is not clean (see $work/antennas_final.txt)"
+    }
+    return
+  }
   write_def $work/design.def
   puts "eco_route: $changed nets to route, design written after [expr { [clock seconds] - $start }] s"
 

@@ -65,12 +65,20 @@ foreach name [concat [split [string trim [read [set channel [open $reports/${sta
   }
 }
 close $channel
-report_checks -path_delay max -scenes slow -through $changed -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $reports/${stage_name}_changed_setup_slow.txt
-report_checks -path_delay min -scenes fast -through $changed -group_path_count 20 -endpoint_path_count 1 \
-  -digits 3 > $reports/${stage_name}_changed_hold_fast.txt
+if { [llength $changed] } {
+  report_checks -path_delay max -scenes slow -through $changed -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $reports/${stage_name}_changed_setup_slow.txt
+  report_checks -path_delay min -scenes fast -through $changed -group_path_count 20 -endpoint_path_count 1 \
+    -digits 3 > $reports/${stage_name}_changed_hold_fast.txt
+}
+# A stage with no net to route keeps the timing of the stage before it, which the report above
+# gives for the whole design
 set worst {}
-foreach { side corner } {max slow min fast} {
+if { [llength $changed] == 0 } {
+  lappend summary "no changed or rerouted nets"
+  set worst [list $::env(R11_SETUP_MARGIN) 0]
+}
+foreach { side corner } [expr { [llength $changed] ? {max slow min fast} : {} }] {
   set paths [find_timing_paths -path_delay $side -scenes $corner -through $changed -group_path_count 1 \
     -endpoint_path_count 1]
   if { [llength $paths] == 0 } {
