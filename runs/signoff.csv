@@ -52,20 +52,20 @@ acq_eco_r11,wire_length_um,4.84306e+06
 acq_eco_r12,bench_pass_cycles,422400
 acq_eco_r12,bench_pass_end_ns,4.03088e+06
 acq_eco_r12,bench_pass_start_ns,357689
-acq_eco_r12,cell_area_um2,1.40821e+06
+acq_eco_r12,cell_area_um2,1.40815e+06
 acq_eco_r12,core_area_um2,5.50607e+06
 acq_eco_r12,die_area_um2,5.63709e+06
 acq_eco_r12,eco_cells_touched,133
 acq_eco_r12,excepted_endpoints,274
 acq_eco_r12,exceptions,9
-acq_eco_r12,hold_slack_ns,0.050153
+acq_eco_r12,hold_slack_ns,0.050978
 acq_eco_r12,max_delays_ns,8.696
 acq_eco_r12,period_ns,8.696
-acq_eco_r12,power_mw,94.3214
-acq_eco_r12,setup_slack_ns,0.112279
+acq_eco_r12,power_mw,94.3327
+acq_eco_r12,setup_slack_ns,0.126438
 acq_eco_r12,synth_cells,140326
 acq_eco_r12,timed_endpoints,46269
-acq_eco_r12,wire_length_um,4.86933e+06
+acq_eco_r12,wire_length_um,4.86875e+06
 acq_r11,bench_pass_cycles,422400
 acq_r11,bench_pass_end_ns,4.03088e+06
 acq_r11,bench_pass_start_ns,357689
@@ -86,17 +86,17 @@ acq_r11,wire_length_um,4.8297e+06
 acq_r12,bench_pass_cycles,422400
 acq_r12,bench_pass_end_ns,4.03088e+06
 acq_r12,bench_pass_start_ns,357689
-acq_r12,cell_area_um2,1.40728e+06
+acq_r12,cell_area_um2,1.40722e+06
 acq_r12,core_area_um2,5.50607e+06
 acq_r12,die_area_um2,5.63709e+06
 acq_r12,eco_cells_touched,133
 acq_r12,excepted_endpoints,274
 acq_r12,exceptions,9
-acq_r12,hold_slack_ns,0.050563
+acq_r12,hold_slack_ns,0.053476
 acq_r12,max_delays_ns,8.696
 acq_r12,period_ns,8.696
-acq_r12,power_mw,94.3212
-acq_r12,setup_slack_ns,0.008369
+acq_r12,power_mw,94.3286
+acq_r12,setup_slack_ns,0.015169
 acq_r12,synth_cells,140326
 acq_r12,timed_endpoints,46269
-acq_r12,wire_length_um,4.85754e+06
+acq_r12,wire_length_um,4.8553e+06

@@ -49,12 +49,11 @@ reason = "release 1.2 replaces the next-state logic of five registers (error_eve
 # The functional ECO's own count of touched cells and rerouted nets must fail on a layout whose
 # wires all differ, here the base revision's clock tree stage, which has none.
 # It counts the macro antenna diodes apart and allows the crossing nets of stages r12, r12d and
-# r12e, as make r12-cells does, at a bound of 150: the clean layouts touch 144 and 143 cells
-# with the router's repair diodes of stage r12d, which make r12-cells lists as a miss against 140.
+# r12e, as make r12-cells does, at its bound of 140.
 [[fault]]
 name = "r12_rerouted"
 build = "cp build/acq/4_2_cts.odb build/acq_r12/6_final.odb && cp build/acq/4_2_cts.def build/acq_r12/6_final.def"
-command = "openroad -no_init -no_splash -exit -python flow/eco_cells.py --base build/acq_r11/6_final.odb --eco build/acq_r12/6_final.odb --base-def build/acq_r11/6_final.def --eco-def build/acq_r12/6_final.def --allowed build/acq_r12/reports/r12_crossing_nets.txt build/acq_r12/reports/r12d_crossing_nets.txt build/acq_r12/reports/r12e_crossing_nets.txt --macro-diodes eco_end_macro_diode_ --limit 150 --report build/acq_r12/reports/r12_cells.txt"
+command = "openroad -no_init -no_splash -exit -python flow/eco_cells.py --base build/acq_r11/6_final.odb --eco build/acq_r12/6_final.odb --base-def build/acq_r11/6_final.def --eco-def build/acq_r12/6_final.def --allowed build/acq_r12/reports/r12_crossing_nets.txt build/acq_r12/reports/r12d_crossing_nets.txt build/acq_r12/reports/r12e_crossing_nets.txt --macro-diodes eco_end_macro_diode_ --limit 140 --report build/acq_r12/reports/r12_cells.txt"
 says = "eco_cells: FAIL"
 needs = ["build/acq_r11/6_final.odb", "build/acq_r11/6_final.def", "build/acq/4_2_cts.odb", "build/acq/4_2_cts.def", "build/acq_r12/6_final.odb", "build/acq_r12/6_final.def", "build/acq_r12/reports/r12_crossing_nets.txt", "build/acq_r12/reports/r12d_crossing_nets.txt", "build/acq_r12/reports/r12e_crossing_nets.txt"]
 
