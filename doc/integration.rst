@@ -11,17 +11,15 @@ PASS for each, and ``signoff run --release`` PASS for each). Release 1.1 is comm
 release-2, one clean ``make signoff`` of that commit, built release 1.0 of both revisions again,
 put the fix of a START or NSSS_START after an ABORT into each revision's routed 1.0 database by
 a functional ECO, and signed both 1.1 revisions off (SIGNOFF PASS for each; ``signoff run
---release`` PASS for each). Release 1.2 is commit 06eb7bb: run release-3 put the mends of
-section Release 1.2 into each revision's routed 1.1 database by a second functional ECO.
-Since commit 2057dc7 its layout targets also put antenna diodes at the macros (section Antenna
-diodes at the macros); run release-4 built both revisions with them. Release 1.2 is not signed
-off: run release-4 gave no SIGNOFF PASS (its ``--record`` runs failed only on a planted fault's
-bound, mended since and passing alone, and no whole run followed), ``make balance``, ``make
-antenna`` and ``make r12-cells`` fail in both revisions (rows ``balance``, ``antenna`` and
-``r12-cells`` of ``signoff/pending``), and release 1.2 was not built by one ``make signoff``.
-Chip integration still takes release 1.2, as the best routed database:
-``build/acq_r12/6_final.*`` (base revision) and ``build/acq_eco_r12/6_final.*`` (ECO
-revision), with their views from ``make views``.
+--release`` PASS for each). Release 1.2 puts the mends of section Release 1.2 into each revision's routed 1.1
+database by a second functional ECO, with antenna diodes at the macros (section Antenna diodes
+at the macros); its layouts come from commit c02a33d. Run release-5 built both revisions'
+1.0, 1.1 and 1.2 from an empty build folder and ran one ``make signoff`` on it: SIGNOFF PASS
+for each 1.2 revision with ``--record``, and ``signoff run --release`` gave SIGNOFF PASS for both at
+commit 9646ce5. ``make balance`` fails in both revisions and ``make antenna`` in the ECO
+revision (rows ``balance`` and ``antenna`` of ``signoff/pending``). Chip integration takes
+release 1.2: ``build/acq_r12/6_final.*`` (base revision) and ``build/acq_eco_r12/6_final.*``
+(ECO revision), with their views from ``make views``.
 The block's ports, registers and report words are given in *Acq interface*, and its
 function, floorplan and margins in *Acq cell-search correlator*.
 
@@ -61,14 +59,10 @@ corner, with 5% OCV, a setup uncertainty of 3% of the period and a hold uncertai
 Insertion delay
 ---------------
 
-The clock trees inside the block delay the clocks on their way to the registers. These are the
-mean arrivals at the registers on the routed and extracted layout of each revision's release 1.2,
-with the macro diodes, in run release-4. Sign-off's mean arrivals of these layouts were not
-taken: the core and control clocks' figures are ``make balance``'s, sign-off's mean arrival over
-the project's own extraction, and the sample clock's is sign-off's on run release-3's layouts,
-before the macro diodes, since ``make balance`` does not time it and no run has timed it on the
-layouts with the diodes. Releases 1.1 and 1.2 keep both revisions' trees of 1.0, and 1.1 adds one
-register to a leaf of the core clock's tree.
+The clock trees inside the block delay the clocks on their way to the registers. Sign-off gives
+these mean arrivals at the registers on the routed and extracted layout of each revision's
+release 1.2, with the macro diodes, in run release-5. Releases 1.1 and 1.2 keep both
+revisions' trees of 1.0, and 1.1 adds one register to a leaf of the core clock's tree.
 
 .. list-table::
    :header-rows: 1
@@ -79,30 +73,30 @@ register to a leaf of the core clock's tree.
      - ECO revision, slow corner
      - ECO revision, fast corner
    * - core_clk
-     - 4.106 ns
-     - 1.781 ns
-     - 4.102 ns
-     - 1.780 ns
+     - 4.064 ns
+     - 1.824 ns
+     - 4.060 ns
+     - 1.823 ns
    * - ctrl_clk
-     - 3.979 ns
-     - 1.736 ns
-     - 3.980 ns
-     - 1.736 ns
-   * - smp_clk (run release-3's layouts)
-     - 0.67 ns
-     - 0.29 ns
-     - 0.66 ns
-     - 0.29 ns
+     - 3.951 ns
+     - 1.771 ns
+     - 3.952 ns
+     - 1.771 ns
+   * - smp_clk
+     - 0.664 ns
+     - 0.291 ns
+     - 0.654 ns
+     - 0.287 ns
 
-The control tree reaches its registers 0.127 ns (slow) and 0.046 ns (fast) before the core
-tree in the base revision, and 0.122 ns and 0.044 ns in the ECO revision. The specification
+The control tree reaches its registers 0.113 ns (slow) and 0.054 ns (fast) before the core
+tree in the base revision, and 0.108 ns and 0.052 ns in the ECO revision. The specification
 (Clock trees) asks for 0.05 ns, which the trees meet only on the estimated wires of ``make
 clocks`` (core_clk 4.55 ns slow and 2.49 ns fast in release-1). Sign-off times this offset
 inside the block with the pins aligned, so it must not be balanced away outside. Align the pins,
 not the registers: when you build the chip clock tree, give both ``core_clk`` and ``ctrl_clk``
 the insertion delay of ``core_clk``, and keep their rising edges at the pins within 0.15 ns of
 each other. A tree that took the smaller ``ctrl_clk`` figure for that pin would deliver it
-0.13 ns late before any other mismatch.
+0.11 ns late before any other mismatch.
 
 The port budgets in *Acq interface* are counted from the mean arrival at the port registers, not
 from the clock pins. The block's timing views give the ports' times from the pins, so that the
@@ -573,9 +567,10 @@ route of those nets stays protected:
    own timing (``reports/r12d_final_electrical.txt``) finds over a slew or capacitance limit,
    and fails on a fanout miss (``6_5_slew.odb``);
 #. stage ``r12e`` routes those nets on Metal2 to Metal5 at once (``R12E_ROUTE_LAYERS``), where
-   the functional route tries Metal2 and Metal3 first, and times them in the same way, into
-   ``6_final.odb``. Some data inputs of the ring memory, which run up to it from far off, miss
-   the slew limit on Metal2 and Metal3 alone.
+   the functional route tries Metal2 and Metal3 first, fills, and times them in the same way,
+   into ``6_final.odb``. Data inputs of the ring memory, which run up to it from far off, can
+   miss the slew limit on Metal2 and Metal3 alone. With no net to route, as in run release-5,
+   it only fills the rows again and times the design.
 
 Two kinds of macro pin get no diode. A pin whose net already has Liberty's fanout limit of
 8 loads gets none, since the diode is a load too: these are the tie cells' nets of the BIST
@@ -609,16 +604,16 @@ register, so the scan chains are those of 1.1.
      - 241: the 156 whose pins changed and the 85 whose Metal1 or Metal2 crosses a new cell;
        every other wire is kept
      - 237: the 156 whose pins changed and 81 crossing nets
-   * - antenna diodes at the macros (stages ``diodes`` to ``r12e``, run release-4)
-     - 1,737, and 11 of the router's repair; 1,795 nets routed again in ``r12d``, 2 more on
-       Metal2 to Metal5 in ``r12e``
-     - 1,738, and 10 of the router's repair; 1,796 nets in ``r12d``, 3 in ``r12e``
+   * - antenna diodes at the macros (stages ``diodes`` to ``r12e``, run release-5)
+     - 1,737, 552 of them moved off held nets' metal; 1,427 nets routed again in ``r12d``, none
+       for crossing a diode; no diode of the router's repair; none in ``r12e``
+     - 1,738, 557 moved; 1,429 nets in ``r12d``, none crossing; none in ``r12e``
    * - ports, pins, outline, grid, clock trees, scan chains
      - unchanged
      - unchanged
    * - setup and hold, sign-off
-     - +0.008 ns and +0.051 ns (run release-4)
-     - +0.112 ns and +0.050 ns (run release-4)
+     - +0.015 ns and +0.053 ns (run release-5)
+     - +0.126 ns and +0.051 ns (run release-5)
 
 Rebuilding
 ==========
@@ -780,11 +775,11 @@ include the limits of the specification in ``signoff/acq.limits.toml`` and the s
 ``signoff/acq_common.toml``. ``make signoff-r10`` builds both revisions' 1.0, runs the
 project's own checks and then both sign-off runs side by side. Only a run whose last line is
 ``SIGNOFF PASS`` signs a revision off. ``signoff/pending`` lists what is still missed, each
-row with its figure and cause. It holds three rows, each a miss of the project's own checks:
+row with its figure and cause. It holds two rows, each a miss of the project's own checks:
 ``balance``, the core and control trees' mean arrivals further apart than the specification's
-0.05 ns in every release (section Insertion delay); ``antenna``, one gate over the ratio of 200
-in each revision's release 1.2 under the stricter antenna deck (section Antenna diodes at the
-macros); and ``r12-cells``, release 1.2's touched cells over the goal of 140.
+0.05 ns in every release (section Insertion delay); and ``antenna``, one gate over the ratio of
+200 in the ECO revision's release 1.2 under the stricter antenna deck (section Antenna diodes
+at the macros).
 
 Release 1.1 is signed off by ``signoff/acq_r11.toml`` and ``signoff/acq_eco_r11.toml``, which
 include the same locked limits and shared part, prove the final netlist equal to the 1.1 netlist
@@ -799,11 +794,8 @@ Release 1.2's sign-off configurations are ``signoff/acq_r12.toml`` and
 ``signoff/acq_eco_r12.toml``, which hold the 1.1 database of their revision in a ``[frozen]``
 table that lists the 37 swept gates, prove the final netlist equal to the 1.2 netlist and RTL,
 and plant the same two kinds of fault: the rerouting fault runs the count of ``make r12-cells``,
-with the macro diodes counted apart, at a touched-cell bound of 150, since the delivered layouts
-count 144 and 143 against the goal of 140 that ``make r12-cells`` keeps. ``make signoff`` is
+with the macro diodes counted apart, at its touched-cell bound of 140. ``make signoff`` is
 release 1.2's run: both revisions' 1.0, their 1.1 and 1.2, the 1.2 views, the own checks and
-both 1.2 sign-off runs. In run release-3, without the macro diodes, ``signoff run --release``
-gave SIGNOFF PASS for both configurations, and the ECO revision's ``--record`` run as well
-(runs/release-3.rst). In run release-4, with them, the ``--record`` runs passed 30 checks each
-and failed the faults check, whose planted rerouting fault did not yet count the macro diodes
-apart; with that mended, ``--only faults`` passed for both (runs/release-4.rst).
+both 1.2 sign-off runs. In run release-5, one ``make signoff`` on a build folder whose layouts
+it had built target by target, both ``--record`` runs gave SIGNOFF PASS, and ``signoff run
+--release`` gave SIGNOFF PASS for both (runs/release-5.rst).

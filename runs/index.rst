@@ -13,8 +13,9 @@ functional ECO on release-1's databases in eco-r11.rst; release-2.rst is release
 and release-3.rst release 1.2's layouts and sign-off. rc-1.rst is a study of
 signoff-4's detailed-routed database, not a run of the flow: it finds why the detailed route
 loads some nets far beyond the global route's estimate. antenna-1.rst runs a stricter form of
-the kit's antenna deck on the GDS of signoff-4 and eco-2, and release-4.rst builds release
-1.2's layouts with antenna diodes at the macros.
+the kit's antenna deck on the GDS of signoff-4 and eco-2, release-4.rst builds release
+1.2's layouts with antenna diodes at the macros, and release-5.rst builds them with the diodes
+clear of held nets' metal and signs release 1.2 off.
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +296,19 @@ the kit's antenna deck on the GDS of signoff-4 and eco-2, and release-4.rst buil
      - 0 (main rules)
      - 1.407 (base), 1.408 (ECO)
      - release-4.rst
+   * - release-5
+     - c02a33d (layouts), 9646ce5 (sign-off configurations of ``--release``)
+     - both revisions' 1.0 and 1.1 again, their 1.2 with the macro diodes moved off held nets'
+       Metal1 and Metal2, GDS, views, own checks and sign-off; ``--record`` SIGNOFF PASS for
+       both, ``--release`` SIGNOFF PASS for both; ``make antenna`` no marker in the base revision, one
+       gate at 200.1 in the ECO revision
+     - base +0.015, ECO +0.126 (sign-off)
+     - 0.000
+     - base +0.053, ECO +0.051 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 1.407 (base), 1.408 (ECO)
+     - release-5.rst
 
 RTL freeze
 ----------

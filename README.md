@@ -44,26 +44,34 @@ search or job (runs/bench-5.rst): its RTL and bench are eco/end/rtl.patch and
 eco/end/bench.patch on top of release 1.1's. It goes into each revision's routed 1.1 database by
 the same functional ECO (`make r12`, `make r12-eco`), which adds 96 cells and sweeps 37 in each
 revision and routes only the changed and crossing nets; ports, pins, outline, grid, clock trees,
-scan chains and every other cell stay as in 1.1. Release 1.2 was tagged at commit 06eb7bb (run
-release-3). Since commit 2057dc7 the same targets then put an antenna diode beside each macro
-input and each gate that a macro drives (1,737 diodes in the base revision, 1,738 in the ECO
-revision) and route the nets that the diodes join or cross again, because the macros' abstracts
-hold none of their own wire: a stricter form of the kit's antenna deck (`make antenna`) found
-macro inputs of the 1.0 and 1.1 layouts at up to 231.3 against the ratio of 200 (runs antenna-1
-and release-4), which
-sign-off's antenna check passes (doc/integration.rst, section Antenna diodes at the macros).
-Run release-4 (runs/release-4.rst) built release 1.0, 1.1 and 1.2 of both revisions by make
-with them. Its `signoff run --record` runs passed 30 checks, in func and shift at every corner, for
-signoff/acq_r12.toml (base revision 1.2: setup +0.008 ns, hold +0.051 ns) and
-signoff/acq_eco_r12.toml (ECO revision 1.2: setup +0.112 ns, hold +0.050 ns), and gave SIGNOFF
-FAIL in both on the faults check alone, whose planted rerouting fault did not yet count the
-macro diodes apart; with the fault mended (commit 659a099) `--only faults` gave PASS for both,
-and no whole sign-off run of the mended configurations was made. `make antenna` finds one gate over 200 in each revision (208.2 in the base revision, at a ring-memory input that the diode route rerouted, and 200.1 on a standard cell of the ECO revision's 1.0 route), where release 1.1 had eight nets up to 231.3; both are listed misses (row `antenna` in signoff/pending).
-Release 1.2 is not signed off: run release-4 gave no SIGNOFF PASS, `make balance` fails in both revisions (row `balance`), `make antenna` and `make r12-cells` fail (rows `antenna` and `r12-cells`: 144 and 143 touched cells against the goal of 140, with the router's repair diodes), and release 1.2 was not built by one `make signoff`. Chip integration still takes release 1.2, as the
-best routed database: `build/acq_r12/6_final.*` and `build/acq_eco_r12/6_final.*` with their
-views from `make views` (doc/integration.rst); release-4 did not write the views. Sign-off's
-40 s for the bench runs is not met here either, and release 1.2's time as one release run is not
-measured (open items).
+scan chains and every other cell stay as in 1.1. The same targets then put an antenna diode
+beside each macro input and each gate that a macro drives (1,737 diodes in the base revision,
+1,738 in the ECO revision), each on free sites clear of the Metal1 and Metal2 of nets that keep
+their wire, and route the nets that the diodes join, because the macros' abstracts hold none of
+their own wire: a stricter form of the kit's antenna deck (`make antenna`) found macro inputs
+of the 1.0 and 1.1 layouts at up to 231.3 against the ratio of 200 (runs antenna-1 and
+release-4), which sign-off's antenna check passes (doc/integration.rst, section Antenna diodes
+at the macros).
+
+Run release-5 (runs/release-5.rst), at commit c02a33d, built release 1.0, 1.1 and 1.2 of both
+revisions by make from an empty build folder, then ran one `make signoff` on that folder, which
+wrote the 1.2 views, ran the own checks and `signoff run --record` of both 1.2 configurations:
+SIGNOFF PASS for signoff/acq_r12.toml (base revision 1.2: setup +0.015 ns, hold +0.053 ns) and
+for signoff/acq_eco_r12.toml (ECO revision 1.2: setup +0.126 ns, hold +0.051 ns), 31 checks
+each, in func and shift at every corner, with 133 touched cells by sign-off's count.
+`signoff run --release` of both configurations at commit 9646ce5 gave SIGNOFF PASS for both,
+32 checks each, the comparison with the record and the planted faults at the bound of 140
+among them: both revisions' 1.2 are signed off. `make r12-cells` passes (133 touched cells
+against the goal of 140, the macro diodes counted apart). Two own checks fail as listed misses:
+`make antenna` finds no marker in the base revision's GDS and one gate at 200.1 in
+the ECO revision's, on a standard cell of its 1.0 route, under the ratio of 220 that sign-off's
+notes on this kit let stand (row `antenna` in signoff/pending). `make balance` still fails at
+the slow corner in both revisions (row `balance`). Release 1.2 was not built by one `make
+signoff` from an empty build folder (open items). Chip integration takes release 1.2:
+`build/acq_r12/6_final.*` and `build/acq_eco_r12/6_final.*` with their views from `make views`
+(doc/integration.rst).
+
+![Final layout of the base revision's release 1.2, run release-5: cell density in shades of green, macros grey, signal pins red](runs/final_r12.png)
 
 ## Targets and measured results
 
@@ -118,27 +126,27 @@ sign-off.
 | Clock slew, port skew | 150 ps typical; 0.5 ns | 145.6 ps; 0.296 ns | 146.1 ps; 0.297 ns | release-2, d99f212 |
 | Release run time | about five hours on a slower machine | 6 h 12 min for the whole release run on 15 cores of 2.0 GHz, where the 1.0 stages took about 1.7 times as long as in release-1; not met (open items) | | release-2, d99f212 |
 
-Release 1.2's figures are from run release-4 (runs/release-4.rst, layouts of commit 2057dc7,
+Release 1.2's figures are from run release-5 (runs/release-5.rst, layouts of commit c02a33d,
 with the macro diodes), which built release 1.0, 1.1 and 1.2 of both revisions by make from an
-empty build folder; its sign-off runs are `signoff run --record` of both 1.2 configurations.
-Rows that release-4 did not measure name run release-3 (commit 06eb7bb, without the diodes).
+empty build folder; its sign-off runs are `signoff run --record` of both 1.2 configurations at
+c02a33d and `signoff run --release` at 9646ce5.
 
 | Target | Specification | Base revision 1.2 | ECO revision 1.2 | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, func and shift, every corner | `--record`: SIGNOFF FAIL, 30 checks passed, faults failed (planted fault's bound; PASS with 659a099's configuration, `--only faults`); no whole run with the mended configuration | the same | release-4, 2057dc7 |
-| Core clock | 8.696 ns; paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | setup +0.008 ns (sign-off); -0.000 ns in the flow's extraction (1.1: +0.011 ns); through changed or rerouted nets +0.113 ns (patch), +0.285 ns (diode nets), +6.835 ns (slew nets) | setup +0.112 ns (sign-off); +0.108 ns in the flow's extraction; through changed or rerouted nets +0.134, +0.570 and +6.772 ns | release-4, 2057dc7 |
-| Hold | 50 ps, every corner | +0.051 ns (sign-off) | +0.050 ns (sign-off) | release-4, 2057dc7 |
-| Antenna | no net over the technology LEF's ratios | sign-off's antenna PASS; `make antenna` (stricter deck, macros' own metal): FAIL, one gate at 208.2 (listed); release 1.1: eight nets up to 231.3 | sign-off's antenna PASS; `make antenna`: FAIL, one gate at 200.1 (listed) | release-4, 2057dc7 |
-| ECO size | at most 600 standard cells (specification); the goal 140 | 133 by eco_cells_touched (PASS, diodes left out); make r12-cells FAIL: 144 (96 added, 37 removed, 11 router repair diodes) against 140, with the 1,737 macro diodes apart, 2,028 rerouted nets, none outside the changed, touching or listed nets | 133 by eco_cells_touched (PASS); make r12-cells FAIL: 143 (10 repair diodes), 1,738 macro diodes apart, 2,025 rerouted nets | release-4, 2057dc7 |
-| Frozen | the 1.1 database's clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 | frozen PASS, 9 of 9 (37 swept gates listed) | frozen PASS, 9 of 9 | release-4, 2057dc7 |
-| Function | testbench from the specification | bench 17 of 17, gatesim 24 of 24, rtl PASS; coverage 98.909% of lines, 98.381% of branches | the same RTL; bench 17 of 17, gatesim 24 of 24, rtl PASS | release-4, 2057dc7 |
-| Bench run time | all bench runs under sign-off's 40 s | not measured in release-4; 43 to 54.9 s in release-3's runs, not met on this machine | not measured in release-4 | release-4 |
-| Mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (mutants PASS) | 26 of 30, 16 of 20 | release-4, 2057dc7 |
-| Full scan | every flop on a chain; scan-sim on both 1.2 netlists | 9,774 flops, the chains of 1.1; make r12-scan-sim PASS | make r12-scan-sim PASS | release-4, 2057dc7 |
-| Control clock balance | mean arrivals within 0.05 ns at each corner | not met: make balance FAIL at slow, +0.127 ns, +0.046 ns fast (own extraction; sign-off's mean arrivals not taken) | not met: make balance FAIL at slow, +0.122 ns; +0.044 ns fast | release-4, 2057dc7 |
-| DRC and LVS | no marker, every pin on its net | DRC PASS (main rules), LVS PASS | DRC PASS (main rules), LVS PASS | release-4, 2057dc7 |
-| Power, IR drop | on the sustained workload; 2% per rail | 94.32 mW; 0.092% VDD, 0.084% VSS | 94.32 mW; 0.092% VDD, 0.085% VSS | release-4, 2057dc7 |
-| Clock slew, port skew | 150 ps typical; 0.5 ns | 145.5 ps; 0.249 ns | 146.0 ps; 0.254 ns | release-4, 2057dc7 |
+| Sign-off | SIGNOFF PASS, func and shift, every corner | `--record`: SIGNOFF PASS, 31 checks; `--release`: SIGNOFF PASS, 32 checks (record and faults among them) | `--record`: SIGNOFF PASS, 31 checks; `--release`: SIGNOFF PASS, 32 checks | release-5, c02a33d and 9646ce5 |
+| Core clock | 8.696 ns; paths through changed or rerouted nets at least 0.1 ns in the flow's extraction | setup +0.015 ns (sign-off); +0.007 ns in the flow's extraction; through changed or rerouted nets +0.113 ns (patch) and +0.703 ns (diode nets) | setup +0.126 ns (sign-off); +0.122 ns in the flow's extraction; through changed or rerouted nets +0.134 and +0.829 ns | release-5, c02a33d |
+| Hold | 50 ps, every corner | +0.053 ns (sign-off) | +0.051 ns (sign-off) | release-5, c02a33d |
+| Antenna | no net over the technology LEF's ratios | sign-off's antenna PASS; `make antenna` (stricter deck, macros' own metal): PASS, no marker | sign-off's antenna PASS; `make antenna`: FAIL, one gate at 200.1 on a standard cell of the 1.0 route (listed) | release-5, c02a33d |
+| ECO size | at most 600 standard cells (specification); the goal 140 | 133 by eco_cells_touched (PASS, diodes left out); make r12-cells PASS: 133 (96 added, 37 removed), the 1,737 macro diodes apart, 1,665 rerouted nets, none outside the changed, touching or listed nets | 133 by eco_cells_touched (PASS); make r12-cells PASS: 133, 1,738 macro diodes apart, 1,662 rerouted nets | release-5, c02a33d |
+| Frozen | the 1.1 database's clock tree, placement, outline, ports, pins, pin order, TopMetal1 and TopVia1 | frozen PASS, 9 of 9 (37 swept gates listed) | frozen PASS, 9 of 9 | release-5, c02a33d |
+| Function | testbench from the specification | bench 17 of 17, gatesim 24 of 24, rtl PASS; coverage 98.909% of lines, 98.381% of branches | the same RTL; bench 17 of 17, gatesim 24 of 24, rtl PASS | release-5, c02a33d |
+| Bench run time | all bench runs under sign-off's 40 s | sign-off's bench check noted no run over 40 s | the same | release-5, c02a33d |
+| Mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (mutants PASS) | 26 of 30, 16 of 20 | release-5, c02a33d |
+| Full scan | every flop on a chain; scan-sim on both 1.2 netlists | 9,774 flops, the chains of 1.1; make r12-scan-sim PASS | make r12-scan-sim PASS | release-5, c02a33d |
+| Control clock balance | mean arrivals within 0.05 ns at each corner | not met: 0.113 ns slow, 0.054 ns fast by sign-off's mean arrivals; make balance FAIL at slow, +0.121 ns, +0.044 ns fast (own extraction) | not met: 0.108 ns slow, 0.052 ns fast (sign-off); make balance FAIL at slow, +0.116 ns; +0.042 ns fast | release-5, c02a33d |
+| DRC and LVS | no marker, every pin on its net | DRC PASS (main rules), LVS PASS | DRC PASS (main rules), LVS PASS | release-5, c02a33d |
+| Power, IR drop | on the sustained workload; 2% per rail | 94.33 mW; 0.092% VDD, 0.088% VSS | 94.33 mW; 0.091% VDD, 0.088% VSS | release-5, c02a33d |
+| Clock slew, port skew | 150 ps typical; 0.5 ns | 145.5 ps; 0.297 ns | 146.0 ps; 0.297 ns | release-5, c02a33d |
 
 Figures from the reference model (`python3 model/word_lengths.py`) are in
 doc/specification.rst: the fixed-point path is within 0.25 dB of floating point at the true
@@ -216,7 +224,7 @@ installs what it needs and calls it. On a clean clone with an empty HOME its sta
 | `make r11`, `make r11-eco` | the patched nets routed with every other wire held, fill, and the paths through them timed against a 0.1 ns setup margin (6_final.odb) |
 | `make r11-gds`, `make r11-eco-gds` | release 1.1's GDS |
 | `make r11-cells`, `make r11-scan-sim`, `make r11-xcheck` | the functional ECO's touched cells and rerouted nets against each 1.0 database, the shift simulation of both 1.1 netlists, the reset simulation of the corrected netlist |
-| `make r12-sources`, `make r12-synth`, `make r12-patch`, `make r12-eco-patch`, `make r12`, `make r12-eco`, `make r12-gds`, `make r12-eco-gds` | release 1.2 (rtl/ and tb/ with the patches of eco/abort/ and eco/end/) in build/r12/src, its netlist, and the functional ECO on each revision's routed 1.1 database (build/acq_r12/, build/acq_eco_r12/): stage `r12` routes the patch (6_2_routed.odb), stage `diodes` puts an antenna diode beside each macro input and each gate that a macro drives, and stage `r12d` routes the nets that the diodes join or cross (6_final.odb) |
+| `make r12-sources`, `make r12-synth`, `make r12-patch`, `make r12-eco-patch`, `make r12`, `make r12-eco`, `make r12-gds`, `make r12-eco-gds` | release 1.2 (rtl/ and tb/ with the patches of eco/abort/ and eco/end/) in build/r12/src, its netlist, and the functional ECO on each revision's routed 1.1 database (build/acq_r12/, build/acq_eco_r12/): stage `r12` routes the patch (6_2_routed.odb), stage `diodes` puts an antenna diode beside each macro input and each gate that a macro drives, on free sites clear of held nets' Metal1 and Metal2 (flow/diode_spots.py), stage `r12d` routes the nets that the diodes join, and stages `slew` and `r12e` route again on Metal2 to Metal5 any net that misses a slew or capacitance limit (6_final.odb) |
 | `make views` | the views of both revisions' 1.2 |
 | `make r12-cells`, `make r12-scan-sim`, `make r12-xcheck` | the own checks of the 1.2 ECO against each 1.1 database |
 | `make balance` | core_clk and ctrl_clk mean arrivals at their registers on each revision's routed, extracted 1.2, slow and fast corner, failing above 0.05 ns |
@@ -247,21 +255,20 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
 - The specification (Clock trees) holds the mean arrivals of `core_clk` and `ctrl_clk` at their
   registers within 0.05 ns at each corner. The trees meet it on the estimated wires of
   `make clocks`, but not on the routed and extracted layouts. On the delivered release 1.2
-  layouts (run release-4, with the macro diodes) `make balance`, sign-off's mean arrival over
-  the project's own extraction (the platform's rules scaled by 1.12 and 0.88), reads core_clk
-  4.106 ns and ctrl_clk 3.979 ns at the slow corner (+0.127 ns, FAIL) and 1.781 and 1.736 ns at
-  the fast corner (+0.046 ns) in the base revision, and 4.102 and 3.980 ns (+0.122 ns, FAIL)
-  and 1.780 and 1.736 ns (+0.044 ns) in the ECO revision. Sign-off's mean arrivals of these
-  layouts were not taken; the own extraction differs from sign-off's, which put the fast
-  corner 2 ps over the limit on the layouts before the diodes where `make balance` passed it.
-  The routed wires of the deeper core tree add more delay than the estimate that balanced the
-  trees, and each release keeps the trees of 1.0, so the miss is listed (row `balance` in
-  signoff/pending) and not mended. `make balance` passes with `CTRL_BALANCE_LIMIT=0.2`.
-  doc/integration.rst and *Acq interface* give the rule for the chip tree: both
-  pins get `core_clk`'s insertion delay, within 0.15 ns.
-- The base revision closes with little margin: +0.008 ns of setup by sign-off and -0.000 ns in
-  the flow's extraction (run release-4), on a core-to-control path (`core_acknowledge` to
-  `axi_rdata[1]` in the flow's extraction). In release-1 the detailed route took setup from
+  layouts (run release-5) sign-off gives the base revision's core_clk 4.064 ns and ctrl_clk
+  3.951 ns at the slow corner (0.113 ns apart) and 1.824 and 1.771 ns at the fast corner
+  (0.054 ns), and the ECO revision's 4.060 and 3.952 ns (0.108 ns) and 1.823 and 1.771 ns
+  (0.052 ns). `make balance`, sign-off's mean arrival over the project's own extraction (the
+  platform's rules scaled by 1.12 and 0.88), fails above 0.05 ns: +0.121 and +0.116 ns at the
+  slow corner (FAIL), +0.044 and +0.042 ns at the fast corner, where its extraction passes what
+  sign-off's misses by 2 to 4 ps. The routed wires of the deeper core tree add more delay than
+  the estimate that balanced the trees, and each release keeps the trees of 1.0, so the miss
+  is listed (row `balance` in signoff/pending) and not mended. `make balance` passes with
+  `CTRL_BALANCE_LIMIT=0.2`. doc/integration.rst and *Acq interface* give the rule for the chip
+  tree: both pins get `core_clk`'s insertion delay, within 0.15 ns.
+- The base revision closes with little margin: +0.015 ns of setup by sign-off and +0.007 ns in
+  the flow's extraction (run release-5), on a core-to-control path (`core_acknowledge` to
+  `axi_rdata[1]`). In release-1 the detailed route took setup from
   -0.039 ns (global route) to -0.959 ns: fourteen nets, most of them the `u_ring.captured0`
   outputs and one clock gate's enable, came out at up to 0.43 pF against the 0.30 pF limit
   after the global route had estimated them inside it. The routed repair closes them. Study
@@ -288,10 +295,12 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   every signal net again (about 45 minutes a detailed route here), and the ECO revision's 1.0
   must wait for the base's. Release 1.1's own part on that path is the ECO revision's
   functional ECO (21 minutes) and its sign-off (45 minutes). Release 1.2 was built target by
-  target in run release-3, with three flow faults mended between its stages, so its time as
-  one `make signoff` is not measured; its parts took 139 minutes (base 1.0), 101 (ECO 1.0),
-  11 to 13 for each timed 1.1 or 1.2 functional ECO of a revision, 9 to 17 for a revision's
-  views and 70 to 97 for a sign-off run (runs/release-3.rst).
+  target in run release-5, with two faults of its new stages mended between them, and one
+  `make signoff` then ran on the built folder, so its time as one `make signoff` from an empty
+  folder is not measured. On this machine's cores its parts took 57 minutes (base 1.0), 42
+  (ECO 1.0, after the base), about 6 for each revision's 1.1, about 19 for each revision's
+  1.2 with its diode stages, and 35 for the views, own checks and both `--record` sign-offs
+  side by side (runs/release-5.rst).
 - Sign-off's bench runs took 45.2 s in all in the base revision's 1.1 sign-off of release-2
   (the process at a lower priority under a load of about 20) and 48.2 s in the ECO revision's
   (beside the views and own checks), and 46 s in the ECO revision's `--release` run with only
@@ -299,9 +308,9 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   slower than the ones that gave 27.6 s in run fn-r11. Release 1.2's bench, with the runs of
   its three new tests, took 43 to 44 s in release-3's three 1.2 sign-off runs that passed, each
   beside another sign-off or a CI run, and 54.9 s in the base revision's first `--record` run
-  beside two layout stages.
-  Sign-off only notes it; the bench was not made faster, and this target of releases 1.1 and
-  1.2 is not met here.
+  beside two layout stages. In run release-5's 1.2 sign-off runs sign-off gave no such note.
+  Sign-off only notes it; the bench was not made faster, and this target of release 1.1 is
+  not met here.
 - Metal1 to Metal5 are not held in [frozen]: the ECO routes its nets on Metal2 and Metal3, but
   the wires taken off the changed and swept nets had run on every signal layer, so each of
   those layers differs from 1.0. TopMetal1 and TopVia1 are held.
@@ -315,16 +324,25 @@ doc/integration.rst tells chip integration how to rebuild each revision and its 
   own straps and TopVia2 arrays are not in it (doc/integration.rst, section Power).
 - `make antenna`, a stricter form of the kit's antenna deck that counts a diode or a driver
   for a layer only once the metal up to that layer joins it and reads the metal and gates
-  inside the macros, finds one gate over the ratio of 200 in each revision's release 1.2 (run release-4): 208.2 from Metal2 up on a gate inside `u_ring.u_ring_mem1.u_macro` beside `A_DIN[40]`, which the diode route routed again, and `A_BIST_DIN[40]`, a tie cell's net without a diode (which of the two charges it was not traced), and 200.1 on the standard cell `_225675_` of the ECO revision's 1.0 route, which run antenna-1 found at the same ratio. Both are under the ratio of 220 that sign-off's notes on this kit let stand, and listed (row `antenna`); release 1.1's layouts had eight nets over 200, up to 231.3. Sign-off's antenna check passes both layouts. Release 1.2's
-  diodes leave out the 2,080 macro pins (2,079 in the ECO revision) whose nets already have
-  Liberty's fanout limit of 8 loads, mostly tie cells' nets of the BIST and unused inputs and
-  the buffers of eight `A_BM` pins each, since a diode is a load as well, and the macros'
-  clock pins, whose nets belong to the clock trees; `make antenna` judges those nets too.
-- `make r12-cells` counts 144 touched cells in the base revision's 1.2 and 143 in the ECO revision's (run release-4) against the goal of 140: the functional patch's 133 and the 11 and 10 antenna diodes that the router's repair adds in stage `r12d`, on nets that it routes again because macro diodes now lie under their Metal1 or Metal2. The macro diodes are placed where fill was, without regard to the wires above them. Listed (row `r12-cells`); sign-off's `eco_cells_touched`, which leaves diodes out, gives 133.
+  inside the macros, finds no marker in the base revision's release 1.2 and one gate over the
+  ratio of 200 in the ECO revision's (run release-5): 200.1 from Metal4 up on an input of the
+  standard cell `_225675_`, on a net of the ECO revision's 1.0 route that no macro pin joins,
+  which run antenna-1 found at the same ratio. It is under the ratio of 220 that sign-off's
+  notes on this kit let stand, and listed (row `antenna`). Sign-off's antenna check passes
+  both layouts. Release 1.2's diodes leave out the 2,080 macro pins (2,079 in the ECO
+  revision) whose nets already have Liberty's fanout limit of 8 loads, mostly tie cells' nets
+  of the BIST and unused inputs and the buffers of eight `A_BM` pins each, since a diode is a
+  load as well, and the macros' clock pins, whose nets belong to the clock trees; `make
+  antenna` judges those nets too.
+- Release 1.2's stage `diodes` moves a diode up to `DIODE_DISTANCE` (20 um) from where the
+  legalizer put it beside its pin, to free sites clear of held nets' Metal1 and Metal2: 552 and
+  557 diodes moved, up to 15.30 um (run release-5). A diode that finds no such spot stays and
+  its crossing nets are routed again; none did in release-5.
 - The functional route stages do not stop on a slew, capacitance or fanout miss: they write it
   to `reports/<stage>_final_electrical.txt`, which release 1.2's stage `slew` reads. Stage
   `slew` mends only slew and capacitance misses, by routing the nets again on Metal2 to
-  Metal5, and fails on a fanout miss.
+  Metal5 in stage `r12e`, and fails on a fanout miss. In run release-5 it found none, and
+  `r12e` routed no net.
 - The DRC ran the main rules only. Sign-off leaves the kit's extra rules out for a release of
   over 10,000 cells; they ran on signoff-1 and found only minimum-area markers from a flow fault
   fixed since.
